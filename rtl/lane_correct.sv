@@ -1,0 +1,115 @@
+// ----------------------------------------------------------------------------
+// lane_correct.sv  Per-sub-ADC offset and gain correction
+// ----------------------------------------------------------------------------
+module lane_correct (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [31:0] word_index,
+  input  logic [99:0] offset_applied,
+  input  logic [79:0] gain_applied,
+  input  logic [95:0] slot_data,
+  input  logic [31:0] slot_index,
+  input  logic        slot_valid,
+  output logic [111:0] corrected,
+  output logic [31:0]  corrected_index,
+  output logic         corrected_valid
+);
+
+  logic signed [9:0]  offset_pick [8];
+  logic signed [7:0]  gain_pick   [8];
+  logic signed [9:0]  offset_1    [8];
+  logic signed [7:0]  gain_1      [8];
+  logic signed [12:0] diff_2      [8];
+  logic signed [7:0]  gain_2      [8];
+  logic signed [12:0] diff_3      [8];
+  logic signed [16:0] low_3       [8];
+  logic signed [16:0] high_3      [8];
+  logic signed [23:0] total       [8];
+  logic [31:0]        index_2;
+  logic [31:0]        index_3;
+  logic               valid_2;
+  logic               valid_3;
+
+  // ---------------------------------------------------------------------------
+  // Stage 1: coefficients by sub-ADC
+  // ---------------------------------------------------------------------------
+  // Selected one stage ahead, beside the reorder, from the index of the word
+  // now in the input register.
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      offset_pick[s] = '0;
+      gain_pick[s]   = '0;
+      for (int j = 0; j < 10; j++) begin
+        if (word_index[4*s +: 4] == 4'(j)) begin
+          offset_pick[s] = offset_applied[10*j +: 10];
+          gain_pick[s]   = gain_applied[8*j +: 8];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 8; s++) begin
+      offset_1[s] <= offset_pick[s];
+      gain_1[s]   <= gain_pick[s];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 2: offset
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 8; s++) begin
+      diff_2[s] <= 13'(signed'(slot_data[12*s +: 12])) - 13'(offset_1[s]);
+      gain_2[s] <= gain_1[s];
+    end
+    index_2 <= slot_index;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 3: gain partial products
+  // ---------------------------------------------------------------------------
+  // The 8-bit trim is split into a signed high and an unsigned low nibble.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 8; s++) begin
+      diff_3[s] <= diff_2[s];
+      low_3[s]  <= diff_2[s] * signed'({1'b0, gain_2[s][3:0]});
+      high_3[s] <= diff_2[s] * signed'(gain_2[s][7:4]);
+    end
+    index_3 <= index_2;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 4: sum and round
+  // ---------------------------------------------------------------------------
+  // d + ((d * t + 512) >>> 10) is formed as (d * 1024 + d * t + 512) >>> 10,
+  // which is the same value.
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      total[s] = (24'(diff_3[s]) <<< 10) + (24'(high_3[s]) <<< 4) + 24'(low_3[s]) + 24'sd512;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 8; s++) begin
+      corrected[14*s +: 14] <= total[s][23:10];
+    end
+    corrected_index <= index_3;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Valid
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_2         <= 1'b0;
+      valid_3         <= 1'b0;
+      corrected_valid <= 1'b0;
+    end else begin
+      valid_2         <= slot_valid;
+      valid_3         <= valid_2;
+      corrected_valid <= valid_3;
+    end
+  end
+
+endmodule

@@ -1,0 +1,374 @@
+// ----------------------------------------------------------------------------
+// lane_engine.sv  Block update of offset, gain and skew trim
+// ----------------------------------------------------------------------------
+module lane_engine #(
+  parameter int OBS_SLOTS = 8
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         block_done,
+  input  logic         word_gap,
+  input  logic [209:0] block_error,
+  input  logic [199:0] block_magnitude,
+  input  logic [169:0] block_before,
+  input  logic [169:0] block_after,
+  input  logic         offset_on,
+  input  logic         gain_on,
+  input  logic         skew_on,
+  input  logic [4:0]   step_shift,
+  input  logic [7:0]   skew_blocks,
+  input  logic [23:0]  skew_deadband,
+  input  logic         state_write,
+  input  logic [5:0]   state_address,
+  input  logic [27:0]  state_data,
+  output logic [279:0] offset_state,
+  output logic [279:0] gain_state,
+  output logic [79:0]  trim_state,
+  output logic [99:0]  offset_applied,
+  output logic [79:0]  gain_applied,
+  output logic [79:0]  adc_trim,
+  output logic [7:0]   block_count
+);
+
+  localparam int LOG2_P = (OBS_SLOTS == 8) ? 3 : 2;
+  localparam int N      = 10;
+
+  // ---------------------------------------------------------------------------
+  // Schedule, in edges after the block's last accumulation
+  // ---------------------------------------------------------------------------
+  // Pass 2 ends on the commit edge, which writes its last element straight
+  // into the states. The offset and gain states are written at edge 24, the
+  // trims at edge 25. The applied coefficients and adc_trim follow one edge
+  // later, which puts the new set at edge 30 after the block's last word on
+  // out_data.
+  localparam logic [4:0] PASS1_FIRST = 5'd1;
+  localparam logic [4:0] PASS1_LAST  = 5'd10;
+  localparam logic [4:0] SUM_FIRST   = 5'd2;
+  localparam logic [4:0] SUM_LAST    = 5'd11;
+  localparam logic [4:0] DIVIDE_2    = 5'd12;
+  localparam logic [4:0] DIVIDE_1    = 5'd13;
+  localparam logic [4:0] DIVIDE_0    = 5'd14;
+  localparam logic [4:0] PASS2_FIRST = 5'd15;
+  localparam logic [4:0] COMMIT      = 5'd24;
+
+  // sum of ten 28-bit states offset by 10 * 2^27, so the dividend is never negative
+  localparam logic [31:0] SUM_BIAS   = 32'h5000_0000;
+
+  logic signed [27:0] offset [N];
+  logic signed [27:0] gain   [N];
+  logic signed [25:0] skew   [N];
+  logic [7:0]         trim   [N];
+
+  logic signed [27:0] work_offset [N];
+  logic signed [27:0] work_gain   [N];
+  logic signed [25:0] work_skew   [N];
+  logic [7:0]         work_trim   [N];
+  logic signed [20:0] snap_error     [N];
+  logic signed [19:0] snap_magnitude [N];
+  logic [16:0]        snap_before    [N];
+  logic [16:0]        snap_after     [N];
+
+  logic               running;
+  logic [4:0]         cycle;
+  logic               trim_commit;
+  logic               pass_offset;
+  logic               pass_gain;
+  logic               pass_skew;
+  logic               pass_decide;
+  logic [3:0]         pass_shift;
+  logic [23:0]        pass_deadband;
+  logic [7:0]         skew_count;
+
+  logic [31:0]        offset_sum;
+  logic [31:0]        gain_sum;
+  logic [17:0]        offset_quotient;
+  logic [17:0]        gain_quotient;
+  logic [3:0]         offset_remainder;
+  logic [3:0]         gain_remainder;
+  logic signed [27:0] offset_mean;
+  logic signed [27:0] gain_mean;
+
+  logic signed [27:0] offset_first;
+  logic signed [27:0] gain_first;
+  logic signed [25:0] skew_first;
+  logic signed [27:0] offset_second;
+  logic signed [27:0] gain_second;
+  logic signed [25:0] skew_second;
+  logic [7:0]         trim_second;
+  logic signed [27:0] offset_rotated [N];
+  logic signed [27:0] gain_rotated   [N];
+  logic signed [25:0] skew_rotated   [N];
+  logic [7:0]         trim_rotated   [N];
+
+  function automatic logic signed [27:0] saturate28(input logic signed [31:0] value);
+    if (value > 32'sd134217727) begin
+      return 28'sh7FFFFFF;
+    end else if (value < -32'sd134217728) begin
+      return 28'sh8000000;
+    end else begin
+      return value[27:0];
+    end
+  endfunction
+
+  function automatic logic signed [25:0] saturate26(input logic signed [27:0] value);
+    if (value > 28'sd33554431) begin
+      return 26'sh1FFFFFF;
+    end else if (value < -28'sd33554432) begin
+      return 26'sh2000000;
+    end else begin
+      return value[25:0];
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Control
+  // ---------------------------------------------------------------------------
+  // A gap in the valid words, or cal_enable low, abandons a pass that has not
+  // reached its commit edge. The trims follow a committed pass one edge later
+  // whatever happens in between.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running     <= 1'b0;
+      cycle       <= '0;
+      trim_commit <= 1'b0;
+    end else begin
+      trim_commit <= running && !word_gap && (cycle == COMMIT);
+      if (block_done) begin
+        running <= 1'b1;
+        cycle   <= PASS1_FIRST;
+      end else if (running && (word_gap || cycle == COMMIT)) begin
+        running <= 1'b0;
+        cycle   <= '0;
+      end else if (running) begin
+        cycle <= cycle + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (block_done) begin
+      pass_offset   <= offset_on;
+      pass_gain     <= gain_on;
+      pass_skew     <= skew_on;
+      pass_decide   <= skew_on && (skew_count + 8'd1 >= skew_blocks);
+      pass_shift    <= 4'(5'd19 - step_shift - 5'(LOG2_P));
+      pass_deadband <= skew_deadband;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pass 1: step each state by its block error
+  // ---------------------------------------------------------------------------
+  always_comb begin
+    offset_first = work_offset[0];
+    gain_first   = work_gain[0];
+    skew_first   = work_skew[0];
+    if (pass_offset) begin
+      offset_first = saturate28(32'(work_offset[0]) + (32'(snap_error[0]) <<< pass_shift));
+    end
+    if (pass_gain) begin
+      gain_first = saturate28(32'(work_gain[0]) - (32'(snap_magnitude[0]) <<< pass_shift));
+    end
+    if (pass_skew) begin
+      skew_first = saturate26(28'(work_skew[0]) + 28'({1'b0, snap_before[0]}) - 28'({1'b0, snap_after[0]}));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Mean of the ten new states
+  // ---------------------------------------------------------------------------
+  // floor(sum / 10) is taken as three digits of 11, 11 and 10 bits, one an
+  // edge, so each edge divides a number of 15 bits at most by the constant 10.
+  always_ff @(posedge clk) begin
+    if (running && cycle == PASS1_FIRST) begin
+      offset_sum <= SUM_BIAS;
+      gain_sum   <= SUM_BIAS;
+    end else if (running && cycle >= SUM_FIRST && cycle <= SUM_LAST) begin
+      offset_sum <= offset_sum + 32'(work_offset[N-1]);
+      gain_sum   <= gain_sum + 32'(work_gain[N-1]);
+    end
+
+    if (cycle == DIVIDE_2) begin
+      offset_quotient[17:11] <= 7'(offset_sum[31:21] / 11'd10);
+      gain_quotient[17:11]   <= 7'(gain_sum[31:21] / 11'd10);
+      offset_remainder       <= 4'(offset_sum[31:21] % 11'd10);
+      gain_remainder         <= 4'(gain_sum[31:21] % 11'd10);
+    end
+
+    if (cycle == DIVIDE_1) begin
+      offset_quotient[10:0] <= 11'({offset_remainder, offset_sum[20:10]} / 15'd10);
+      gain_quotient[10:0]   <= 11'({gain_remainder, gain_sum[20:10]} / 15'd10);
+      offset_remainder      <= 4'({offset_remainder, offset_sum[20:10]} % 15'd10);
+      gain_remainder        <= 4'({gain_remainder, gain_sum[20:10]} % 15'd10);
+    end
+
+    // the quotient is below 2^28; less the bias of 2^27 it is the signed mean
+    if (cycle == DIVIDE_0) begin
+      offset_mean <= pass_offset ? {~offset_quotient[17], offset_quotient[16:0], 10'({offset_remainder, offset_sum[9:0]} / 14'd10)} : 28'sd0;
+      gain_mean   <= pass_gain ? {~gain_quotient[17], gain_quotient[16:0], 10'({gain_remainder, gain_sum[9:0]} / 14'd10)} : 28'sd0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pass 2: remove the mean, skew decision
+  // ---------------------------------------------------------------------------
+  always_comb begin
+    offset_second = saturate28(32'(work_offset[0]) - 32'(offset_mean));
+    gain_second   = saturate28(32'(work_gain[0]) - 32'(gain_mean));
+    skew_second   = work_skew[0];
+    trim_second   = work_trim[0];
+    if (pass_decide) begin
+      skew_second = '0;
+      if (27'(work_skew[0]) > 27'(signed'({1'b0, pass_deadband}))) begin
+        trim_second = (work_trim[0] == 8'd0) ? 8'd0 : work_trim[0] - 8'd1;
+      end else if (27'(work_skew[0]) < -27'(signed'({1'b0, pass_deadband}))) begin
+        trim_second = (work_trim[0] == 8'd255) ? 8'd255 : work_trim[0] + 8'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < N - 1; j++) begin
+      offset_rotated[j] = work_offset[j+1];
+      gain_rotated[j]   = work_gain[j+1];
+      skew_rotated[j]   = work_skew[j+1];
+      trim_rotated[j]   = work_trim[j+1];
+    end
+    offset_rotated[N-1] = offset_second;
+    gain_rotated[N-1]   = gain_second;
+    skew_rotated[N-1]   = skew_second;
+    trim_rotated[N-1]   = trim_second;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Working copies and block snapshot
+  // ---------------------------------------------------------------------------
+  // Both passes rotate the arrays by one element an edge and work on element
+  // 0, so every element is back in its place after each pass.
+  always_ff @(posedge clk) begin
+    if (block_done) begin
+      for (int j = 0; j < N; j++) begin
+        work_offset[j]    <= offset[j];
+        work_gain[j]      <= gain[j];
+        work_skew[j]      <= skew[j];
+        work_trim[j]      <= trim[j];
+        snap_error[j]     <= block_error[21*j +: 21];
+        snap_magnitude[j] <= block_magnitude[20*j +: 20];
+        snap_before[j]    <= block_before[17*j +: 17];
+        snap_after[j]     <= block_after[17*j +: 17];
+      end
+    end else if (running && cycle >= PASS1_FIRST && cycle <= PASS1_LAST) begin
+      for (int j = 0; j < N - 1; j++) begin
+        work_offset[j]    <= work_offset[j+1];
+        work_gain[j]      <= work_gain[j+1];
+        work_skew[j]      <= work_skew[j+1];
+        work_trim[j]      <= work_trim[j+1];
+        snap_error[j]     <= snap_error[j+1];
+        snap_magnitude[j] <= snap_magnitude[j+1];
+        snap_before[j]    <= snap_before[j+1];
+        snap_after[j]     <= snap_after[j+1];
+      end
+      work_offset[N-1] <= offset_first;
+      work_gain[N-1]   <= gain_first;
+      work_skew[N-1]   <= skew_first;
+      work_trim[N-1]   <= work_trim[0];
+    end else if (running && cycle >= PASS2_FIRST && cycle <= COMMIT) begin
+      work_offset <= offset_rotated;
+      work_gain   <= gain_rotated;
+      work_skew   <= skew_rotated;
+      work_trim   <= trim_rotated;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // States
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skew_count  <= '0;
+      block_count <= '0;
+      for (int j = 0; j < N; j++) begin
+        offset[j] <= '0;
+        gain[j]   <= '0;
+        skew[j]   <= '0;
+        trim[j]   <= 8'd128;
+      end
+    end else begin
+      if (running && !word_gap && cycle == COMMIT) begin
+        block_count <= block_count + 8'd1;
+        if (pass_decide) begin
+          skew_count <= '0;
+        end else if (pass_skew) begin
+          skew_count <= skew_count + 8'd1;
+        end
+        for (int j = 0; j < N; j++) begin
+          offset[j] <= offset_rotated[j];
+          gain[j]   <= gain_rotated[j];
+          skew[j]   <= skew_rotated[j];
+        end
+      end
+      if (trim_commit) begin
+        for (int j = 0; j < N; j++) begin
+          trim[j] <= work_trim[j];
+        end
+      end
+      if (state_write) begin
+        for (int j = 0; j < N; j++) begin
+          if (state_address == 6'h10 + 6'(j)) begin
+            offset[j] <= state_data[27:0];
+          end
+          if (state_address == 6'h20 + 6'(j)) begin
+            gain[j] <= state_data[27:0];
+          end
+          if (state_address == 6'h30 + 6'(j)) begin
+            trim[j] <= state_data[7:0];
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Applied coefficients and trim port
+  // ---------------------------------------------------------------------------
+  function automatic logic [9:0] round_offset(input logic signed [27:0] state);
+    logic signed [28:0] rounded;
+    rounded = (29'(state) + 29'sd262144) >>> 19;
+    if (rounded > 29'sd255) begin
+      return 10'sd255;
+    end else begin
+      return rounded[9:0];
+    end
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offset_applied <= '0;
+      gain_applied   <= '0;
+    end else begin
+      for (int j = 0; j < N; j++) begin
+        offset_applied[10*j +: 10] <= round_offset(offset[j]);
+        gain_applied[8*j +: 8]     <= gain[j][27:20];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      adc_trim <= {N{8'd128}};
+    end else begin
+      for (int j = 0; j < N; j++) begin
+        adc_trim[8*j +: 8] <= trim[j];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < N; j++) begin
+      offset_state[28*j +: 28] = offset[j];
+      gain_state[28*j +: 28]   = gain[j];
+      trim_state[8*j +: 8]     = trim[j];
+    end
+  end
+
+endmodule

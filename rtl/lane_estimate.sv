@@ -1,0 +1,247 @@
+// ----------------------------------------------------------------------------
+// lane_estimate.sv  Offset, gain and skew error accumulators
+// ----------------------------------------------------------------------------
+module lane_estimate #(
+  parameter int OBS_SLOTS = 8
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         cal_enable,
+  input  logic [95:0]  out_data,
+  input  logic [31:0]  out_index,
+  input  logic         out_valid,
+  output logic         block_done,
+  output logic         word_gap,
+  output logic [209:0] block_error,
+  output logic [199:0] block_magnitude,
+  output logic [169:0] block_before,
+  output logic [169:0] block_after
+);
+
+  localparam int P        = OBS_SLOTS;
+  localparam int LOG2_P   = (P == 8) ? 3 : 2;
+  localparam int STEPS    = (P == 8) ? 7 : P;
+  localparam int WORDS    = 32;
+
+  // ---------------------------------------------------------------------------
+  // Stage 1: select by sub-ADC, sums, magnitudes, steps
+  // ---------------------------------------------------------------------------
+  logic signed [11:0] sample    [8];
+  logic [3:0]         channel   [8];
+  logic signed [11:0] last_sample;
+  logic [3:0]         last_channel;
+  logic               last_valid;
+  logic signed [11:0] pick      [10];
+  logic               present   [10];
+  logic signed [15:0] sum_now;
+
+  logic signed [11:0] pick_1    [10];
+  logic               present_1 [10];
+  logic signed [15:0] sum_1;
+  logic [11:0]        level_1   [P];
+  logic signed [12:0] step_1    [STEPS+1];
+  logic [9:0]         match_1   [8];
+  logic [9:0]         last_match_1;
+  logic               joined_1;
+  logic               valid_1;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      sample[s]  = signed'(out_data[12*s +: 12]);
+      channel[s] = out_index[4*s +: 4];
+    end
+
+    sum_now = '0;
+    for (int s = 0; s < P; s++) begin
+      sum_now = sum_now + 16'(sample[s]);
+    end
+
+    for (int j = 0; j < 10; j++) begin
+      pick[j]    = '0;
+      present[j] = 1'b0;
+      for (int s = 0; s < P; s++) begin
+        if (channel[s] == 4'(j)) begin
+          pick[j]    = sample[s];
+          present[j] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_sample  <= sample[7];
+    last_channel <= channel[7];
+
+    pick_1  <= pick;
+    sum_1   <= sum_now;
+    for (int s = 0; s < P; s++) begin
+      level_1[s] <= (sample[s] < 0) ? 12'(-sample[s]) : 12'(sample[s]);
+    end
+    step_1[0] <= 13'(sample[0]) - 13'(last_sample);
+    for (int s = 1; s <= STEPS; s++) begin
+      step_1[s] <= 13'(sample[s]) - 13'(sample[s-1]);
+    end
+    for (int s = 0; s < 8; s++) begin
+      for (int j = 0; j < 10; j++) begin
+        match_1[s][j] <= (channel[s] == 4'(j));
+      end
+    end
+    for (int j = 0; j < 10; j++) begin
+      last_match_1[j] <= (last_channel == 4'(j));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_valid <= 1'b0;
+      valid_1    <= 1'b0;
+      joined_1   <= 1'b0;
+      present_1  <= '{default: 1'b0};
+    end else begin
+      last_valid <= out_valid;
+      valid_1    <= out_valid;
+      joined_1   <= out_valid && last_valid;
+      present_1  <= present;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 2: sample error, magnitude sum, step magnitudes
+  // ---------------------------------------------------------------------------
+  logic signed [15:0] error_2      [10];
+  logic [11:0]        level_pick_2 [10];
+  logic               present_2    [10];
+  logic [14:0]        level_sum_2;
+  logic [11:0]        jump_2       [STEPS+1];
+  logic [9:0]         match_2      [8];
+  logic [9:0]         last_match_2;
+  logic               joined_2;
+  logic               valid_2;
+  logic [14:0]        level_sum_now;
+
+  always_comb begin
+    level_sum_now = '0;
+    for (int s = 0; s < P; s++) begin
+      level_sum_now = level_sum_now + 15'(level_1[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 10; j++) begin
+      error_2[j]      <= present_1[j] ? (16'(pick_1[j]) <<< LOG2_P) - sum_1 : 16'sd0;
+      level_pick_2[j] <= (pick_1[j] < 0) ? 12'(-pick_1[j]) : 12'(pick_1[j]);
+    end
+    level_sum_2 <= level_sum_now;
+    for (int s = 0; s <= STEPS; s++) begin
+      jump_2[s] <= (step_1[s] < 0) ? 12'(-step_1[s]) : 12'(step_1[s]);
+    end
+    match_2      <= match_1;
+    last_match_2 <= last_match_1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_2   <= 1'b0;
+      joined_2  <= 1'b0;
+      present_2 <= '{default: 1'b0};
+    end else begin
+      valid_2   <= valid_1;
+      joined_2  <= joined_1;
+      present_2 <= present_1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 3: magnitude error, steps by sub-ADC
+  // ---------------------------------------------------------------------------
+  logic signed [15:0] error_3     [10];
+  logic signed [15:0] magnitude_3 [10];
+  logic [11:0]        before_3    [10];
+  logic [11:0]        after_3     [10];
+  logic [11:0]        before_now  [10];
+  logic [11:0]        after_now   [10];
+  logic               valid_3;
+
+  // Each sub-ADC is used at most once in a word and never in the slot after
+  // the previous word's slot 7, so every select below has one source at most.
+  always_comb begin
+    for (int j = 0; j < 10; j++) begin
+      before_now[j] = '0;
+      after_now[j]  = '0;
+      for (int s = 0; s < P; s++) begin
+        if (match_2[s][j] && (s > 0 || joined_2)) begin
+          before_now[j] = jump_2[s];
+        end
+      end
+      for (int s = 1; s <= STEPS; s++) begin
+        if (match_2[s-1][j]) begin
+          after_now[j] = jump_2[s];
+        end
+      end
+      if (P == 8 && joined_2 && last_match_2[j]) begin
+        after_now[j] = jump_2[0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 10; j++) begin
+      error_3[j]     <= error_2[j];
+      magnitude_3[j] <= present_2[j] ? 16'({4'd0, level_pick_2[j]} <<< LOG2_P) - 16'(level_sum_2) : 16'sd0;
+      before_3[j]    <= before_now[j];
+      after_3[j]     <= after_now[j];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_3 <= 1'b0;
+    end else begin
+      valid_3 <= valid_2;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 4: accumulate, block end
+  // ---------------------------------------------------------------------------
+  // Blocks are runs of 32 consecutive valid words. A gap discards the partial
+  // block, so accumulation restarts after every reset, disable or rate switch.
+  logic signed [20:0] error_sum     [10];
+  logic signed [19:0] magnitude_sum [10];
+  logic [16:0]        before_sum    [10];
+  logic [16:0]        after_sum     [10];
+  logic [4:0]         word_count;
+
+  always_comb begin
+    for (int j = 0; j < 10; j++) begin
+      block_error[21*j +: 21]     = error_sum[j] + 21'(error_3[j]);
+      block_magnitude[20*j +: 20] = magnitude_sum[j] + 20'(magnitude_3[j]);
+      block_before[17*j +: 17]    = before_sum[j] + 17'(before_3[j]);
+      block_after[17*j +: 17]     = after_sum[j] + 17'(after_3[j]);
+    end
+  end
+
+  assign word_gap   = !cal_enable || !valid_3;
+  assign block_done = !word_gap && (word_count == 5'(WORDS - 1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || word_gap || block_done) begin
+      word_count <= '0;
+      for (int j = 0; j < 10; j++) begin
+        error_sum[j]     <= '0;
+        magnitude_sum[j] <= '0;
+        before_sum[j]    <= '0;
+        after_sum[j]     <= '0;
+      end
+    end else begin
+      word_count <= word_count + 5'd1;
+      for (int j = 0; j < 10; j++) begin
+        error_sum[j]     <= block_error[21*j +: 21];
+        magnitude_sum[j] <= block_magnitude[20*j +: 20];
+        before_sum[j]    <= block_before[17*j +: 17];
+        after_sum[j]     <= block_after[17*j +: 17];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,41 @@
+// ----------------------------------------------------------------------------
+// lane_output.sv  Saturation and lane output registers
+// ----------------------------------------------------------------------------
+module lane_output (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [111:0] corrected,
+  input  logic [31:0]  corrected_index,
+  input  logic         corrected_valid,
+  output logic [95:0]  out_data,
+  output logic         out_valid,
+  output logic [31:0]  out_index
+);
+
+  function automatic logic [11:0] saturate(input logic signed [13:0] value);
+    if (value > 14'sd2047) begin
+      return 12'h7FF;
+    end else if (value < -14'sd2048) begin
+      return 12'h800;
+    end else begin
+      return value[11:0];
+    end
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 8; s++) begin
+      out_data[12*s +: 12] <= saturate(corrected[14*s +: 14]);
+    end
+    out_index <= corrected_index;
+  end
+
+  // out_valid must hold 0 while the lane clock is stopped in reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= corrected_valid;
+    end
+  end
+
+endmodule
