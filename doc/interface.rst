@@ -143,9 +143,9 @@ address      name             access  reset         fields
 Field rules are as follows.
 
 * Bits not listed read 0 and ignore writes. Every other address reads 0 and ignores writes.
-* CTRL: a loop bit at 0 stops the updates of that loop, and its state holds. cal_enable at 0 stops the
-  estimators and the engine, clears the accumulators and abandons a pass that has not committed (specification,
-  section 3.8).
+* CTRL: a loop bit at 0 stops the updates of that loop, and its state holds. cal_enable at 0 makes every word a
+  gap at the estimator, which discards the partial block and drops a pass whose 24-word window is not complete.
+  States, trims and skew sums hold (specification, sections 3.4, 3.5 and 3.8).
 * STEP: a write below 8 stores 8, a write above 16 stores 16, and the stored value is read back.
 * SKEW_BLOCKS: a write of 0 stores 1, and reads back as 1.
 * STATUS: [0] is ``enable`` after its synchroniser. [1] is 1 while ``clk_lo`` owns the lane clock. [2] is the
@@ -153,9 +153,9 @@ Field rules are as follows.
 * INFO: [15:8] is 4 or 8, the OBS_SLOTS of the netlist.
 * OFFSET_j and GAIN_j read sign-extended from bit 27 and take bits 27:0 of a write. TRIM_j takes bits 7:0.
 * RW*: a write to OFFSET_j, GAIN_j or TRIM_j takes effect only while CTRL.cal_enable is 0, and is ignored
-  otherwise. The access completes without error in both cases. A written state applies to words that enter the
-  offset stage two or more lane cycles after the write, and a written trim is on ``adc_trim`` within two lane
-  cycles.
+  otherwise. The access completes without error in both cases. For an access performed at lane edge a, a
+  written state applies from the word that enters the offset stage at edge a+3, and a written trim is on
+  ``adc_trim`` after edge a+1.
 * STEP, SKEW_BLOCKS, SKEW_DB and the loop bits of CTRL are taken by the engine when a block completes, so a
   write takes effect from the first block that completes after it.
 
@@ -230,7 +230,8 @@ case marked "order free" has two legal outcomes, and a testbench must accept eit
    * - OFFSET_j, GAIN_j or TRIM_j is written while CTRL.cal_enable is 1
      - The write is ignored and completes without error. To load a state, write CTRL.cal_enable to 0 first.
    * - CTRL.cal_enable is written to 0 while an engine pass runs
-     - The pass is abandoned if it has not committed at the lane edge that performs the write. States hold.
+     - With the block's last word on ``out_data`` after edge t, the pass is dropped if the write is performed at
+       lane edge t+27 or earlier, and commits at t+30 otherwise. States hold.
    * - STEP, SKEW_BLOCKS, SKEW_DB or a loop bit is written while the calibration runs
      - The engine takes the new value at the next block that completes. A pass in flight keeps the old value.
    * - OFFSET_j, GAIN_j or TRIM_j is read while the calibration runs

@@ -250,8 +250,9 @@ Estimators. For every valid output word k, with corrected samples ``y_s`` (from 
 * ``BEF[j_s] += |d_s|`` if s < P, and ``AFT[j_(s-1)] += |d_s|`` if s-1 < P, where ``j_(-1)`` is the sub-ADC of
   slot 7 of word k-1 (this term exists only for P = 8).
 
-The terms with ``d_0`` are taken only when word k-1 was valid and on ``out_data`` in the cycle before word k.
-Otherwise both are skipped. Every term computed from word k belongs to word k's block.
+The terms with ``d_0`` are taken only when word k-1 was valid and on ``out_data`` in the cycle before word k,
+whether or not word k-1 counted (see Block below). Otherwise both are skipped. Every term computed from word k
+belongs to word k's block.
 
 The accumulator widths follow from the largest sums of a block. A sub-ADC appears at most once in a word, so a
 block holds at most 32 terms of each kind for it.
@@ -265,7 +266,11 @@ accumulator  width         bound over one block
 ``AFT``      17 unsigned   32 x 4095 = 131,040, below 2^17
 ===========  ============  ================================================================
 
-Block. A block is 32 valid output words, counted at the estimator. When the 32nd word of a block is
+Block. The estimator accumulates the word on ``out_data`` after edge t at edge t+4, its accumulation edge. The
+word counts when ``out_valid`` is 1 with it and CTRL.cal_enable is 1 before its accumulation edge. A CTRL write
+performed at lane edge a therefore acts from the word on ``out_data`` after edge a-3. A word that does not count
+is a gap. A block is 32 consecutive words that count. A gap clears the accumulators and the block word count, so
+a partial block is discarded and the next word that counts starts a new block. When the 32nd word of a block is
 accumulated, the four accumulator sets are copied to a snapshot and cleared, and the engine starts.
 
 Engine. The engine (``lane_engine``) updates one sub-ADC per cycle from the snapshot. With
@@ -279,8 +284,8 @@ Engine. The engine (``lane_engine``) updates one sub-ADC per cycle from the snap
 The gain state moves against the magnitude error, because a sub-ADC with too much gain has a positive ``A`` and
 must have its gain lowered. The offset state moves with the sample error, because the offset is subtracted.
 
-Skew decision. After SKEW_BLOCKS blocks with the skew loop on, every ``D_j`` is compared with the dead band
-SKEW_DB, and then cleared:
+Skew decision. After SKEW_BLOCKS committed passes with the skew loop on, every ``D_j`` is compared with the
+dead band SKEW_DB, and then cleared:
 
 * ``D_j > SKEW_DB`` gives ``trim_j = max(trim_j - 1, 0)``,
 * ``D_j < -SKEW_DB`` gives ``trim_j = min(trim_j + 1, 255)``,
@@ -294,9 +299,16 @@ in use.
 3.5 Coefficient timing
 ----------------------
 
-Let the 32nd valid word of a block be on ``out_data`` after edge t. The new set of ``O``, ``G``, the applied
+Let the 32nd word of a block be on ``out_data`` after edge t. The new set of ``O``, ``G``, the applied
 ``o_j`` and ``t_j``, and the new ``adc_trim`` are committed together at edge t + D_COMMIT, with D_COMMIT = 30
-lane cycles. The engine counts cycles, not words. A word uses the set committed before the edge at which it
+lane cycles. The engine counts cycles, not words.
+
+The pass commits only if each of the 24 words on ``out_data`` after edges t+1 to t+24 counts (section 3.4).
+A gap among them drops the pass at the gap's accumulation edge. The states, the trims, the ``D_j`` sums, the
+skew interval count and the STATUS block count then keep their values, and the block's snapshot is lost. A gap
+on a later word does not stop the commit at t+30. The window is defined at the ports by ``out_valid`` and by the
+edge of the CTRL write, so a testbench can check it cycle by cycle. For a CTRL write of cal_enable = 0
+performed at edge a, the pass is dropped when a is at most t+27 and commits when a is t+28 or later. A word uses the set committed before the edge at which it
 enters the offset stage (edge n+6 for W(n)), and its gain trim travels with it, so no word mixes two sets.
 Such a word is on ``out_data`` 3 edges after that edge.
 
@@ -395,10 +407,14 @@ states does not move. Only a saturation at the state limits can change the sum, 
 3.8 Enable, disable and rate switch
 -----------------------------------
 
-When the lane is disabled or a rate switch is pending, and when CTRL.cal_enable is 0, the accumulators, the
-block word count, the ``D_j`` sums and the count of the skew interval are cleared, and an engine pass in flight
-is abandoned without a commit. The states ``O``, ``G`` and the trims hold. A reset clears everything. Words on
-``out_data`` are not accumulated while the lane is disabled or a rate change is pending.
+A disable, a rate switch and CTRL.cal_enable = 0 reach the calibration only through gaps in the words that count
+(section 3.4). When ``enable`` falls, the words already sent complete, are valid and are accumulated. The words
+dropped at a rate switch (section 3.3) and every word with ``out_valid`` at 0 are gaps. A gap discards the partial
+block, and a gap on one of the 24 words after a block's last word drops that block's pass (section 3.5).
+
+The states ``O`` and ``G``, the trims, the ``D_j`` sums and the count of committed passes towards the next skew
+decision hold through gaps, so a skew interval can span a disable, a rate switch or a period with cal_enable at
+0. Only a reset clears them.
 
 4 Top
 =====

@@ -14,7 +14,8 @@ sys.path.insert(0, str(ROOT / "model"))
 
 from tiadc_model import capture, engine, fast, lfsr, vectors          # noqa: E402
 from tiadc_model.converter import Converter, ConverterPorts, SelectionError, unpack_ports  # noqa: E402
-from tiadc_model.lane import Lane, CTRL, STEP, SKEW_BLOCKS, STATUS, INFO, OFFSET_BASE, GAIN_BASE  # noqa: E402
+from tiadc_model.lane import (Lane, CTRL, STEP, SKEW_BLOCKS, STATUS, INFO, OFFSET_BASE, GAIN_BASE,  # noqa: E402
+                              TRIM_BASE)
 from tiadc_model.selector import Selector, NO_SAMPLE, unpack_index   # noqa: E402
 
 
@@ -231,6 +232,113 @@ def test_disable_forces_idle_and_restarts_cleanly():
     assert trace[203 + 9][0].out_valid == 1 and trace[203 + 8][0].out_valid == 0
 
 
+# ----------------------------------------------------------------------------
+# Gaps in the word stream
+# ----------------------------------------------------------------------------
+
+# continuous from W(0): block b ends with the word on out_data line 40 + 32b
+FIRST_BLOCK_END = 40
+SKEWED = dict(amplitude=1600.0, noise=0.5, seed=5, offset=[8.0, -8.0] * 5,
+              skew=[0.03, 0.0, -0.03, 0.0, 0.02, 0.0, 0.0, -0.02, 0.0, 0.0])
+
+
+def gap_lane(invalid_lines=(), requests=(), edges=400, skew_blocks=16, switches=()):
+    """Lane run with out_data lines made invalid through enable and register requests after edges.
+
+    Returns the lane and, per edge, its outputs and a copy of its calibration state.
+    """
+    lane = Lane(3, 8)
+    lane.write(STEP, 8)
+    lane.write(SKEW_BLOCKS, skew_blocks)
+    lane.write(0x03, 0x10)
+    ports = ConverterPorts(Converter(**SKEWED))
+    driven = [0] * 10
+    trace = []
+    for edge in range(edges):
+        out = lane.edge(driven, enable=int(edge + 9 not in invalid_lines), switching=int(edge in switches))
+        for line, address, data in requests:
+            if line == edge:
+                lane.request(address, data)
+        ports.observe(edge, out.adc_index, out.adc_trim)
+        trace.append((out, lane.cal.copy()))
+        driven = ports.drive(edge)
+    return lane, trace
+
+
+def outcomes(lane, kinds=("drop", "commit")):
+    return [(edge, kind) for edge, kind in lane.events if kind in kinds]
+
+
+def test_gap_discards_partial_block_only():
+    lane, _ = gap_lane(invalid_lines={FIRST_BLOCK_END + 28}, edges=200)
+    assert outcomes(lane, ("block",))[:3] == [(44, "block"), (104, "block"), (136, "block")]
+    assert outcomes(lane) == [(70, "commit"), (130, "commit"), (162, "commit"), (194, "commit")]
+
+
+@pytest.mark.parametrize("offset, dropped", [(1, True), (24, True), (25, False)])
+def test_gap_in_pass_window(offset, dropped):
+    lane, _ = gap_lane(invalid_lines={FIRST_BLOCK_END + offset}, edges=120)
+    assert outcomes(lane)[0] == ((44 + offset, "drop") if dropped else (70, "commit"))
+
+
+@pytest.mark.parametrize("offset, dropped", [(24, True), (25, False)])
+def test_cal_enable_in_pass_window(offset, dropped):
+    line = FIRST_BLOCK_END + offset
+    lane, _ = gap_lane(requests=[(line, CTRL, 0xE), (line + 20, CTRL, 0xF)], edges=140)
+    assert outcomes(lane)[0] == ((44 + offset, "drop") if dropped else (70, "commit"))
+    # the next block starts with the first word accumulated after CTRL = 0xF
+    assert outcomes(lane, ("block",))[1] == (line + 20 + 31 + 4, "block")
+
+
+def test_skew_sum_survives_gaps():
+    # one commit, then a pass dropped by cal_enable = 0, then two more commits
+    lane, trace = gap_lane(requests=[(80, CTRL, 0xE), (100, CTRL, 0xF)], edges=200, skew_blocks=3)
+    assert outcomes(lane) == [(70, "commit"), (84, "drop"), (161, "commit"), (193, "commit")]
+    after_first = trace[70][1]
+    assert after_first.skew_blocks_seen == 1 and any(after_first.skew_sum)
+    assert trace[150][1].skew_sum == after_first.skew_sum
+    assert trace[161][1].skew_blocks_seen == 2
+    assert trace[192][1].trim == [128] * 10
+    assert trace[193][1].skew_blocks_seen == 0 and trace[193][1].trim != [128] * 10
+
+
+def test_switch_drops_words_in_flight():
+    _, trace = gap_lane(switches={200, 201}, edges=240)
+    valid = [out.out_valid for out, _ in trace]
+    assert [out.adc_index for out, _ in trace[200:202]] == [[NO_SAMPLE] * 8] * 2
+    # W(197) to W(199) are in flight at edge 200, W(200) and W(201) are forced idle
+    assert valid[196 + 9] == 1 and valid[202 + 9] == 1
+    assert valid[197 + 9:201 + 10] == [0] * 5
+
+
+def test_state_write_timing():
+    requests = [(100, CTRL, 0x0), (120, TRIM_BASE + 4, 0x90)]
+    base, plain = gap_lane(requests=requests, edges=140)
+    lane, trace = gap_lane(requests=requests + [(110, OFFSET_BASE + 1, 0x00800000)], edges=140)
+    assert base.cal.trim[4] == 0x90 and lane.cal.offset[1] == 0x00800000
+
+    # trim: access at edge 123, on adc_trim after edge 124
+    assert [out.adc_trim[4] for out, _ in trace[122:126]] == [128, 128, 0x90, 0x90]
+
+    # offset: access at edge 113, used from W(110), which is on out_data after edge 119
+    for line in range(100, 130):
+        word = trace[line - 9][0].adc_index
+        for y, x, j in zip(trace[line][0].out_data, plain[line][0].out_data, word):
+            assert (y != x) == (line >= 119 and j == 1), line
+
+
+def test_gaps_scenario_covers_window_edges():
+    trace = vectors.run_scenario(vectors.SCENARIOS["gaps"])
+    events = outcomes(trace.model)
+    # enable gaps at t+24, t+25, t+1 and in a long disable; CTRL writes at t+24 and t+25
+    for expected in [(192, "drop"), (250, "commit"), (391, "drop"), (473, "commit"), (573, "drop"),
+                     (645, "drop")]:
+        assert expected in events
+    assert not any(234 < edge < 281 for edge, kind in trace.model.events if kind == "block")
+    writes = [line for line, op, _, _ in vectors.SCENARIOS["gaps"].events if op == vectors.OP_WRITE]
+    assert min(b - a for a, b in zip(writes, writes[1:])) >= 14
+
+
 def test_registers():
     lane = Lane(5, 4)
     assert lane.read(INFO) == 5 | (4 << 8)
@@ -292,7 +400,8 @@ def test_committed_vectors_are_current(name):
     assert read_hex(directory / "adc_trim.hex") == trace.adc_trim
     first_line = (directory / "out_valid.hex").read_text().splitlines()[0]
     assert first_line.startswith("// generated by: python3 model vectors")
-    assert trace.out_valid[:9] == [0] * 9 and all(trace.out_valid[9:])
+    assert trace.out_valid[:9] == [0] * 9
+    assert all(trace.out_valid[9:]) == (not vectors.SCENARIOS[name].events)
     for n in (0, 100, 1000):
         word = unpack_index(trace.adc_index[n])
         ports = unpack_ports(trace.adc_data[n + 3], 10)

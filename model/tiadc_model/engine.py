@@ -145,7 +145,7 @@ def engine_pass(state, acc, step, observed, offset_on=True, gain_on=True, skew_o
     """
     new = state.copy()
     shift = 19 - step - log2(observed)
-    assert 0 <= shift <= 11
+    assert 0 <= shift <= 9
 
     if offset_on:
         new.offset = [saturate(o + (e << shift), STATE_BITS)

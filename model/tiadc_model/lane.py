@@ -29,6 +29,20 @@ DB_RESET    = 0x1000
 INPUT_DELAY = 4
 OUT_DELAY   = 9
 
+# a word on out_data after edge t is accumulated at edge t+4
+ESTIMATE_DELAY = 4
+
+# engine, in edges after the accumulation edge A of a block's last word
+PASS_WINDOW    = 24
+COMMIT_DELAY   = D_COMMIT - ESTIMATE_DELAY
+
+# register request raised after edge k: synchroniser, access at edge k+3
+REQUEST_DELAY  = 3
+
+# the model's states trail the lane's registers: offset and gain by 2 edges, trims by 1
+STATE_LAG      = 2
+TRIM_LAG       = 1
+
 
 @dataclass
 class LaneOutputs:
@@ -78,7 +92,7 @@ class Lane:
         self.edge_count = 0
 
         self.index = list(ALL_IDLE)
-        self.index_history = deque([list(ALL_IDLE)] * (INPUT_DELAY + 1), maxlen=INPUT_DELAY + 1)
+        self.index_history = deque([(list(ALL_IDLE), 0)] * (INPUT_DELAY + 1), maxlen=INPUT_DELAY + 1)
         self.stage = [None] * 6
         self.out_data = [0] * SLOTS
         self.out_valid = 0
@@ -86,33 +100,38 @@ class Lane:
 
         self.acc = Accumulators()
         self.previous_word = None
+        self.estimate_line = deque([(0, None, None, None)] * (ESTIMATE_DELAY - 1),
+                                   maxlen=ESTIMATE_DELAY)
+        self.running = None
         self.pending = None
+        self.events = []
+        self.requests = []
+        self.state_writes = []
 
     @property
     def cal_enable(self):
         return self.ctrl & 1
 
-    def abandon(self):
-        self.acc = Accumulators()
-        self.pending = None
-        self.cal.skew_sum = [0] * SUBADCS
-        self.cal.skew_blocks_seen = 0
+    def request(self, address, data):
+        """Register write whose request rises after the last edge run."""
+        self.requests.append((self.edge_count - 1 + REQUEST_DELAY, address, data & 0xFFFFFFFF))
 
     def write(self, address, data):
+        """Register write between edges, taking effect at once."""
         data &= 0xFFFFFFFF
         if address == CTRL:
             self.ctrl = data & 0xF
-            if not self.cal_enable:
-                self.abandon()
         elif address == STEP:
             self.step_shift = min(max(data & 0x1F, engine.STEP_MIN), engine.STEP_MAX)
         elif address == SKEW_BLOCKS:
             self.skew_blocks = max(data & 0xFF, 1)
         elif address == SKEW_DB:
             self.skew_dead_band = data & 0xFFFFFF
-        elif self.cal_enable:
-            return
-        elif OFFSET_BASE <= address < OFFSET_BASE + SUBADCS:
+        elif not self.cal_enable:
+            self.set_state(address, data)
+
+    def set_state(self, address, data):
+        if OFFSET_BASE <= address < OFFSET_BASE + SUBADCS:
             self.cal.offset[address - OFFSET_BASE] = from_state_word(data)
         elif GAIN_BASE <= address < GAIN_BASE + SUBADCS:
             self.cal.gain[address - GAIN_BASE] = from_state_word(data)
@@ -158,47 +177,47 @@ class Lane:
         # datapath registers, each from the previous stage's old value
         stage = self.stage
         new_stage = [None] * 6
-        new_stage[0] = (self.index_history[-INPUT_DELAY], list(adc_data))
+        word, valid = self.index_history[-INPUT_DELAY]
+        new_stage[0] = (word, valid, list(adc_data))
         if stage[0] is not None:
-            word, ports = stage[0]
-            new_stage[1] = (word, [ports[j] if j != NO_SAMPLE else 0 for j in word])
+            word, valid, ports = stage[0]
+            new_stage[1] = (word, valid, [ports[j] if j != NO_SAMPLE else 0 for j in word])
         if stage[1] is not None:
-            word, samples = stage[1]
+            word, valid, samples = stage[1]
             difference = [x - (offsets[j] if j != NO_SAMPLE else 0) for x, j in zip(samples, word)]
             trims = [gains[j] if j != NO_SAMPLE else 0 for j in word]
-            new_stage[2] = (word, difference, trims)
+            new_stage[2] = (word, valid, difference, trims)
         if stage[2] is not None:
-            word, difference, trims = stage[2]
-            new_stage[3] = (word, difference, [d * t for d, t in zip(difference, trims)])
+            word, valid, difference, trims = stage[2]
+            new_stage[3] = (word, valid, difference, [d * t for d, t in zip(difference, trims)])
         if stage[3] is not None:
-            word, difference, products = stage[3]
-            new_stage[4] = (word, [d + ((p + 512) >> 10) for d, p in zip(difference, products)])
+            word, valid, difference, products = stage[3]
+            new_stage[4] = (word, valid, [d + ((p + 512) >> 10) for d, p in zip(difference, products)])
         if stage[4] is not None:
-            word, values = stage[4]
-            new_stage[5] = (word, [engine.saturate(v, 12) for v in values])
+            word, valid, values = stage[4]
+            new_stage[5] = (word, valid, [engine.saturate(v, 12) for v in values])
 
-        # estimator takes the word on out_data before this edge
-        if self.out_valid and self.cal_enable and not forced:
-            engine.accumulate(self.acc, self.out_data, self.out_index, self.observed,
-                              self.previous_word)
-            if self.acc.words == BLOCK_WORDS:
-                new_cal = engine.engine_pass(
-                    self.cal, self.acc, self.step_shift, self.observed,
-                    offset_on=bool(self.ctrl & 2), gain_on=bool(self.ctrl & 4),
-                    skew_on=bool(self.ctrl & 8), skew_blocks=self.skew_blocks,
-                    skew_dead_band=self.skew_dead_band)
-                self.pending = (edge - 1 + D_COMMIT, new_cal)
-                self.acc = Accumulators()
-        self.previous_word = ((self.out_data[7], self.out_index[7]) if self.out_valid else None)
+        # a switch drops the words whose results would arrive on the new clock
+        if switching:
+            for age in range(1, INPUT_DELAY):
+                self.index_history[-age] = (self.index_history[-age][0], 0)
+
+        self.estimate(edge)
 
         # commit
         if self.pending is not None and self.pending[0] == edge:
             self.cal = self.pending[1]
             self.pending = None
             self.commits += 1
+            self.events.append((edge, "commit"))
 
-        if forced:
-            self.abandon()
+        # register requests and delayed state writes
+        for request in [r for r in self.requests if r[0] == edge]:
+            self.requests.remove(request)
+            self.access(edge, request[1], request[2])
+        for write in [w for w in self.state_writes if w[0] == edge]:
+            self.state_writes.remove(write)
+            self.set_state(write[1], write[2])
 
         # selector
         if forced:
@@ -206,18 +225,62 @@ class Lane:
             self.index = list(ALL_IDLE)
         else:
             self.index = self.selector.next_word()
-        self.index_history.append(self.index)
+        self.index_history.append((self.index, int(not forced)))
         self.enabled = int(bool(enable))
 
         # output register
         self.stage = new_stage
         if new_stage[5] is not None:
-            word, values = new_stage[5]
+            word, valid, values = new_stage[5]
             self.out_data = values
             self.out_index = word
-            self.out_valid = int(word[0] != NO_SAMPLE)
+            self.out_valid = valid
         self.edge_count += 1
         return self.outputs()
 
     def outputs(self):
         return LaneOutputs(list(self.index), list(self.cal.trim), list(self.out_data), self.out_valid)
+
+    # ------------------------------------------------------------------------
+    # Estimator and engine control
+    # ------------------------------------------------------------------------
+
+    def estimate(self, edge):
+        """Accumulate the word that was on out_data after edge - 4."""
+        previous = self.previous_word
+        self.previous_word = (self.out_data[7], self.out_index[7]) if self.out_valid else None
+        self.estimate_line.append((self.out_valid, list(self.out_data), list(self.out_index), previous))
+        valid, samples, indices, previous = self.estimate_line[0]
+
+        # an invalid word or cal_enable = 0 discards the partial block and the pass in flight
+        gap = not (valid and self.cal_enable)
+        if self.running is not None:
+            start, new_cal = self.running
+            if gap:
+                self.running = None
+                self.events.append((edge, "drop"))
+            elif edge == start + PASS_WINDOW:
+                self.running = None
+                self.pending = (start + COMMIT_DELAY, new_cal)
+        if gap:
+            self.acc = Accumulators()
+            return
+
+        engine.accumulate(self.acc, samples, indices, self.observed, previous)
+        if self.acc.words == BLOCK_WORDS:
+            new_cal = engine.engine_pass(
+                self.cal, self.acc, self.step_shift, self.observed,
+                offset_on=bool(self.ctrl & 2), gain_on=bool(self.ctrl & 4),
+                skew_on=bool(self.ctrl & 8), skew_blocks=self.skew_blocks,
+                skew_dead_band=self.skew_dead_band)
+            self.running = (edge, new_cal)
+            self.acc = Accumulators()
+            self.events.append((edge, "block"))
+
+    def access(self, edge, address, data):
+        """Register access at this edge; state writes reach the model's states later."""
+        if address < OFFSET_BASE:
+            self.write(address, data)
+        elif not self.cal_enable:
+            lag = TRIM_LAG if address >= TRIM_BASE else STATE_LAG
+            self.state_writes.append((edge + lag, address, data))

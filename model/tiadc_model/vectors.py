@@ -2,6 +2,7 @@
 # vectors.py  Lane testbench vectors from the cycle-exact model
 # ----------------------------------------------------------------------------
 
+from collections import deque
 from dataclasses import dataclass, field
 from pathlib import Path
 
@@ -14,6 +15,10 @@ TAIL_LINES = 256
 OP_END     = 0
 OP_WRITE   = 1
 OP_READ    = 2
+OP_ENABLE  = 3
+
+# enable driven after edge k is seen by the selector at edge k+3
+ENABLE_DELAY = 3
 
 
 @dataclass
@@ -25,6 +30,7 @@ class Scenario:
     converter: dict
     setup: list = field(default_factory=list)
     idle_seed: int = 7
+    events: list = field(default_factory=list)
 
 
 def write(address, data):
@@ -33,6 +39,22 @@ def write(address, data):
 
 def read(address):
     return (OP_READ, address, None)
+
+
+def at(line, op, address=0, data=0):
+    """Event driven after edge line: a register write request or the enable level."""
+    return (line, op, address, data & 0xFFFFFFFF)
+
+
+def gap_words(first, count=1):
+    """Enable low long enough to leave out_data lines first..first+count-1 invalid."""
+    line = first - ENABLE_DELAY - lanemod.OUT_DELAY
+    return [at(line, OP_ENABLE, 0, 0), at(line + count, OP_ENABLE, 0, 1)]
+
+
+def calibration(first, on):
+    """CTRL write that starts or stops accumulation with the word on out_data line first."""
+    return [at(first, OP_WRITE, lanemod.CTRL, 0xF if on else 0xE)]
 
 
 SCENARIOS = {
@@ -69,6 +91,21 @@ SCENARIOS = {
                        seed=13),
         setup=[read(lanemod.INFO), read(lanemod.STEP), read(lanemod.CTRL),
                read(lanemod.SKEW_BLOCKS), read(lanemod.SKEW_DB), read(lanemod.TRIM_BASE + 9)]),
+    "gaps": Scenario(
+        name="gaps", lane_id=6, observed=8, check_lines=1100,
+        converter=dict(amplitude=1700.0, frequency=0.1618, phase=0.7, noise=0.7,
+                       offset=[-6.0, 11.0, 0.0, -3.0, 7.0, 0.0, 5.0, -12.0, 0.0, 2.0],
+                       gain=[0.006, -0.01, 0.0, 0.0, 0.004, 0.009, 0.0, -0.006, 0.0, 0.0],
+                       skew=[0.02, 0.0, -0.02, 0.0, 0.0, 0.015, 0.0, 0.0, -0.015, 0.0],
+                       seed=14),
+        setup=[write(lanemod.CTRL, 0x0), write(lanemod.STEP, 8), write(lanemod.SKEW_BLOCKS, 2),
+               write(lanemod.SKEW_DB, 0x300), write(lanemod.CTRL, 0xF)],
+        events=gap_words(132) + gap_words(188) + gap_words(245)
+        + calibration(307, 0) + calibration(332, 1) + calibration(387, 0) + calibration(412, 1)
+        + calibration(468, 0) + [at(482, OP_WRITE, lanemod.OFFSET_BASE + 4, 0x00A00000),
+                                 at(502, OP_WRITE, lanemod.TRIM_BASE + 2, 0x86)]
+        + calibration(522, 1) + gap_words(569, 40) + [at(572, OP_WRITE, lanemod.STEP, 9)]
+        + gap_words(641)),
 }
 
 
@@ -81,6 +118,7 @@ class Trace:
     out_data: list
     out_valid: list
     commits: list
+    model: object = None
 
 
 def snapshot(model, edge):
@@ -101,13 +139,22 @@ def run_scenario(scenario, lines=None):
             cfg.append((op, address, model.read(address)))
 
     ports = ConverterPorts(Converter(**scenario.converter), seed=scenario.idle_seed)
-    trace = Trace(cfg, [], [], [], [], [], [snapshot(model, 0)])
+    trace = Trace(cfg, [], [], [], [], [], [snapshot(model, 0)], model)
     driven = [0] * 10
+    enable = 1
+    enable_line = deque([1] * ENABLE_DELAY, maxlen=ENABLE_DELAY)
+    events = sorted(scenario.events)
     for edge in range(lines):
         commits = model.commits
-        out = model.edge(driven)
+        out = model.edge(driven, enable=enable_line[0])
         if model.commits != commits:
             trace.commits.append(snapshot(model, edge))
+        for line, op, address, data in events:
+            if line == edge and op == OP_WRITE:
+                model.request(address, data)
+            elif line == edge and op == OP_ENABLE:
+                enable = data & 1
+        enable_line.append(enable)
         ports.observe(edge, out.adc_index, out.adc_trim)
         driven = ports.drive(edge)
         trace.adc_data.append(pack_ports(driven))
@@ -132,8 +179,11 @@ def write_scenario(scenario, directory, command):
 
     lines = len(trace.adc_data)
     config = [scenario.check_lines, lines, scenario.lane_id, scenario.observed, len(trace.cfg),
-              len(trace.commits) - 1, 0, 0]
+              len(trace.commits) - 1, len(scenario.events), 0]
     dump("config.hex", config, 8)
+    if scenario.events:
+        dump("events.hex", [(line << 44) | (op << 40) | (address << 32) | data
+                            for line, op, address, data in sorted(scenario.events)] + [OP_END << 40], 16)
     dump("cfg.hex", [(op << 40) | (address << 32) | data for op, address, data in trace.cfg]
          + [OP_END << 40], 11)
     dump("adc_data.hex", trace.adc_data, 30)
