@@ -163,11 +163,13 @@
       "+test=rate",
       "+test=handshake_lane",
       "+test=handshake_dsp",
+      "+test=reset_pulse",
       "+test=fifo_drift",
       "+test=fifo_slip",
       "+test=capture_oneshot",
       "+test=capture_continuous"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/tiadc_model/fifo.py",

@@ -1,0 +1,1429 @@
+// ----------------------------------------------------------------------------
+// top_tb.sv  Self-checking testbench of tiadc_top
+// ----------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module top_tb;
+
+  // ---------------------------------------------------------------------------
+  // Register map
+  // ---------------------------------------------------------------------------
+  localparam logic [15:0] ID          = 16'h0000;
+  localparam logic [15:0] CTRL        = 16'h0004;
+  localparam logic [15:0] ALIGN       = 16'h0008;
+  localparam logic [15:0] STATUS      = 16'h000C;
+  localparam logic [15:0] IRQ_EN      = 16'h0010;
+  localparam logic [15:0] IRQ_STATUS  = 16'h0014;
+  localparam logic [15:0] CAP_CTRL    = 16'h0020;
+  localparam logic [15:0] CAP_STATUS  = 16'h0024;
+  localparam logic [15:0] CAP_ADDR    = 16'h0028;
+  localparam logic [15:0] CAP_DATA    = 16'h002C;
+
+  localparam logic [31:0] ID_VALUE    = 32'h7ADC0001;
+  localparam logic [31:0] RATE_LO     = 32'h0000_0100;
+  localparam logic [31:0] CAP_CONT    = 32'h0000_0100;
+  localparam logic [31:0] CAP_ARM     = 32'h0001_0000;
+  localparam logic [31:0] CAP_TRIGGER = 32'h0002_0000;
+
+  // lane registers (word addresses)
+  localparam int L_CTRL        = 6'h00;
+  localparam int L_STEP        = 6'h01;
+  localparam int L_SKEW_BLOCKS = 6'h02;
+  localparam int L_SKEW_DB     = 6'h03;
+  localparam int L_STATUS      = 6'h04;
+  localparam int L_INFO        = 6'h05;
+  localparam int L_OFFSET      = 6'h10;
+  localparam int L_GAIN        = 6'h20;
+  localparam int L_TRIM        = 6'h30;
+
+  function automatic logic [15:0] lane_address(input int lane, input int register);
+    return 16'h1000 + 16'(lane * 16'h100) + 16'(register * 4);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+  // Every edge is placed at the phase plus a whole number of half periods, so
+  // clocks of equal period stay locked for the whole run. A lane's adjustment
+  // is added to each of its high-rate half periods, to drift its phase or to
+  // give it a period offset.
+  real         period_hi_ns   = 0.88889;
+  real         half_hi_ns;
+  real         half_lo_ns;
+  real         pclk_half_ns   = 5.0;
+  real         lane_phase_ns  [8];
+  int          lane_adjust_ps [8];
+  real         dsp_phase_ns;
+  bit          clocks_go      = 1'b0;
+
+  logic [7:0]  adc_clk_hi     = '0;
+  logic [7:0]  adc_clk_lo     = '0;
+  logic        dsp_clk_hi     = 1'b0;
+  logic        dsp_clk_lo     = 1'b0;
+  logic        pclk           = 1'b0;
+  logic        scan_clk       = 1'b0;
+
+  for (genvar i = 0; i < 8; i++) begin : g_clock
+    initial begin
+      wait (clocks_go);
+      #(lane_phase_ns[i]);
+      forever begin
+        #(half_hi_ns + 0.001 * lane_adjust_ps[i]);
+        adc_clk_hi[i] = ~adc_clk_hi[i];
+      end
+    end
+
+    initial begin
+      wait (clocks_go);
+      #(0.1 + 1.5 * lane_phase_ns[i]);
+      forever begin
+        #(half_lo_ns);
+        adc_clk_lo[i] = ~adc_clk_lo[i];
+      end
+    end
+  end
+
+  initial begin
+    wait (clocks_go);
+    #(dsp_phase_ns);
+    forever begin
+      #(half_hi_ns);
+      dsp_clk_hi = ~dsp_clk_hi;
+    end
+  end
+
+  initial begin
+    wait (clocks_go);
+    #(0.2 + 1.5 * dsp_phase_ns);
+    forever begin
+      #(half_lo_ns);
+      dsp_clk_lo = ~dsp_clk_lo;
+    end
+  end
+
+  initial begin
+    wait (clocks_go);
+    #(1.0);
+    forever begin
+      #(pclk_half_ns);
+      pclk     = ~pclk;
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Design
+  // ---------------------------------------------------------------------------
+  // Resets start high and fall after time 0, so every asynchronous reset
+  // sees an edge in a two-state simulation too.
+  logic [7:0]   adc_rst_n = '1;
+  logic         dsp_rst_n = 1'b1;
+  logic         presetn   = 1'b1;
+  logic [119:0] adc_data  [8];
+  logic [31:0]  adc_index [8];
+  logic [79:0]  adc_trim  [8];
+  logic [767:0] dsp_data;
+  logic [7:0]   dsp_valid;
+  logic         psel;
+  logic         penable;
+  logic         pwrite;
+  logic [15:0]  paddr;
+  logic [31:0]  pwdata;
+  logic [31:0]  prdata;
+  logic         pready;
+  logic         pslverr;
+  logic         irq;
+  logic [35:0]  scan_out;
+
+  tiadc_top dut (
+    .adc0_clk_hi (adc_clk_hi[0]),
+    .adc0_clk_lo (adc_clk_lo[0]),
+    .adc0_data   (adc_data[0]),
+    .adc0_index  (adc_index[0]),
+    .adc0_trim   (adc_trim[0]),
+    .adc1_clk_hi (adc_clk_hi[1]),
+    .adc1_clk_lo (adc_clk_lo[1]),
+    .adc1_data   (adc_data[1]),
+    .adc1_index  (adc_index[1]),
+    .adc1_trim   (adc_trim[1]),
+    .adc2_clk_hi (adc_clk_hi[2]),
+    .adc2_clk_lo (adc_clk_lo[2]),
+    .adc2_data   (adc_data[2]),
+    .adc2_index  (adc_index[2]),
+    .adc2_trim   (adc_trim[2]),
+    .adc3_clk_hi (adc_clk_hi[3]),
+    .adc3_clk_lo (adc_clk_lo[3]),
+    .adc3_data   (adc_data[3]),
+    .adc3_index  (adc_index[3]),
+    .adc3_trim   (adc_trim[3]),
+    .adc4_clk_hi (adc_clk_hi[4]),
+    .adc4_clk_lo (adc_clk_lo[4]),
+    .adc4_data   (adc_data[4]),
+    .adc4_index  (adc_index[4]),
+    .adc4_trim   (adc_trim[4]),
+    .adc5_clk_hi (adc_clk_hi[5]),
+    .adc5_clk_lo (adc_clk_lo[5]),
+    .adc5_data   (adc_data[5]),
+    .adc5_index  (adc_index[5]),
+    .adc5_trim   (adc_trim[5]),
+    .adc6_clk_hi (adc_clk_hi[6]),
+    .adc6_clk_lo (adc_clk_lo[6]),
+    .adc6_data   (adc_data[6]),
+    .adc6_index  (adc_index[6]),
+    .adc6_trim   (adc_trim[6]),
+    .adc7_clk_hi (adc_clk_hi[7]),
+    .adc7_clk_lo (adc_clk_lo[7]),
+    .adc7_data   (adc_data[7]),
+    .adc7_index  (adc_index[7]),
+    .adc7_trim   (adc_trim[7]),
+    .adc_rst_n   (adc_rst_n),
+    .dsp_clk_hi  (dsp_clk_hi),
+    .dsp_clk_lo  (dsp_clk_lo),
+    .dsp_rst_n   (dsp_rst_n),
+    .dsp_data    (dsp_data),
+    .dsp_valid   (dsp_valid),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .psel        (psel),
+    .penable     (penable),
+    .pwrite      (pwrite),
+    .paddr       (paddr),
+    .pwdata      (pwdata),
+    .prdata      (prdata),
+    .pready      (pready),
+    .pslverr     (pslverr),
+    .irq         (irq),
+    .scan_clk    (scan_clk),
+    .test_mode   (1'b0),
+    .scan_en     (1'b0),
+    .scan_in     (36'h0),
+    .scan_out    (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Converters and checkers
+  // ---------------------------------------------------------------------------
+  // rate_lo_request is the rate the bench has asked of the top; the converter
+  // models follow it only once the lane has gone quiet. dsp_rate_lo selects
+  // the DSP clock at which the bus is sampled, and dsp_loose admits a held
+  // bus word while the DSP clock switches.
+  logic          rate_lo_request = 1'b0;
+  logic          dsp_rate_lo     = 1'b0;
+  logic          dsp_loose       = 1'b0;
+  logic          armed           = 1'b0;
+
+  logic [7:0]    converter_lo;
+  int            converter_violations [8];
+  int unsigned   lane_produced [8];
+  int unsigned   lane_checked  [8];
+  int unsigned   lane_gaps     [8];
+  int unsigned   lane_resyncs  [8];
+  int unsigned   lane_skipped  [8];
+  int unsigned   lane_errors   [8];
+  longint        lane_latency  [8];
+
+  for (genvar i = 0; i < 8; i++) begin : g_lane
+    converter_model #(
+      .LANE (i)
+    ) u_converter (
+      .clk_hi          (adc_clk_hi[i]),
+      .clk_lo          (adc_clk_lo[i]),
+      .rate_lo         (rate_lo_request),
+      .adc_index       (adc_index[i]),
+      .adc_trim        (adc_trim[i]),
+      .adc_data        (adc_data[i]),
+      .result_valid    (),
+      .result_stamp_ps (),
+      .rate_now        (converter_lo[i]),
+      .violations      (converter_violations[i]),
+      .words_read      (),
+      .real_words      ()
+    );
+
+    // A slow sine below a quarter of full scale, with noise, leaves the
+    // calibration loops at an applied offset of 0 and a gain trim of 0 or -1,
+    // both exact for such samples, so every bus word equals the converter's.
+    initial begin
+      #(0.001);
+      u_converter.set_signal(480.0, 0.0113 + 0.0017 * i, 0.0, 12.0);
+    end
+
+    top_lane_checker #(
+      .LANE (i)
+    ) u_checker (
+      .clk_hi      (adc_clk_hi[i]),
+      .clk_lo      (adc_clk_lo[i]),
+      .half_hi_ns  (half_hi_ns),
+      .half_lo_ns  (half_lo_ns),
+      .source_lo   (converter_lo[i]),
+      .adc_index   (adc_index[i]),
+      .adc_data    (adc_data[i]),
+      .dsp_clk_hi  (dsp_clk_hi),
+      .dsp_clk_lo  (dsp_clk_lo),
+      .dsp_rate_lo (dsp_rate_lo),
+      .dsp_loose   (dsp_loose),
+      .armed       (armed),
+      .dsp_data    (dsp_data[96*i +: 96]),
+      .dsp_valid   (dsp_valid[i]),
+      .produced    (lane_produced[i]),
+      .checked     (lane_checked[i]),
+      .gaps        (lane_gaps[i]),
+      .resyncs     (lane_resyncs[i]),
+      .skipped     (lane_skipped[i]),
+      .errors      (lane_errors[i]),
+      .latency_ps  (lane_latency[i])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // APB requester
+  // ---------------------------------------------------------------------------
+  top_apb_master apb (
+    .pclk    (pclk),
+    .presetn (presetn),
+    .psel    (psel),
+    .penable (penable),
+    .pwrite  (pwrite),
+    .paddr   (paddr),
+    .pwdata  (pwdata),
+    .prdata  (prdata),
+    .pready  (pready),
+    .pslverr (pslverr)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Capture history
+  // ---------------------------------------------------------------------------
+  // Every bus cycle with both chosen lanes valid, as the capture sees it
+  localparam int HISTORY = 4096;
+
+  int            capture_lane_a = 0;
+  int            capture_lane_b = 1;
+  logic [191:0]  history_word [HISTORY];
+  realtime       history_time [HISTORY];
+  int            history_count = 0;
+
+  task automatic history_sample();
+    if (!armed || dsp_loose)
+      return;
+    if (dsp_valid[capture_lane_a] === 1'b1 && dsp_valid[capture_lane_b] === 1'b1) begin
+      history_word[history_count % HISTORY] = {dsp_data[96*capture_lane_b +: 96], dsp_data[96*capture_lane_a +: 96]};
+      history_time[history_count % HISTORY] = $realtime;
+      history_count++;
+    end
+  endtask
+
+  always @(negedge dsp_clk_hi) if (!dsp_rate_lo) history_sample();
+  always @(negedge dsp_clk_lo) if (dsp_rate_lo)  history_sample();
+
+  // ---------------------------------------------------------------------------
+  // Bus statistics
+  // ---------------------------------------------------------------------------
+  longint        dsp_cycles    = 0;
+  longint        bus_samples   = 0;
+
+  always @(negedge dsp_clk_hi) begin
+    if (!dsp_rate_lo) begin
+      dsp_cycles++;
+      if (armed && !$isunknown(dsp_valid))
+        bus_samples += 8 * $countones(dsp_valid);
+    end
+  end
+
+  always @(negedge dsp_clk_lo) begin
+    if (dsp_rate_lo) begin
+      dsp_cycles++;
+      if (armed && !$isunknown(dsp_valid))
+        bus_samples += 8 * $countones(dsp_valid);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Watches
+  // ---------------------------------------------------------------------------
+  // quiet_lanes: dsp_valid of these lanes must stay low (lane held in reset)
+  // irq_forbidden: the interrupt must not rise
+  logic [7:0]    quiet_lanes   = '0;
+  bit            irq_forbidden = 1'b0;
+  int            failures      = 0;
+
+  always @(negedge dsp_clk_hi) begin
+    if (armed && (dsp_valid & quiet_lanes) != 0)
+      fail($sformatf("dsp_valid %b while lanes %b are in reset", dsp_valid, quiet_lanes));
+  end
+
+  always @(posedge irq) begin
+    if (irq_forbidden)
+      fail("irq rose with no FIFO error expected");
+  end
+
+  always @(negedge pclk) begin
+    if (armed && presetn && $isunknown(irq))
+      fail("irq unknown");
+  end
+
+  // ---------------------------------------------------------------------------
+  // Common steps
+  // ---------------------------------------------------------------------------
+  task automatic fail(input string message);
+    failures++;
+    if (failures <= 20)
+      $display("BENCH FAIL %s (at %0.3f ns)", message, $realtime);
+    $error("%s", message);
+  endtask
+
+  task automatic check(input bit condition, input string message);
+    if (!condition)
+      fail(message);
+  endtask
+
+  task automatic dsp_wait(input int cycles);
+    repeat (cycles) begin
+      if (dsp_rate_lo)
+        @(negedge dsp_clk_lo);
+      else
+        @(negedge dsp_clk_hi);
+    end
+  endtask
+
+  task automatic pclk_wait(input int cycles);
+    repeat (cycles) @(negedge pclk);
+  endtask
+
+  task automatic wait_valid(input logic [7:0] mask, input int timeout_cycles, input string what);
+    int waited;
+    waited = 0;
+    while ((dsp_valid & mask) !== mask) begin
+      dsp_wait(1);
+      waited++;
+      if (waited > timeout_cycles) begin
+        fail($sformatf("%s: dsp_valid %b never covered %b", what, dsp_valid, mask));
+        return;
+      end
+    end
+  endtask
+
+  // Every lane in the mask must show dsp_valid low at least once
+  task automatic wait_invalid(input logic [7:0] mask, input int timeout_cycles, input string what);
+    logic [7:0] seen;
+    int         waited;
+    seen   = '0;
+    waited = 0;
+    while ((seen & mask) != mask) begin
+      seen |= ~dsp_valid;
+      if ((seen & mask) == mask)
+        break;
+      dsp_wait(1);
+      waited++;
+      if (waited > timeout_cycles) begin
+        fail($sformatf("%s: dsp_valid never fell on lanes %b", what, mask & ~seen));
+        return;
+      end
+    end
+  endtask
+
+  int unsigned gap_mark [8];
+
+  task automatic mark_gaps();
+    for (int i = 0; i < 8; i++)
+      gap_mark[i] = lane_gaps[i];
+  endtask
+
+  task automatic expect_gaps(input logic [7:0] mask, input int count, input string what);
+    for (int i = 0; i < 8; i++) begin
+      if (mask[i] && lane_gaps[i] != gap_mark[i] + count)
+        fail($sformatf("%s: lane %0d had %0d gaps in dsp_valid, expected %0d", what, i, lane_gaps[i] - gap_mark[i], count));
+    end
+  endtask
+
+  // Each lane in the mask must have delivered new checked words
+  int unsigned checked_mark [8];
+
+  task automatic mark_checked();
+    for (int i = 0; i < 8; i++)
+      checked_mark[i] = lane_checked[i];
+  endtask
+
+  task automatic expect_progress(input logic [7:0] mask, input int minimum, input string what);
+    for (int i = 0; i < 8; i++) begin
+      if (mask[i] && lane_checked[i] < checked_mark[i] + minimum)
+        fail($sformatf("%s: lane %0d delivered %0d checked words, expected at least %0d", what, i, lane_checked[i] - checked_mark[i], minimum));
+    end
+  endtask
+
+  // Lane register access that may meet the lane in reset: retried until OKAY
+  task automatic wait_lane_ready(input int lane, input int tries);
+    logic [31:0] data;
+    bit          error;
+    for (int k = 0; k < tries; k++) begin
+      apb.read(lane_address(lane, L_INFO), data, error);
+      if (!error) begin
+        check(data[2:0] == 3'(lane), $sformatf("lane %0d INFO lane_id %0d", lane, data[2:0]));
+        return;
+      end
+    end
+    fail($sformatf("lane %0d still refuses access after %0d tries", lane, tries));
+  endtask
+
+  task automatic wait_dsp_ready(input int tries);
+    logic [31:0] data;
+    bit          error;
+    for (int k = 0; k < tries; k++) begin
+      apb.read(CTRL, data, error);
+      if (!error)
+        return;
+    end
+    fail($sformatf("DSP registers still refuse access after %0d tries", tries));
+  endtask
+
+  task automatic set_rate(input bit low, input logic [7:0] lanes);
+    rate_lo_request = low;
+    dsp_rate_lo     = low;
+    dsp_loose       = 1'b1;
+    fork
+      apb.write_ok(CTRL, (low ? RATE_LO : 32'h0) | 32'(lanes));
+      wait_invalid(lanes, 400, "rate switch");
+    join
+    wait_valid(lanes, 600, "realignment after the rate switch");
+    dsp_wait(8);
+    dsp_loose = 1'b0;
+  endtask
+
+  // Resets, then the chosen lanes out of reset and enabled at the high rate
+  task automatic bring_up(input logic [7:0] lanes, input logic [7:0] enabled);
+    #(0.01);
+    adc_rst_n = '0;
+    dsp_rst_n = 1'b0;
+    presetn   = 1'b0;
+    clocks_go = 1'b1;
+    #(25.0);
+    @(negedge pclk);
+    presetn   = 1'b1;
+    dsp_rst_n = 1'b1;
+    adc_rst_n = lanes;
+    pclk_wait(3);
+    armed = 1'b1;
+    if (enabled != 0) begin
+      apb.write_ok(CTRL, 32'(enabled));
+      wait_valid(enabled, 300, "first alignment");
+    end
+  endtask
+
+  task automatic finish_run(input string name);
+    int unsigned lane_faults;
+    lane_faults = 0;
+    for (int i = 0; i < 8; i++)
+      lane_faults += lane_errors[i] + converter_violations[i];
+    $display("run %s: %0d DSP cycles, %0d bus words checked, %0d APB accesses (%0d PSLVERR), %0.1f ns",
+             name, dsp_cycles, lane_checked.sum(), apb.accesses, apb.errors, $realtime);
+    for (int i = 0; i < 8; i++)
+      $display("lane %0d: %0d words produced, %0d checked on the bus, %0d gaps, %0d restarts, %0d words skipped at restarts",
+               i, lane_produced[i], lane_checked[i], lane_gaps[i], lane_resyncs[i], lane_skipped[i]);
+    $display("FIGURE cycles %0d", dsp_cycles);
+    if (failures == 0 && lane_faults == 0 && apb.failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d bench failures, %0d bus word faults, %0d APB failures", name, failures, lane_faults, apb.failures);
+    end
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Capture readback
+  // ---------------------------------------------------------------------------
+  task automatic read_capture(input int word, input int count, output logic [191:0] words [$]);
+    logic [31:0]  data;
+    logic [191:0] assembled;
+    words.delete();
+    apb.write_ok(CAP_ADDR, 32'(word));
+    for (int w = 0; w < count; w++) begin
+      for (int part = 0; part < 6; part++) begin
+        apb.read_ok(CAP_DATA, data);
+        assembled[32*part +: 32] = data;
+      end
+      words.push_back(assembled);
+    end
+  endtask
+
+  function automatic int history_find(input logic [191:0] word);
+    int first;
+    first = (history_count > HISTORY) ? history_count - HISTORY : 0;
+    for (int k = history_count - 1; k >= first; k--)
+      if (history_word[k % HISTORY] == word)
+        return k;
+    return -1;
+  endfunction
+
+  // Oldest and newest captured words (and the one after the oldest) must be
+  // bus words the given distance apart, the oldest taken no earlier than
+  // start_ns and the newest no later than end_ns.
+  task automatic check_capture(input int oldest, input int count, input realtime start_ns, input realtime end_ns,
+                               input string what);
+    logic [191:0] words [$];
+    int           first;
+    int           second;
+    int           last;
+    read_capture(oldest, 2, words);
+    first  = history_find(words[0]);
+    second = history_find(words[1]);
+    read_capture((oldest + count - 1) % 1024, 1, words);
+    last   = history_find(words[0]);
+    if (first < 0 || last < 0 || (count > 1 && second < 0)) begin
+      fail($sformatf("%s: captured words not seen on the bus (oldest %0d, next %0d, newest %0d)", what, first, second, last));
+      return;
+    end
+    if (count > 1)
+      check(second == first + 1, $sformatf("%s: words %0d and %0d are bus words %0d and %0d", what, oldest, (oldest + 1) % 1024, first, second));
+    check(last == first + count - 1, $sformatf("%s: oldest and newest words are %0d bus words apart, expected %0d", what, last - first, count - 1));
+    check(history_time[first % HISTORY] >= start_ns, $sformatf("%s: oldest word from %0.3f ns, before %0.3f ns", what, history_time[first % HISTORY], start_ns));
+    check(history_time[last % HISTORY] <= end_ns + 4.0 * half_lo_ns, $sformatf("%s: newest word from %0.3f ns, after %0.3f ns", what, history_time[last % HISTORY], end_ns));
+  endtask
+
+  task automatic wait_capture_done(input int tries, output logic [31:0] status);
+    for (int k = 0; k < tries; k++) begin
+      apb.read_ok(CAP_STATUS, status);
+      if (status[1])
+        return;
+      dsp_wait(64);
+    end
+    fail($sformatf("capture not done, CAP_STATUS %08h", status));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: workload
+  // ---------------------------------------------------------------------------
+  // All lanes streaming at the high rate with a continuous capture running.
+  // The bus must carry 64 valid samples every DSP cycle, each word in order
+  // and equal to the converter's, with the same latency on every lane.
+  task automatic run_workload();
+    localparam int WINDOW = 1024;
+    longint        start_cycles;
+    longint        start_samples;
+    real           per_cycle;
+    realtime       start_ns;
+    realtime       end_ns;
+    longint        low;
+    longint        high;
+    logic [31:0]   data;
+
+    bring_up(8'hFF, 8'hFF);
+    capture_lane_a = 0;
+    capture_lane_b = 7;
+    apb.write_ok(CAP_CTRL, CAP_ARM | CAP_CONT | (7 << 4) | 0);
+    dsp_wait(32);
+    mark_gaps();
+    mark_checked();
+
+    start_ns      = $realtime;
+    start_cycles  = dsp_cycles;
+    start_samples = bus_samples;
+    dsp_wait(WINDOW);
+    end_ns        = $realtime;
+    per_cycle     = real'(bus_samples - start_samples) / real'(dsp_cycles - start_cycles);
+    if (per_cycle == 64.0)
+      $display("FIGURE samples_per_cycle 64");
+    else
+      $display("FIGURE samples_per_cycle %0.3f", per_cycle);
+    $display("FIGURE steady_start_ns %0.0f", start_ns);
+    $display("FIGURE steady_end_ns %0.0f", end_ns);
+    check(per_cycle == 64.0, $sformatf("bus carried %0.3f samples per DSP cycle, expected 64", per_cycle));
+    expect_gaps(8'hFF, 0, "workload");
+    expect_progress(8'hFF, WINDOW - 2, "workload");
+
+    low  = lane_latency[0];
+    high = lane_latency[0];
+    for (int i = 1; i < 8; i++) begin
+      low  = (lane_latency[i] < low)  ? lane_latency[i] : low;
+      high = (lane_latency[i] > high) ? lane_latency[i] : high;
+    end
+    $display("FIGURE latency_ps %0d", lane_latency[0]);
+    check(high - low <= 40, $sformatf("latency from converter sample to bus differs across lanes: %0d to %0d ps", low, high));
+
+    apb.read_expect(STATUS, 32'h0000_FF00, 32'h0001_FFFF);
+    apb.write_ok(CAP_CTRL, CAP_TRIGGER | CAP_CONT | (7 << 4) | 0);
+    wait_capture_done(4, data);
+    check(data[12:2] == 11'd1024, $sformatf("continuous capture over the workload counted %0d words", data[12:2]));
+    finish_run("workload");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: registers
+  // ---------------------------------------------------------------------------
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [15:0] unmapped [$] = '{16'h0018, 16'h001C, 16'h0030, 16'h0040, 16'h0100, 16'h0FFC,
+                                  16'h1800, 16'h1F00, 16'h2000, 16'h8000, 16'hFFFC};
+
+    bring_up(8'hFF, 8'h00);
+
+    // identity and reset values
+    apb.read_expect(ID,         ID_VALUE,     32'hFFFF_FFFF);
+    apb.read_expect(CTRL,       32'h0,        32'h0000_01FF);
+    apb.read_expect(STATUS,     32'h0,        32'h0001_00FF);
+    apb.read_expect(IRQ_EN,     32'h0,        32'h0000_0003);
+    apb.read_expect(IRQ_STATUS, 32'h0,        32'h0000_0003);
+    apb.read_expect(CAP_CTRL,   32'h0,        32'h0001_0177);
+    apb.read_expect(CAP_STATUS, 32'h0,        32'h03FF_1FFF);
+    apb.read_expect(CAP_ADDR,   32'h0,        32'h0000_1FFF);
+    check(irq === 1'b0, "irq set after reset");
+
+    // PCLK registers
+    apb.write_ok(IRQ_EN, 32'h3);
+    apb.read_expect(IRQ_EN, 32'h3, 32'h3);
+    apb.write_ok(IRQ_EN, 32'h0);
+    apb.write_ok(CAP_ADDR, 32'h0A5B);
+    apb.read_expect(CAP_ADDR, 32'h0A5B, 32'h1FFF);
+    apb.write_ok(CAP_ADDR, 32'h0);
+
+    // unmapped addresses
+    foreach (unmapped[k]) begin
+      apb.expect_error(1'b0, unmapped[k], 32'h0);
+      apb.expect_error(1'b1, unmapped[k], 32'hFFFF_FFFF);
+    end
+    apb.read_expect(ID, ID_VALUE, 32'hFFFF_FFFF);
+
+    // every lane through the bridge
+    for (int i = 0; i < 8; i++) begin
+      apb.read_ok(lane_address(i, L_INFO), data);
+      check(data[2:0] == 3'(i), $sformatf("lane %0d INFO lane_id %0d", i, data[2:0]));
+      check(data[15:8] == 8'd8 || data[15:8] == 8'd4, $sformatf("lane %0d INFO OBS_SLOTS %0d", i, data[15:8]));
+      apb.write_ok(lane_address(i, L_SKEW_DB), 32'h0000_0100 + i);
+    end
+    for (int i = 0; i < 8; i++)
+      apb.read_expect(lane_address(i, L_SKEW_DB), 32'h0000_0100 + i, 32'h00FF_FFFF);
+
+    // lane register reset values and fields
+    apb.read_expect(lane_address(4, L_CTRL),        32'hF,      32'hF);
+    apb.read_expect(lane_address(4, L_STEP),        32'd16,     32'h1F);
+    apb.read_expect(lane_address(4, L_SKEW_BLOCKS), 32'd16,     32'hFF);
+    apb.read_expect(lane_address(3, L_SKEW_DB),     32'h103,    32'h00FF_FFFF);
+    apb.read_expect(lane_address(4, L_STATUS),      32'h0,      32'h7);
+    apb.read_expect(lane_address(4, L_OFFSET + 0),  32'h0,      32'hFFFF_FFFF);
+    apb.read_expect(lane_address(4, L_GAIN + 9),    32'h0,      32'hFFFF_FFFF);
+    apb.read_expect(lane_address(4, L_TRIM + 0),    32'd128,    32'hFF);
+    apb.read_expect(lane_address(4, L_TRIM + 9),    32'd128,    32'hFF);
+    apb.read_expect(lane_address(4, 6'h06),         32'h0,      32'hFFFF_FFFF);
+    apb.read_expect(lane_address(4, 6'h3F),         32'h0,      32'hFFFF_FFFF);
+    apb.write_ok(lane_address(4, L_STEP), 32'd5);
+    apb.read_expect(lane_address(4, L_STEP), 32'd8, 32'h1F);
+    apb.write_ok(lane_address(4, L_STEP), 32'd31);
+    apb.read_expect(lane_address(4, L_STEP), 32'd16, 32'h1F);
+    apb.write_ok(lane_address(4, L_STEP), 32'd12);
+    apb.read_expect(lane_address(4, L_STEP), 32'd12, 32'h1F);
+    apb.write_ok(lane_address(4, L_SKEW_BLOCKS), 32'd0);
+    apb.read_expect(lane_address(4, L_SKEW_BLOCKS), 32'd1, 32'hFF);
+    apb.write_ok(lane_address(4, L_SKEW_DB), 32'h00AB_CDEF);
+    apb.read_expect(lane_address(4, L_SKEW_DB), 32'h00AB_CDEF, 32'h00FF_FFFF);
+
+    // states and trims take writes only with calibration off
+    apb.write_ok(lane_address(4, L_TRIM + 3), 32'd77);
+    apb.read_expect(lane_address(4, L_TRIM + 3), 32'd128, 32'hFF);
+    apb.write_ok(lane_address(4, L_CTRL), 32'hE);
+    apb.write_ok(lane_address(4, L_TRIM + 3), 32'd77);
+    apb.read_expect(lane_address(4, L_TRIM + 3), 32'd77, 32'hFF);
+    apb.write_ok(lane_address(4, L_OFFSET + 2), 32'h0800_0005);
+    apb.read_expect(lane_address(4, L_OFFSET + 2), 32'hF800_0005, 32'hFFFF_FFFF);
+    apb.write_ok(lane_address(4, L_GAIN + 7), 32'h0012_3456);
+    apb.read_expect(lane_address(4, L_GAIN + 7), 32'h0012_3456, 32'hFFFF_FFFF);
+
+    // a lane in reset refuses access at once
+    adc_rst_n[5] = 1'b0;
+    pclk_wait(4);
+    apb.expect_error(1'b0, lane_address(5, L_INFO), 32'h0);
+    apb.expect_error(1'b1, lane_address(5, L_SKEW_DB), 32'h1234);
+    apb.read_expect(lane_address(6, L_INFO), 32'h6, 32'h7);
+    adc_rst_n[5] = 1'b1;
+    wait_lane_ready(5, 10);
+    apb.read_expect(lane_address(5, L_SKEW_DB), 32'h1000, 32'h00FF_FFFF);
+
+    // the DSP domain in reset refuses access at once, PCLK registers still answer
+    dsp_rst_n = 1'b0;
+    pclk_wait(4);
+    apb.expect_error(1'b0, CTRL,       32'h0);
+    apb.expect_error(1'b1, CTRL,       32'hFF);
+    apb.expect_error(1'b0, STATUS,     32'h0);
+    apb.expect_error(1'b0, CAP_STATUS, 32'h0);
+    apb.expect_error(1'b0, CAP_DATA,   32'h0);
+    apb.read_expect(ID,     ID_VALUE, 32'hFFFF_FFFF);
+    apb.read_expect(IRQ_EN, 32'h0,    32'h3);
+    dsp_rst_n = 1'b1;
+    wait_dsp_ready(10);
+    apb.read_expect(CTRL, 32'h0, 32'h1FF);
+
+    // lanes start from the written enable
+    apb.write_ok(CTRL, 32'h42);
+    wait_valid(8'h42, 300, "enable of lanes 1 and 6");
+    apb.read_expect(CTRL, 32'h42, 32'h1FF);
+    dsp_wait(64);
+    check((dsp_valid & 8'hBD) == 0, $sformatf("dsp_valid %b with only lanes 1 and 6 enabled", dsp_valid));
+    apb.read_expect(STATUS, 32'h0000_4200, 32'h0001_FFFF);
+    finish_run("registers");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: lane reset
+  // ---------------------------------------------------------------------------
+  // adc_rst_n[i] alone in mid-traffic, released at a PCLK falling edge with
+  // an access to that lane starting in the same cycle. The lane's FIFO must
+  // realign with dsp_valid low meanwhile and every other lane runs on.
+  task automatic lane_reset_pulse(input int lane, input real hold_ns, input logic [31:0] value);
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+
+    mark_gaps();
+    mark_checked();
+    #(0.37);
+    adc_rst_n[lane] = 1'b0;
+    dsp_wait(6);
+    quiet_lanes[lane] = 1'b1;
+    #(hold_ns);
+    @(negedge pclk);
+    quiet_lanes[lane] = 1'b0;
+    adc_rst_n[lane]   = 1'b1;
+    apb.start_now     = 1'b1;
+    apb.access(1'b1, lane_address(lane, L_SKEW_DB), value, data, error, aborted);
+    $display("lane %0d: write in the first cycle after reset ended with %s", lane, error ? "PSLVERR" : "OKAY");
+    wait_lane_ready(lane, 20);
+    apb.read_expect(lane_address(lane, L_SKEW_DB), error ? 32'h1000 : value, 32'h00FF_FFFF);
+    wait_valid(8'hFF, 400, $sformatf("realignment after adc_rst_n[%0d]", lane));
+    dsp_wait(128);
+    expect_gaps(8'hFF & ~(8'h1 << lane), 0, $sformatf("adc_rst_n[%0d]", lane));
+    expect_gaps(8'h1 << lane, 1, $sformatf("adc_rst_n[%0d]", lane));
+    expect_progress(8'hFF, 100, $sformatf("after adc_rst_n[%0d]", lane));
+  endtask
+
+  task automatic run_lane_reset();
+    bring_up(8'hFF, 8'hFF);
+    apb.write_ok(IRQ_EN, 32'h1);
+    irq_forbidden = 1'b1;
+    dsp_wait(64);
+    lane_reset_pulse(3, 30.0, 32'h00C0_FFEE);
+    lane_reset_pulse(6, 1.0,  32'h0000_ABCD);
+    apb.read_expect(STATUS, 32'h0000_FF00, 32'h0001_FFFF);
+    apb.read_expect(IRQ_STATUS, 32'h0, 32'h1);
+    finish_run("lane_reset");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: DSP reset
+  // ---------------------------------------------------------------------------
+  // dsp_rst_n alone in mid-traffic clears the enables and the capture. The
+  // enable written in the first cycle after it must either take effect or end
+  // with PSLVERR and leave nothing behind.
+  task automatic run_dsp_reset();
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+
+    bring_up(8'hFF, 8'hFF);
+    capture_lane_a = 4;
+    capture_lane_b = 1;
+    apb.write_ok(CAP_CTRL, CAP_ARM | CAP_CONT | (1 << 4) | 4);
+    dsp_wait(100);
+    mark_checked();
+    #(0.21);
+    dsp_rst_n   = 1'b0;
+    dsp_wait(1);
+    quiet_lanes = 8'hFF;
+    apb.expect_error(1'b0, CTRL, 32'h0);
+    apb.expect_error(1'b1, CAP_CTRL, CAP_ARM);
+    @(negedge pclk);
+    quiet_lanes = 8'h00;
+    dsp_rst_n   = 1'b1;
+    apb.start_now = 1'b1;
+    apb.access(1'b1, CTRL, 32'hFF, data, error, aborted);
+    $display("CTRL write in the first cycle after dsp_rst_n ended with %s", error ? "PSLVERR" : "OKAY");
+    if (error) begin
+      wait_dsp_ready(20);
+      apb.read_expect(CTRL, 32'h0, 32'h1FF);
+      apb.write_ok(CTRL, 32'hFF);
+    end
+    apb.read_expect(CTRL, 32'hFF, 32'h1FF);
+    apb.read_expect(CAP_STATUS, 32'h0, 32'h0000_1FFF);
+    apb.read_expect(CAP_CTRL, 32'h0, 32'h0001_0177);
+    wait_valid(8'hFF, 400, "realignment after dsp_rst_n");
+    dsp_wait(128);
+    expect_progress(8'hFF, 100, "after dsp_rst_n");
+    apb.read_expect(STATUS, 32'h0000_FF00, 32'h0001_FFFF);
+    finish_run("dsp_reset");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: rate switch and presetn
+  // ---------------------------------------------------------------------------
+  // Both switches in mid-traffic, with presetn alone at the low rate in
+  // between: the bus must not notice presetn, and CTRL keeps its value.
+  task automatic run_rate();
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+
+    bring_up(8'hFF, 8'hFF);
+    dsp_wait(64);
+
+    mark_checked();
+    set_rate(1'b1, 8'hFF);
+    apb.read_expect(STATUS, 32'h0001_FF00, 32'h0001_FFFF);
+    dsp_wait(96);
+    expect_progress(8'hFF, 80, "after the switch to the low rate");
+
+    mark_gaps();
+    mark_checked();
+    @(negedge pclk);
+    presetn = 1'b0;
+    pclk_wait(3);
+    presetn = 1'b1;
+    apb.start_now = 1'b1;
+    apb.access(1'b0, ID, 32'h0, data, error, aborted);
+    $display("ID read in the first cycle after presetn ended with %s", error ? "PSLVERR" : "OKAY");
+    check(error || data == ID_VALUE, $sformatf("ID read after presetn gave %08h", data));
+    apb.read_expect(CTRL, RATE_LO | 32'hFF, 32'h1FF);
+    apb.read_expect(IRQ_EN, 32'h0, 32'h3);
+    dsp_wait(96);
+    expect_gaps(8'hFF, 0, "presetn at the low rate");
+    expect_progress(8'hFF, 150, "presetn at the low rate");
+
+    mark_checked();
+    set_rate(1'b0, 8'hFF);
+    apb.read_expect(STATUS, 32'h0000_FF00, 32'h0001_FFFF);
+    dsp_wait(96);
+    expect_progress(8'hFF, 80, "after the switch back to the high rate");
+    finish_run("rate");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: lane handshake resets
+  // ---------------------------------------------------------------------------
+  // A reset of either side after an odd or even number of accesses, or during
+  // one, must neither replay the last write nor lose the next one.
+  task automatic lane_access_then_reset(input int lane, input int count);
+    for (int k = 0; k < count; k++)
+      apb.write_ok(lane_address(lane, L_SKEW_DB), 32'h0000_0A00 + k);
+    adc_rst_n[lane] = 1'b0;
+    pclk_wait(2);
+    adc_rst_n[lane] = 1'b1;
+    wait_lane_ready(lane, 20);
+    apb.read_expect(lane_address(lane, L_SKEW_DB), 32'h1000, 32'h00FF_FFFF);
+    pclk_wait(8);
+    apb.read_expect(lane_address(lane, L_SKEW_DB), 32'h1000, 32'h00FF_FFFF);
+    apb.write_ok(lane_address(lane, L_SKEW_DB), 32'h0000_0B00 + count);
+    apb.read_expect(lane_address(lane, L_SKEW_DB), 32'h0000_0B00 + count, 32'h00FF_FFFF);
+  endtask
+
+  task automatic run_handshake_lane();
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    logic [31:0] previous;
+
+    bring_up(8'h24, 8'h24);
+    dsp_wait(32);
+    mark_gaps();
+
+    lane_access_then_reset(2, 3);
+    lane_access_then_reset(2, 2);
+    lane_access_then_reset(2, 1);
+
+    // lane reset while the request is pending
+    fork
+      apb.access(1'b1, lane_address(2, L_SKEW_DB), 32'h0000_0C01, data, error, aborted);
+      begin
+        wait (psel && penable);
+        #(7.0);
+        adc_rst_n[2] = 1'b0;
+        pclk_wait(3);
+        adc_rst_n[2] = 1'b1;
+      end
+    join
+    $display("lane write during adc_rst_n ended with %s", error ? "PSLVERR" : "OKAY");
+    wait_lane_ready(2, 20);
+    apb.read_expect(lane_address(2, L_SKEW_DB), 32'h1000, 32'h00FF_FFFF);
+    apb.write_ok(lane_address(2, L_SKEW_DB), 32'h0000_0C02);
+    apb.read_expect(lane_address(2, L_SKEW_DB), 32'h0000_0C02, 32'h00FF_FFFF);
+
+    // presetn while a lane request is pending: the write may or may not land,
+    // but it never lands twice and the next one is not lost
+    apb.read_ok(lane_address(2, L_SKEW_DB), previous);
+    fork
+      apb.access(1'b1, lane_address(2, L_SKEW_DB), 32'h0000_0D01, data, error, aborted);
+      begin
+        wait (psel && penable);
+        #(7.0);
+        presetn = 1'b0;
+        pclk_wait(2);
+        presetn = 1'b1;
+        apb.start_now = 1'b1;
+      end
+    join
+    check(aborted, "access not aborted by presetn");
+    apb.read_ok(ID, data);
+    check(data == ID_VALUE, "ID after presetn");
+    apb.read_ok(lane_address(2, L_SKEW_DB), data);
+    check(data[23:0] == previous[23:0] || data[23:0] == 24'h000D01, $sformatf("SKEW_DB after presetn during a write: %08h", data));
+    apb.write_ok(lane_address(2, L_SKEW_DB), 32'h0000_0D02);
+    pclk_wait(10);
+    apb.read_expect(lane_address(2, L_SKEW_DB), 32'h0000_0D02, 32'h00FF_FFFF);
+
+    // the untouched lane ran on, the reset one realigned
+    wait_valid(8'h24, 400, "lane 2 after its resets");
+    dsp_wait(32);
+    expect_gaps(8'h20, 0, "lane handshake resets");
+    finish_run("handshake_lane");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: DSP and capture handshake resets
+  // ---------------------------------------------------------------------------
+  task automatic dsp_access_then_reset(input int count, input logic [7:0] lanes);
+    for (int k = 0; k < count; k++)
+      apb.write_ok(CAP_CTRL, 32'(((k + 1) << 4) | k));
+    dsp_rst_n = 1'b0;
+    pclk_wait(2);
+    dsp_rst_n = 1'b1;
+    wait_dsp_ready(20);
+    apb.read_expect(CAP_CTRL, 32'h0, 32'h0001_0177);
+    apb.read_expect(CTRL, 32'h0, 32'h1FF);
+    pclk_wait(8);
+    apb.read_expect(CAP_CTRL, 32'h0, 32'h0001_0177);
+    apb.write_ok(CTRL, 32'(lanes));
+    apb.read_expect(CTRL, 32'(lanes), 32'h1FF);
+    wait_valid(lanes, 400, $sformatf("enable written after dsp_rst_n (%0d accesses before)", count));
+  endtask
+
+  task automatic run_handshake_dsp();
+    logic [31:0] data;
+    logic [31:0] status;
+    bit          error;
+    bit          aborted;
+
+    bring_up(8'h81, 8'h81);
+    capture_lane_a = 7;
+    capture_lane_b = 0;
+    dsp_wait(32);
+
+    dsp_access_then_reset(3, 8'h81);
+    dsp_access_then_reset(2, 8'h81);
+
+    // DSP reset while the enable write is pending
+    apb.write_ok(CTRL, 32'h0);
+    fork
+      apb.access(1'b1, CTRL, 32'h81, data, error, aborted);
+      begin
+        wait (psel && penable);
+        #(3.0);
+        dsp_rst_n = 1'b0;
+        pclk_wait(3);
+        dsp_rst_n = 1'b1;
+      end
+    join
+    $display("CTRL write during dsp_rst_n ended with %s", error ? "PSLVERR" : "OKAY");
+    wait_dsp_ready(20);
+    apb.read_expect(CTRL, 32'h0, 32'h1FF);
+    pclk_wait(8);
+    apb.read_expect(CTRL, 32'h0, 32'h1FF);
+    apb.write_ok(CTRL, 32'h81);
+    wait_valid(8'h81, 400, "enable after a reset during the write");
+
+    // a finished one-shot capture is not replayed by presetn
+    apb.write_ok(CAP_CTRL, CAP_ARM | (0 << 4) | 7);
+    wait_capture_done(40, status);
+    check(status[12:2] == 11'd1024, $sformatf("one-shot capture counted %0d words", status[12:2]));
+    mark_gaps();
+    @(negedge pclk);
+    presetn = 1'b0;
+    pclk_wait(2);
+    presetn = 1'b1;
+    apb.start_now = 1'b1;
+    apb.access(1'b0, CAP_STATUS, 32'h0, data, error, aborted);
+    check(error || (data[1:0] == 2'b10 && data[12:2] == 11'd1024), $sformatf("CAP_STATUS %08h right after presetn", data));
+    pclk_wait(8);
+    apb.read_expect(CAP_STATUS, 32'h0000_1002, 32'h0000_1FFF);
+    apb.read_expect(CTRL, 32'h81, 32'h1FF);
+
+    // presetn during a CAP_CTRL write: no capture started twice
+    fork
+      apb.access(1'b1, CAP_CTRL, CAP_ARM | CAP_CONT | (0 << 4) | 7, data, error, aborted);
+      begin
+        wait (psel && penable);
+        #(6.0);
+        presetn = 1'b0;
+        pclk_wait(2);
+        presetn = 1'b1;
+      end
+    join
+    wait_dsp_ready(10);
+    apb.read_ok(CAP_STATUS, status);
+    $display("CAP_STATUS after presetn during the arm write: %08h", status);
+    if (status[0]) begin
+      apb.write_ok(CAP_CTRL, CAP_TRIGGER | CAP_CONT | (0 << 4) | 7);
+      wait_capture_done(4, status);
+    end
+    apb.read_ok(CAP_STATUS, data);
+    pclk_wait(20);
+    apb.read_expect(CAP_STATUS, data, 32'h03FF_1FFF);
+    expect_gaps(8'h81, 0, "presetn with the lanes streaming");
+
+    // DSP reset in the middle of a capture: it stops and does not restart
+    apb.write_ok(CAP_CTRL, CAP_ARM | (0 << 4) | 7);
+    dsp_wait(100);
+    dsp_rst_n = 1'b0;
+    pclk_wait(2);
+    dsp_rst_n = 1'b1;
+    wait_dsp_ready(20);
+    apb.read_expect(CAP_STATUS, 32'h0, 32'h03FF_1FFF);
+    pclk_wait(10);
+    apb.read_expect(CAP_STATUS, 32'h0, 32'h03FF_1FFF);
+    apb.write_ok(CTRL, 32'h81);
+    wait_valid(8'h81, 400, "enable after the reset during capture");
+    mark_checked();
+    dsp_wait(32);
+    expect_progress(8'h81, 30, "after the reset during capture");
+    finish_run("handshake_dsp");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: short reset pulses
+  // ---------------------------------------------------------------------------
+  // A reset of a little over one PCLK cycle, starting just as an access
+  // begins: the requester raises its request before it sees the reset, and
+  // the responder leaves reset while the request is still high. The access
+  // must end consistently, OKAY with the write done or PSLVERR with no effect.
+  task automatic run_reset_pulse();
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+
+    bring_up(8'h81, 8'h81);
+    dsp_wait(32);
+
+    apb.write_ok(CTRL, 32'h0);
+    fork
+      apb.access(1'b1, CTRL, 32'h81, data, error, aborted);
+      begin
+        wait (psel && penable);
+        #(3.0);
+        dsp_rst_n = 1'b0;
+        #(12.0);
+        dsp_rst_n = 1'b1;
+      end
+    join
+    $display("CTRL write during a 12 ns dsp_rst_n pulse ended with %s", error ? "PSLVERR" : "OKAY");
+    wait_dsp_ready(20);
+    apb.read_expect(CTRL, error ? 32'h0 : 32'h81, 32'h1FF);
+    apb.write_ok(CTRL, 32'h81);
+    wait_valid(8'h81, 400, "enable after a short DSP reset");
+
+    fork
+      apb.access(1'b1, lane_address(7, L_SKEW_DB), 32'h0000_0E01, data, error, aborted);
+      begin
+        wait (psel && penable);
+        #(3.0);
+        adc_rst_n[7] = 1'b0;
+        #(12.0);
+        adc_rst_n[7] = 1'b1;
+      end
+    join
+    $display("lane write during a 12 ns adc_rst_n pulse ended with %s", error ? "PSLVERR" : "OKAY");
+    wait_lane_ready(7, 20);
+    apb.read_expect(lane_address(7, L_SKEW_DB), error ? 32'h1000 : 32'h0E01, 32'h00FF_FFFF);
+    wait_valid(8'h81, 400, "lane 7 after a short reset");
+    mark_checked();
+    dsp_wait(64);
+    expect_progress(8'h81, 60, "after the short resets");
+    finish_run("reset_pulse");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: FIFO start spread and phase drift
+  // ---------------------------------------------------------------------------
+  // Lane phases spread over a whole cycle and lane resets released over
+  // several cycles, then one cycle of drift each way: no slip, no error flag.
+  task automatic drift(input logic [7:0] later, input logic [7:0] earlier, input int step_ps, input int cycles);
+    for (int i = 0; i < 8; i++)
+      lane_adjust_ps[i] = later[i] ? step_ps : (earlier[i] ? -step_ps : 0);
+    dsp_wait(cycles);
+    for (int i = 0; i < 8; i++)
+      lane_adjust_ps[i] = 0;
+  endtask
+
+  task automatic run_fifo_drift();
+    // about 0.95 of a cycle at 4 ps a cycle
+    localparam int LEG = 211;
+
+    for (int i = 0; i < 8; i++)
+      lane_phase_ns[i] = 0.111 * i + 0.013;
+    dsp_phase_ns = 0.29;
+
+    #(0.01);
+    adc_rst_n = '0;
+    dsp_rst_n = 1'b0;
+    presetn   = 1'b0;
+    clocks_go = 1'b1;
+    #(25.0);
+    @(negedge pclk);
+    presetn   = 1'b1;
+    dsp_rst_n = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      #(1.7);
+      adc_rst_n[i] = 1'b1;
+    end
+    armed = 1'b1;
+    apb.write_ok(IRQ_EN, 32'h1);
+    apb.write_ok(CTRL, 32'hFF);
+    irq_forbidden = 1'b1;
+    wait_valid(8'hFF, 300, "first alignment");
+    dsp_wait(32);
+    mark_gaps();
+    mark_checked();
+
+    drift(8'h0F, 8'hF0, 2, LEG);
+    drift(8'hF0, 8'h0F, 2, 2 * LEG);
+    drift(8'h0F, 8'hF0, 2, LEG);
+    dsp_wait(16);
+    expect_gaps(8'hFF, 0, "phase drift");
+    expect_progress(8'hFF, 4 * LEG, "phase drift");
+    apb.read_expect(STATUS, 32'h0000_FF00, 32'h0000_FFFF);
+    apb.read_expect(IRQ_STATUS, 32'h0, 32'h1);
+
+    // ALIGN realigns every lane once
+    mark_gaps();
+    apb.write_ok(ALIGN, 32'h1);
+    wait_valid(8'hFF, 400, "ALIGN");
+    dsp_wait(32);
+    expect_gaps(8'hFF, 1, "ALIGN");
+    apb.read_expect(STATUS, 32'h0000_FF00, 32'h0000_FFFF);
+    finish_run("fifo_drift");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: FIFO slip
+  // ---------------------------------------------------------------------------
+  // A lane clock 0.7% slower than the DSP clock must set its sticky error and
+  // the interrupt before any word is lost or repeated, be realigned alone, and
+  // run clean once the period is back.
+  task automatic run_fifo_slip();
+    localparam int SLIP_LANE = 5;
+    logic [31:0] data;
+    int          waited;
+
+    bring_up(8'h21, 8'h21);
+    apb.write_ok(IRQ_EN, 32'h1);
+    dsp_wait(32);
+    mark_gaps();
+    check(irq === 1'b0, "irq before the slip");
+
+    lane_adjust_ps[SLIP_LANE] = 3;
+    waited = 0;
+    while (irq !== 1'b1 && waited < 1500) begin
+      dsp_wait(1);
+      waited++;
+    end
+    $display("slip flagged %0d DSP cycles after the period offset began", waited);
+    check(irq === 1'b1, "no interrupt for a lane slipping one cycle every 150");
+    apb.read_expect(STATUS, 32'h0000_0020, 32'h0000_00FF);
+    apb.read_expect(IRQ_STATUS, 32'h1, 32'h1);
+    expect_gaps(8'h01, 0, "slip of another lane");
+    check(lane_gaps[SLIP_LANE] > gap_mark[SLIP_LANE], "slipping lane never left alignment");
+
+    lane_adjust_ps[SLIP_LANE] = 0;
+    dsp_wait(64);
+    wait_valid(8'h21, 400, "realignment after the slip");
+    apb.write_ok(STATUS, 32'h0000_0020);
+    apb.read_expect(STATUS, 32'h0000_2100, 32'h0000_FFFF);
+    mark_gaps();
+    mark_checked();
+    dsp_wait(256);
+    expect_gaps(8'h21, 0, "after the period offset ended");
+    expect_progress(8'h21, 250, "after the period offset ended");
+    apb.read_expect(STATUS, 32'h0000_2100, 32'h0000_FFFF);
+    apb.read_ok(IRQ_STATUS, data);
+    $display("IRQ_STATUS after the STATUS clear: %08h, irq %b", data, irq);
+    finish_run("fifo_slip");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: one-shot capture
+  // ---------------------------------------------------------------------------
+  task automatic run_capture_oneshot();
+    logic [31:0] status;
+    logic [31:0] data;
+    realtime     arm_ns;
+    realtime     armed_ns;
+
+    bring_up(8'h24, 8'h24);
+    capture_lane_a = 2;
+    capture_lane_b = 5;
+    apb.write_ok(IRQ_EN, 32'h2);
+    dsp_wait(16);
+
+    arm_ns = $realtime;
+    apb.write_ok(CAP_CTRL, CAP_ARM | (5 << 4) | 2);
+    armed_ns = $realtime;
+    apb.expect_error(1'b0, CAP_DATA, 32'h0);
+    apb.read_ok(CAP_STATUS, status);
+    check(status[0] && !status[1], $sformatf("CAP_STATUS %08h while capturing", status));
+    apb.read_expect(CAP_CTRL, CAP_ARM | (5 << 4) | 2, 32'h0001_0177);
+    check(irq === 1'b0, "irq before the capture is done");
+
+    wait_capture_done(40, status);
+    check(status[0] == 1'b0 && status[12:2] == 11'd1024 && status[25:16] == 10'd0,
+          $sformatf("one-shot CAP_STATUS %08h", status));
+    check(irq === 1'b1, "capture done gave no interrupt");
+    apb.read_expect(IRQ_STATUS, 32'h2, 32'h2);
+    apb.read_expect(CAP_CTRL, 32'h0, 32'h0001_0000);
+    check_capture(0, 1024, arm_ns, $realtime, "one-shot");
+
+    apb.write_ok(CAP_STATUS, 32'h2);
+    apb.read_expect(IRQ_STATUS, 32'h0, 32'h2);
+    pclk_wait(2);
+    check(irq === 1'b0, "irq still high after the done flag was cleared");
+
+    // one-shot ignores a trigger, here sent to land near its last word
+    capture_lane_a = 5;
+    capture_lane_b = 2;
+    arm_ns = $realtime;
+    apb.write_ok(CAP_CTRL, CAP_ARM | (2 << 4) | 5);
+    dsp_wait(1024 - 40);
+    apb.write_ok(CAP_CTRL, CAP_TRIGGER | (2 << 4) | 5);
+    wait_capture_done(40, status);
+    check(status[12:2] == 11'd1024, $sformatf("one-shot with a trigger captured %0d words", status[12:2]));
+    check_capture(0, 1024, arm_ns, $realtime, "one-shot with a trigger");
+    apb.read_expect(IRQ_STATUS, 32'h2, 32'h2);
+    finish_run("capture_oneshot");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: continuous capture
+  // ---------------------------------------------------------------------------
+  task automatic run_capture_continuous();
+    logic [31:0] status;
+    realtime     start_ns;
+    realtime     trigger_ns;
+    int          count;
+    int          next;
+
+    bring_up(8'h81, 8'h81);
+    capture_lane_a = 7;
+    capture_lane_b = 0;
+    dsp_wait(16);
+
+    // trigger before any arm is ignored
+    apb.write_ok(CAP_CTRL, CAP_TRIGGER | CAP_CONT | (0 << 4) | 7);
+    apb.read_expect(CAP_STATUS, 32'h0, 32'h03FF_1FFF);
+
+    // stopped before the buffer fills
+    start_ns = $realtime;
+    apb.write_ok(CAP_CTRL, CAP_ARM | CAP_CONT | (0 << 4) | 7);
+    dsp_wait(300);
+    apb.write_ok(CAP_CTRL, CAP_TRIGGER | CAP_CONT | (0 << 4) | 7);
+    trigger_ns = $realtime;
+    wait_capture_done(4, status);
+    count = status[12:2];
+    next  = status[25:16];
+    check(count > 300 && count < 500 && next == count, $sformatf("continuous CAP_STATUS %08h", status));
+    check_capture(0, count, start_ns, trigger_ns, "continuous, short");
+
+    // trigger in the same write as the arm, so in the capture's first cycle
+    start_ns = $realtime;
+    apb.write_ok(CAP_CTRL, CAP_ARM | CAP_TRIGGER | CAP_CONT | (0 << 4) | 7);
+    trigger_ns = $realtime;
+    apb.read_ok(CAP_STATUS, status);
+    if (status[0]) begin
+      $display("a trigger written with the arm was ignored, CAP_STATUS %08h", status);
+      apb.write_ok(CAP_CTRL, CAP_TRIGGER | CAP_CONT | (0 << 4) | 7);
+      trigger_ns = $realtime;
+      wait_capture_done(4, status);
+      count = status[12:2];
+      check_capture(0, count, start_ns, trigger_ns, "continuous, trigger with the arm ignored");
+    end else begin
+      count = status[12:2];
+      next  = status[25:16];
+      $display("a trigger written with the arm stopped the capture after %0d words", count);
+      check(status[1] && count >= 1 && count <= 2 && next == count, $sformatf("arm with trigger CAP_STATUS %08h", status));
+      check_capture(0, count, start_ns, trigger_ns, "continuous, trigger with the arm");
+    end
+
+    // wrapped: the oldest word is at the next write address
+    start_ns = $realtime;
+    apb.write_ok(CAP_CTRL, CAP_ARM | CAP_CONT | (0 << 4) | 7);
+    dsp_wait(1100);
+    apb.write_ok(CAP_CTRL, CAP_TRIGGER | CAP_CONT | (0 << 4) | 7);
+    trigger_ns = $realtime;
+    wait_capture_done(4, status);
+    count = status[12:2];
+    next  = status[25:16];
+    $display("wrapped capture: next write address %0d", next);
+    check(count == 1024 && next > 76 && next < 400, $sformatf("wrapped CAP_STATUS %08h", status));
+    check_capture(next, 1024, start_ns, trigger_ns, "continuous, wrapped");
+
+    // arm while running restarts from word 0
+    apb.write_ok(CAP_CTRL, CAP_ARM | CAP_CONT | (0 << 4) | 7);
+    dsp_wait(200);
+    start_ns = $realtime;
+    apb.write_ok(CAP_CTRL, CAP_ARM | CAP_CONT | (0 << 4) | 7);
+    dsp_wait(100);
+    apb.write_ok(CAP_CTRL, CAP_TRIGGER | CAP_CONT | (0 << 4) | 7);
+    trigger_ns = $realtime;
+    wait_capture_done(4, status);
+    count = status[12:2];
+    check(count > 100 && count < 300, $sformatf("rearmed CAP_STATUS %08h", status));
+    check_capture(0, count, start_ns, trigger_ns, "continuous, rearmed");
+    finish_run("capture_continuous");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run selection
+  // ---------------------------------------------------------------------------
+  string test;
+  int    seed;
+  real   watchdog_ns;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($value$plusargs("period_ns=%f", period_hi_ns));
+    half_hi_ns = period_hi_ns / 2.0;
+    half_lo_ns = period_hi_ns * 0.75;
+    apb.half_ns = pclk_half_ns;
+
+    // lanes a few picoseconds apart, the DSP clock about half a cycle away
+    for (int i = 0; i < 8; i++) begin
+      lane_phase_ns[i]  = 0.05 + 0.004 * ((i + seed) % 8);
+      lane_adjust_ps[i] = 0;
+    end
+    dsp_phase_ns = 0.45;
+    $display("run %s, seed %0d, high-rate period %0.5f ns", test, seed, period_hi_ns);
+
+    case (test)
+      "workload":           run_workload();
+      "registers":          run_registers();
+      "lane_reset":         run_lane_reset();
+      "dsp_reset":          run_dsp_reset();
+      "rate":               run_rate();
+      "handshake_lane":     run_handshake_lane();
+      "handshake_dsp":      run_handshake_dsp();
+      "reset_pulse":        run_reset_pulse();
+      "fifo_drift":         run_fifo_drift();
+      "fifo_slip":          run_fifo_slip();
+      "capture_oneshot":    run_capture_oneshot();
+      "capture_continuous": run_capture_continuous();
+      default: begin
+        $display("BENCH FAIL unknown run %s", test);
+        $finish;
+      end
+    endcase
+  end
+
+  initial begin
+    watchdog_ns = 20000.0;
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    #(watchdog_ns);
+    $display("BENCH FAIL watchdog at %0.1f ns in run %s", $realtime, test);
+    $error("watchdog");
+    $finish;
+  end
+
+endmodule
