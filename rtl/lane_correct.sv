@@ -20,10 +20,17 @@ module lane_correct (
   logic signed [9:0]  offset_1    [8];
   logic signed [7:0]  gain_1      [8];
   logic signed [12:0] diff_2      [8];
-  logic signed [7:0]  gain_2      [8];
+  logic [3:0]         negate_2    [8];
+  logic [3:0]         single_2    [8];
+  logic [3:0]         double_2    [8];
+  logic [8:0]         gain_bits   [8];
+  logic signed [14:0] magnitude   [8][4];
+  logic signed [14:0] row         [8][4];
   logic signed [12:0] diff_3      [8];
   logic signed [16:0] low_3       [8];
   logic signed [16:0] high_3      [8];
+  logic [3:0]         negate_3    [8];
+  logic signed [23:0] round_3     [8];
   logic signed [23:0] total       [8];
   logic [31:0]        index_2;
   logic [31:0]        index_3;
@@ -56,12 +63,25 @@ module lane_correct (
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 2: offset
+  // Stage 2: offset, gain recoding
   // ---------------------------------------------------------------------------
+  // The trim is recoded into four radix-4 Booth digits, each -2 to 2, so that
+  // the products of stage 3 are built from selects rather than an array.
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      gain_bits[s] = {gain_1[s], 1'b0};
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
       diff_2[s] <= 13'(signed'(slot_data[12*s +: 12])) - 13'(offset_1[s]);
-      gain_2[s] <= gain_1[s];
+      for (int i = 0; i < 4; i++) begin
+        negate_2[s][i] <= gain_bits[s][2*i+2];
+        single_2[s][i] <= gain_bits[s][2*i+1] ^ gain_bits[s][2*i];
+        double_2[s][i] <= (gain_bits[s][2*i+2] & !gain_bits[s][2*i+1] & !gain_bits[s][2*i])
+                        | (!gain_bits[s][2*i+2] & gain_bits[s][2*i+1] & gain_bits[s][2*i]);
+      end
     end
     index_2 <= slot_index;
   end
@@ -69,12 +89,25 @@ module lane_correct (
   // ---------------------------------------------------------------------------
   // Stage 3: gain partial products
   // ---------------------------------------------------------------------------
-  // The 8-bit trim is split into a signed high and an unsigned low nibble.
+  // Digits 0 and 1 make low = d * t[3:0] read as signed, digits 2 and 3 make
+  // high = d * (t[7:4] read as signed, plus t[3]), so low + 16 * high = d * t.
+  // A negative row is left inverted here, and its +1 joins the rounding
+  // constant in stage 4.
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      for (int i = 0; i < 4; i++) begin
+        magnitude[s][i] = double_2[s][i] ? (15'(diff_2[s]) <<< 1) : (single_2[s][i] ? 15'(diff_2[s]) : 15'sd0);
+        row[s][i]       = negate_2[s][i] ? ~magnitude[s][i] : magnitude[s][i];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
-      diff_3[s] <= diff_2[s];
-      low_3[s]  <= diff_2[s] * signed'({1'b0, gain_2[s][3:0]});
-      high_3[s] <= diff_2[s] * signed'(gain_2[s][7:4]);
+      diff_3[s]   <= diff_2[s];
+      low_3[s]    <= 17'(row[s][0]) + (17'(row[s][1]) <<< 2);
+      high_3[s]   <= 17'(row[s][2]) + (17'(row[s][3]) <<< 2);
+      negate_3[s] <= negate_2[s];
     end
     index_3 <= index_2;
   end
@@ -86,7 +119,8 @@ module lane_correct (
   // which is the same value.
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      total[s] = (24'(diff_3[s]) <<< 10) + (24'(high_3[s]) <<< 4) + 24'(low_3[s]) + 24'sd512;
+      round_3[s] = {14'd0, 1'b1, 2'b00, negate_3[s][3], 1'b0, negate_3[s][2], 1'b0, negate_3[s][1], 1'b0, negate_3[s][0]};
+      total[s]   = (24'(diff_3[s]) <<< 10) + (24'(high_3[s]) <<< 4) + 24'(low_3[s]) + round_3[s];
     end
   end
 

@@ -36,20 +36,21 @@ module lane_engine #(
   // ---------------------------------------------------------------------------
   // Schedule, in edges after the block's last accumulation
   // ---------------------------------------------------------------------------
-  // Pass 2 ends on the commit edge, which writes its last element straight
+  // Pass 2 ends on the commit edge, which writes its last two elements straight
   // into the states. The offset and gain states are written at edge 24, the
   // trims at edge 25. The applied coefficients and adc_trim follow one edge
   // later, which puts the new set at edge 30 after the block's last word on
   // out_data.
-  localparam logic [4:0] PASS1_FIRST = 5'd1;
-  localparam logic [4:0] PASS1_LAST  = 5'd10;
-  localparam logic [4:0] SUM_FIRST   = 5'd2;
-  localparam logic [4:0] SUM_LAST    = 5'd11;
-  localparam logic [4:0] DIVIDE_2    = 5'd12;
-  localparam logic [4:0] DIVIDE_1    = 5'd13;
-  localparam logic [4:0] DIVIDE_0    = 5'd14;
-  localparam logic [4:0] PASS2_FIRST = 5'd15;
-  localparam logic [4:0] COMMIT      = 5'd24;
+  localparam logic [4:0] SCALE_FIRST  = 5'd1;
+  localparam logic [4:0] SCALE_LAST   = 5'd10;
+  localparam logic [4:0] PASS1_FIRST  = 5'd2;
+  localparam logic [4:0] PASS1_LAST   = 5'd11;
+  localparam logic [4:0] SUM_FIRST    = 5'd3;
+  localparam logic [4:0] SUM_LAST     = 5'd12;
+  localparam logic [4:0] DIVIDE_FIRST = 5'd13;
+  localparam logic [4:0] DIVIDE_LAST  = 5'd19;
+  localparam logic [4:0] PASS2_FIRST  = 5'd20;
+  localparam logic [4:0] COMMIT       = 5'd24;
 
   // sum of ten 28-bit states offset by 10 * 2^27, so the dividend is never negative
   localparam logic [31:0] SUM_BIAS   = 32'h5000_0000;
@@ -79,22 +80,28 @@ module lane_engine #(
   logic [23:0]        pass_deadband;
   logic [7:0]         skew_count;
 
-  logic [31:0]        offset_sum;
-  logic [31:0]        gain_sum;
-  logic [17:0]        offset_quotient;
-  logic [17:0]        gain_quotient;
+  logic signed [31:0] scaled_error;
+  logic signed [31:0] scaled_magnitude;
+  logic signed [17:0] skew_step;
+
+  logic [27:0]        offset_sum;
+  logic [27:0]        gain_sum;
   logic [3:0]         offset_remainder;
   logic [3:0]         gain_remainder;
+  logic [7:0]         offset_digit;
+  logic [7:0]         gain_digit;
+  logic [3:0]         offset_quotient;
+  logic [3:0]         gain_quotient;
   logic signed [27:0] offset_mean;
   logic signed [27:0] gain_mean;
 
   logic signed [27:0] offset_first;
   logic signed [27:0] gain_first;
   logic signed [25:0] skew_first;
-  logic signed [27:0] offset_second;
-  logic signed [27:0] gain_second;
-  logic signed [25:0] skew_second;
-  logic [7:0]         trim_second;
+  logic signed [27:0] offset_second [2];
+  logic signed [27:0] gain_second   [2];
+  logic signed [25:0] skew_second   [2];
+  logic [7:0]         trim_second   [2];
   logic signed [27:0] offset_rotated [N];
   logic signed [27:0] gain_rotated   [N];
   logic signed [25:0] skew_rotated   [N];
@@ -135,7 +142,7 @@ module lane_engine #(
       trim_commit <= running && !word_gap && (cycle == COMMIT);
       if (block_done) begin
         running <= 1'b1;
-        cycle   <= PASS1_FIRST;
+        cycle   <= SCALE_FIRST;
       end else if (running && (word_gap || cycle == COMMIT)) begin
         running <= 1'b0;
         cycle   <= '0;
@@ -159,114 +166,150 @@ module lane_engine #(
   // ---------------------------------------------------------------------------
   // Pass 1: step each state by its block error
   // ---------------------------------------------------------------------------
+  // The scaled errors of an element are registered one edge ahead of its
+  // update, so the shifter and the saturating adder are in separate stages.
+  always_ff @(posedge clk) begin
+    if (running && cycle >= SCALE_FIRST && cycle <= SCALE_LAST) begin
+      scaled_error     <= 32'(snap_error[0]) <<< pass_shift;
+      scaled_magnitude <= 32'(snap_magnitude[0]) <<< pass_shift;
+      skew_step        <= 18'({1'b0, snap_before[0]}) - 18'({1'b0, snap_after[0]});
+    end
+  end
+
   always_comb begin
     offset_first = work_offset[0];
     gain_first   = work_gain[0];
     skew_first   = work_skew[0];
     if (pass_offset) begin
-      offset_first = saturate28(32'(work_offset[0]) + (32'(snap_error[0]) <<< pass_shift));
+      offset_first = saturate28(32'(work_offset[0]) + scaled_error);
     end
     if (pass_gain) begin
-      gain_first = saturate28(32'(work_gain[0]) - (32'(snap_magnitude[0]) <<< pass_shift));
+      gain_first = saturate28(32'(work_gain[0]) - scaled_magnitude);
     end
     if (pass_skew) begin
-      skew_first = saturate26(28'(work_skew[0]) + 28'({1'b0, snap_before[0]}) - 28'({1'b0, snap_after[0]}));
+      skew_first = saturate26(28'(work_skew[0]) + 28'(skew_step));
     end
   end
 
   // ---------------------------------------------------------------------------
   // Mean of the ten new states
   // ---------------------------------------------------------------------------
-  // floor(sum / 10) is taken as three digits of 11, 11 and 10 bits, one an
-  // edge, so each edge divides a number of 15 bits at most by the constant 10.
-  always_ff @(posedge clk) begin
-    if (running && cycle == PASS1_FIRST) begin
-      offset_sum <= SUM_BIAS;
-      gain_sum   <= SUM_BIAS;
-    end else if (running && cycle >= SUM_FIRST && cycle <= SUM_LAST) begin
-      offset_sum <= offset_sum + 32'(work_offset[N-1]);
-      gain_sum   <= gain_sum + 32'(work_gain[N-1]);
-    end
+  // The biased sum is below 10 * 2^28, so its top four bits are already the
+  // first remainder of floor(sum / 10). Long division then takes the other 28
+  // bits in 4-bit digits, one an edge, shifting the quotient into their place.
+  // A quotient digit is the count of multiples of 10 up to the partial
+  // dividend. The new remainder, below 10, is then its low four bits, and
+  // -10 = 6 modulo 16.
+  assign offset_digit = {offset_remainder, offset_sum[27:24]};
+  assign gain_digit   = {gain_remainder, gain_sum[27:24]};
 
-    if (cycle == DIVIDE_2) begin
-      offset_quotient[17:11] <= 7'(offset_sum[31:21] / 11'd10);
-      gain_quotient[17:11]   <= 7'(gain_sum[31:21] / 11'd10);
-      offset_remainder       <= 4'(offset_sum[31:21] % 11'd10);
-      gain_remainder         <= 4'(gain_sum[31:21] % 11'd10);
-    end
-
-    if (cycle == DIVIDE_1) begin
-      offset_quotient[10:0] <= 11'({offset_remainder, offset_sum[20:10]} / 15'd10);
-      gain_quotient[10:0]   <= 11'({gain_remainder, gain_sum[20:10]} / 15'd10);
-      offset_remainder      <= 4'({offset_remainder, offset_sum[20:10]} % 15'd10);
-      gain_remainder        <= 4'({gain_remainder, gain_sum[20:10]} % 15'd10);
-    end
-
-    // the quotient is below 2^28; less the bias of 2^27 it is the signed mean
-    if (cycle == DIVIDE_0) begin
-      offset_mean <= pass_offset ? {~offset_quotient[17], offset_quotient[16:0], 10'({offset_remainder, offset_sum[9:0]} / 14'd10)} : 28'sd0;
-      gain_mean   <= pass_gain ? {~gain_quotient[17], gain_quotient[16:0], 10'({gain_remainder, gain_sum[9:0]} / 14'd10)} : 28'sd0;
+  always_comb begin
+    offset_quotient = '0;
+    gain_quotient   = '0;
+    for (int k = 1; k < 16; k++) begin
+      if (offset_digit >= 8'(10 * k)) begin
+        offset_quotient = 4'(k);
+      end
+      if (gain_digit >= 8'(10 * k)) begin
+        gain_quotient = 4'(k);
+      end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (running && cycle == SCALE_FIRST) begin
+      {offset_remainder, offset_sum} <= SUM_BIAS;
+      {gain_remainder, gain_sum}     <= SUM_BIAS;
+    end else if (running && cycle >= SUM_FIRST && cycle <= SUM_LAST) begin
+      {offset_remainder, offset_sum} <= {offset_remainder, offset_sum} + 32'(work_offset[N-1]);
+      {gain_remainder, gain_sum}     <= {gain_remainder, gain_sum} + 32'(work_gain[N-1]);
+    end else if (cycle >= DIVIDE_FIRST && cycle <= DIVIDE_LAST) begin
+      offset_sum       <= {offset_sum[23:0], offset_quotient};
+      gain_sum         <= {gain_sum[23:0], gain_quotient};
+      offset_remainder <= offset_sum[27:24] + 4'(6 * offset_quotient);
+      gain_remainder   <= gain_sum[27:24] + 4'(6 * gain_quotient);
+    end
+  end
+
+  // the quotient is below 2^28; less the bias of 2^27 it is the signed mean
+  assign offset_mean = pass_offset ? {~offset_sum[27], offset_sum[26:0]} : 28'sd0;
+  assign gain_mean   = pass_gain ? {~gain_sum[27], gain_sum[26:0]} : 28'sd0;
 
   // ---------------------------------------------------------------------------
   // Pass 2: remove the mean, skew decision
   // ---------------------------------------------------------------------------
+  // Two elements an edge, so that the pass fits in the five edges left after
+  // the division.
   always_comb begin
-    offset_second = saturate28(32'(work_offset[0]) - 32'(offset_mean));
-    gain_second   = saturate28(32'(work_gain[0]) - 32'(gain_mean));
-    skew_second   = work_skew[0];
-    trim_second   = work_trim[0];
-    if (pass_decide) begin
-      skew_second = '0;
-      if (27'(work_skew[0]) > 27'(signed'({1'b0, pass_deadband}))) begin
-        trim_second = (work_trim[0] == 8'd0) ? 8'd0 : work_trim[0] - 8'd1;
-      end else if (27'(work_skew[0]) < -27'(signed'({1'b0, pass_deadband}))) begin
-        trim_second = (work_trim[0] == 8'd255) ? 8'd255 : work_trim[0] + 8'd1;
+    for (int e = 0; e < 2; e++) begin
+      offset_second[e] = saturate28(32'(work_offset[e]) - 32'(offset_mean));
+      gain_second[e]   = saturate28(32'(work_gain[e]) - 32'(gain_mean));
+      skew_second[e]   = work_skew[e];
+      trim_second[e]   = work_trim[e];
+      if (pass_decide) begin
+        skew_second[e] = '0;
+        if (27'(work_skew[e]) > 27'(signed'({1'b0, pass_deadband}))) begin
+          trim_second[e] = (work_trim[e] == 8'd0) ? 8'd0 : work_trim[e] - 8'd1;
+        end else if (27'(work_skew[e]) < -27'(signed'({1'b0, pass_deadband}))) begin
+          trim_second[e] = (work_trim[e] == 8'd255) ? 8'd255 : work_trim[e] + 8'd1;
+        end
       end
     end
   end
 
   always_comb begin
-    for (int j = 0; j < N - 1; j++) begin
-      offset_rotated[j] = work_offset[j+1];
-      gain_rotated[j]   = work_gain[j+1];
-      skew_rotated[j]   = work_skew[j+1];
-      trim_rotated[j]   = work_trim[j+1];
+    for (int j = 0; j < N - 2; j++) begin
+      offset_rotated[j] = work_offset[j+2];
+      gain_rotated[j]   = work_gain[j+2];
+      skew_rotated[j]   = work_skew[j+2];
+      trim_rotated[j]   = work_trim[j+2];
     end
-    offset_rotated[N-1] = offset_second;
-    gain_rotated[N-1]   = gain_second;
-    skew_rotated[N-1]   = skew_second;
-    trim_rotated[N-1]   = trim_second;
+    for (int e = 0; e < 2; e++) begin
+      offset_rotated[N-2+e] = offset_second[e];
+      gain_rotated[N-2+e]   = gain_second[e];
+      skew_rotated[N-2+e]   = skew_second[e];
+      trim_rotated[N-2+e]   = trim_second[e];
+    end
   end
 
   // ---------------------------------------------------------------------------
   // Working copies and block snapshot
   // ---------------------------------------------------------------------------
-  // Both passes rotate the arrays by one element an edge and work on element
-  // 0, so every element is back in its place after each pass.
+  // Both passes rotate the arrays and work on their head, so every element is
+  // back in its place after each pass. The snapshot runs one edge ahead of
+  // the working copies in pass 1.
   always_ff @(posedge clk) begin
     if (block_done) begin
       for (int j = 0; j < N; j++) begin
-        work_offset[j]    <= offset[j];
-        work_gain[j]      <= gain[j];
-        work_skew[j]      <= skew[j];
-        work_trim[j]      <= trim[j];
         snap_error[j]     <= block_error[21*j +: 21];
         snap_magnitude[j] <= block_magnitude[20*j +: 20];
         snap_before[j]    <= block_before[17*j +: 17];
         snap_after[j]     <= block_after[17*j +: 17];
       end
-    end else if (running && cycle >= PASS1_FIRST && cycle <= PASS1_LAST) begin
+    end else if (running && cycle >= SCALE_FIRST && cycle <= SCALE_LAST) begin
       for (int j = 0; j < N - 1; j++) begin
-        work_offset[j]    <= work_offset[j+1];
-        work_gain[j]      <= work_gain[j+1];
-        work_skew[j]      <= work_skew[j+1];
-        work_trim[j]      <= work_trim[j+1];
         snap_error[j]     <= snap_error[j+1];
         snap_magnitude[j] <= snap_magnitude[j+1];
         snap_before[j]    <= snap_before[j+1];
         snap_after[j]     <= snap_after[j+1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (block_done) begin
+      for (int j = 0; j < N; j++) begin
+        work_offset[j] <= offset[j];
+        work_gain[j]   <= gain[j];
+        work_skew[j]   <= skew[j];
+        work_trim[j]   <= trim[j];
+      end
+    end else if (running && cycle >= PASS1_FIRST && cycle <= PASS1_LAST) begin
+      for (int j = 0; j < N - 1; j++) begin
+        work_offset[j] <= work_offset[j+1];
+        work_gain[j]   <= work_gain[j+1];
+        work_skew[j]   <= work_skew[j+1];
+        work_trim[j]   <= work_trim[j+1];
       end
       work_offset[N-1] <= offset_first;
       work_gain[N-1]   <= gain_first;

@@ -9,6 +9,7 @@ module lane_estimate #(
   input  logic         cal_enable,
   input  logic [95:0]  out_data,
   input  logic [31:0]  out_index,
+  input  logic [79:0]  out_match,
   input  logic         out_valid,
   output logic         block_done,
   output logic         word_gap,
@@ -26,44 +27,54 @@ module lane_estimate #(
   // ---------------------------------------------------------------------------
   // Stage 1: select by sub-ADC, sums, magnitudes, steps
   // ---------------------------------------------------------------------------
-  logic signed [11:0] sample    [8];
-  logic [3:0]         channel   [8];
+  // The sums of the observed slots are kept as two halves, which the next
+  // stage subtracts one after the other.
+  localparam int HALF     = P / 2;
+
+  logic signed [11:0] sample      [8];
+  logic [3:0]         channel     [8];
+  logic [9:0]         slot_match  [8];
   logic signed [11:0] last_sample;
   logic [3:0]         last_channel;
   logic               last_valid;
-  logic signed [11:0] pick      [10];
-  logic               present   [10];
-  logic signed [15:0] sum_now;
+  logic [P-1:0]       pick_select [10];
+  logic signed [11:0] pick        [10];
+  logic               present     [10];
+  logic signed [15:0] sum_now     [2];
 
-  logic signed [11:0] pick_1    [10];
-  logic               present_1 [10];
-  logic signed [15:0] sum_1;
-  logic [11:0]        level_1   [P];
-  logic signed [12:0] step_1    [STEPS+1];
-  logic [9:0]         match_1   [8];
+  logic signed [11:0] pick_1      [10];
+  logic               present_1   [10];
+  logic signed [15:0] sum_1       [2];
+  logic [11:0]        level_1     [P];
+  logic signed [12:0] step_1      [STEPS+1];
+  logic [9:0]         match_1     [8];
   logic [9:0]         last_match_1;
   logic               joined_1;
   logic               valid_1;
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      sample[s]  = signed'(out_data[12*s +: 12]);
-      channel[s] = out_index[4*s +: 4];
+      sample[s]     = signed'(out_data[12*s +: 12]);
+      channel[s]    = out_index[4*s +: 4];
+      slot_match[s] = out_match[10*s +: 10];
     end
 
-    sum_now = '0;
+    sum_now[0] = '0;
+    sum_now[1] = '0;
     for (int s = 0; s < P; s++) begin
-      sum_now = sum_now + 16'(sample[s]);
+      sum_now[s / HALF] = sum_now[s / HALF] + 16'(sample[s]);
     end
 
+    // the last observed slot of a sub-ADC wins, as a priority chain would
     for (int j = 0; j < 10; j++) begin
-      pick[j]    = '0;
       present[j] = 1'b0;
+      for (int s = P - 1; s >= 0; s--) begin
+        pick_select[j][s] = slot_match[s][j] && !present[j];
+        present[j]        = present[j] || slot_match[s][j];
+      end
+      pick[j] = '0;
       for (int s = 0; s < P; s++) begin
-        if (channel[s] == 4'(j)) begin
-          pick[j]    = sample[s];
-          present[j] = 1'b1;
-        end
+        pick[j] = pick[j] | (pick_select[j][s] ? sample[s] : 12'sd0);
       end
     end
   end
@@ -81,11 +92,7 @@ module lane_estimate #(
     for (int s = 1; s <= STEPS; s++) begin
       step_1[s] <= 13'(sample[s]) - 13'(sample[s-1]);
     end
-    for (int s = 0; s < 8; s++) begin
-      for (int j = 0; j < 10; j++) begin
-        match_1[s][j] <= (channel[s] == 4'(j));
-      end
-    end
+    match_1 <= slot_match;
     for (int j = 0; j < 10; j++) begin
       last_match_1[j] <= (last_channel == 4'(j));
     end
@@ -106,47 +113,67 @@ module lane_estimate #(
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 2: sample error, magnitude sum, step magnitudes
+  // Stage 2: sample error, magnitude sum, step selects
   // ---------------------------------------------------------------------------
-  logic signed [15:0] error_2      [10];
-  logic [11:0]        level_pick_2 [10];
-  logic               present_2    [10];
-  logic [14:0]        level_sum_2;
-  logic [11:0]        jump_2       [STEPS+1];
-  logic [9:0]         match_2      [8];
-  logic [9:0]         last_match_2;
-  logic               joined_2;
+  // The step selects of stage 3 are resolved here, one-hot per sub-ADC, with
+  // the priority the select chains had: the last slot wins, and the step
+  // across the word boundary wins over all.
+  logic signed [15:0] error_2         [10];
+  logic [11:0]        level_pick_2    [10];
+  logic               present_2       [10];
+  logic [14:0]        level_sum_2     [2];
+  logic [11:0]        jump_2          [STEPS+1];
+  logic [P-1:0]       before_select_2 [10];
+  logic [STEPS:0]     after_select_2  [10];
   logic               valid_2;
-  logic [14:0]        level_sum_now;
+  logic [14:0]        level_sum_now   [2];
+  logic [P-1:0]       before_select   [10];
+  logic [STEPS:0]     after_select    [10];
+  logic               before_taken    [10];
+  logic               after_taken     [10];
 
   always_comb begin
-    level_sum_now = '0;
+    level_sum_now[0] = '0;
+    level_sum_now[1] = '0;
     for (int s = 0; s < P; s++) begin
-      level_sum_now = level_sum_now + 15'(level_1[s]);
+      level_sum_now[s / HALF] = level_sum_now[s / HALF] + 15'(level_1[s]);
+    end
+
+    for (int j = 0; j < 10; j++) begin
+      before_taken[j] = 1'b0;
+      for (int s = P - 1; s >= 0; s--) begin
+        before_select[j][s] = match_1[s][j] && (s > 0 || joined_1) && !before_taken[j];
+        before_taken[j]     = before_taken[j] || (match_1[s][j] && (s > 0 || joined_1));
+      end
+
+      after_select[j][0] = (P == 8) && joined_1 && last_match_1[j];
+      after_taken[j]     = after_select[j][0];
+      for (int s = STEPS; s >= 1; s--) begin
+        after_select[j][s] = match_1[s-1][j] && !after_taken[j];
+        after_taken[j]     = after_taken[j] || match_1[s-1][j];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 10; j++) begin
-      error_2[j]      <= present_1[j] ? (16'(pick_1[j]) <<< LOG2_P) - sum_1 : 16'sd0;
+      error_2[j]      <= present_1[j] ? (16'(pick_1[j]) <<< LOG2_P) - sum_1[0] - sum_1[1] : 16'sd0;
       level_pick_2[j] <= (pick_1[j] < 0) ? 12'(-pick_1[j]) : 12'(pick_1[j]);
     end
     level_sum_2 <= level_sum_now;
     for (int s = 0; s <= STEPS; s++) begin
       jump_2[s] <= (step_1[s] < 0) ? 12'(-step_1[s]) : 12'(step_1[s]);
     end
-    match_2      <= match_1;
-    last_match_2 <= last_match_1;
+    before_select_2 <= before_select;
+    after_select_2  <= after_select;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_2   <= 1'b0;
-      joined_2  <= 1'b0;
       present_2 <= '{default: 1'b0};
     end else begin
       valid_2   <= valid_1;
-      joined_2  <= joined_1;
       present_2 <= present_1;
     end
   end
@@ -162,24 +189,15 @@ module lane_estimate #(
   logic [11:0]        after_now   [10];
   logic               valid_3;
 
-  // Each sub-ADC is used at most once in a word and never in the slot after
-  // the previous word's slot 7, so every select below has one source at most.
   always_comb begin
     for (int j = 0; j < 10; j++) begin
       before_now[j] = '0;
       after_now[j]  = '0;
       for (int s = 0; s < P; s++) begin
-        if (match_2[s][j] && (s > 0 || joined_2)) begin
-          before_now[j] = jump_2[s];
-        end
+        before_now[j] = before_now[j] | (before_select_2[j][s] ? jump_2[s] : 12'd0);
       end
-      for (int s = 1; s <= STEPS; s++) begin
-        if (match_2[s-1][j]) begin
-          after_now[j] = jump_2[s];
-        end
-      end
-      if (P == 8 && joined_2 && last_match_2[j]) begin
-        after_now[j] = jump_2[0];
+      for (int s = 0; s <= STEPS; s++) begin
+        after_now[j] = after_now[j] | (after_select_2[j][s] ? jump_2[s] : 12'd0);
       end
     end
   end
@@ -187,7 +205,7 @@ module lane_estimate #(
   always_ff @(posedge clk) begin
     for (int j = 0; j < 10; j++) begin
       error_3[j]     <= error_2[j];
-      magnitude_3[j] <= present_2[j] ? 16'({4'd0, level_pick_2[j]} <<< LOG2_P) - 16'(level_sum_2) : 16'sd0;
+      magnitude_3[j] <= present_2[j] ? 16'({4'd0, level_pick_2[j]} <<< LOG2_P) - 16'(level_sum_2[0]) - 16'(level_sum_2[1]) : 16'sd0;
       before_3[j]    <= before_now[j];
       after_3[j]     <= after_now[j];
     end

@@ -9,7 +9,8 @@ module lane_output (
   input  logic         corrected_valid,
   output logic [95:0]  out_data,
   output logic         out_valid,
-  output logic [31:0]  out_index
+  output logic [31:0]  out_index,
+  output logic [79:0]  out_match
 );
 
   function automatic logic [11:0] saturate(input logic signed [13:0] value);
@@ -27,6 +28,15 @@ module lane_output (
       out_data[12*s +: 12] <= saturate(corrected[14*s +: 14]);
     end
     out_index <= corrected_index;
+  end
+
+  // slot s holds sub-ADC j (bit 10s+j), decoded here for the estimators
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 8; s++) begin
+      for (int j = 0; j < 10; j++) begin
+        out_match[10*s+j] <= (corrected_index[4*s +: 4] == 4'(j));
+      end
+    end
   end
 
   // out_valid must hold 0 while the lane clock is stopped in reset

@@ -51,6 +51,7 @@ module tiadc_lane #(
   logic [31:0]  corrected_index;
   logic         corrected_valid;
   logic [31:0]  out_index;
+  logic [79:0]  out_match;
   logic         block_done;
   logic         word_gap;
   logic [209:0] block_error;
@@ -166,7 +167,8 @@ module tiadc_lane #(
     .corrected_valid (corrected_valid),
     .out_data        (out_data),
     .out_valid       (out_valid),
-    .out_index       (out_index)
+    .out_index       (out_index),
+    .out_match       (out_match)
   );
 
   // ---------------------------------------------------------------------------
@@ -180,6 +182,7 @@ module tiadc_lane #(
     .cal_enable      (cal_enable),
     .out_data        (out_data),
     .out_index       (out_index),
+    .out_match       (out_match),
     .out_valid       (out_valid),
     .block_done      (block_done),
     .word_gap        (word_gap),
