@@ -23,3 +23,63 @@ sdc  = ["constraints/tiadc_lane/func_lo.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/tiadc_lane/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets beyond the locked ones
+# ------------------------------------------------------------------------------
+# The lane-to-top outputs leave on the forwarded clock out_clk, at most
+# half a period after it, so the top's FIFO write side keeps the
+# other half.
+[[timing.port]]
+name      = ["out_data", "out_valid", "out_rst_n"]
+modes     = ["func_hi"]
+output_ns = [0.0, 0.4444]
+
+[[timing.port]]
+name      = ["out_data", "out_valid", "out_rst_n"]
+modes     = ["func_lo"]
+output_ns = [0.0, 0.6666]
+
+[[timing.port]]
+name      = ["out_data", "out_valid", "out_rst_n", "adc_index", "adc_trim", "scan_out"]
+modes     = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name     = ["adc_data", "scan_in"]
+modes    = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["scan_in"]
+modes     = ["func_hi", "func_lo"]
+input_ns  = [0.0, 0.4444]
+optional  = true
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+reason = "lane reset, asserted asynchronously and released through reset_sync on each clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rate_lo", "enable", "cfg_req"]
+reason = "quasi-static DSP-domain controls and the request level of the four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["cfg_write", "cfg_addr", "cfg_wdata"]
+reason = "request payload, held stable by the requester while cfg_req is high"
+
+[[crossing]]
+scheme = "static"
+from   = ["lane_id"]
+reason = "tied to a constant at each lane instance"

@@ -25,6 +25,27 @@ name = "shift"
 sdc  = ["constraints/tiadc_top/shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Port budgets beyond the locked ones
+# ------------------------------------------------------------------------------
+[[timing.port]]
+name      = ["adc*_index", "adc*_trim", "scan_out"]
+modes     = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name     = ["adc*_data", "scan_in"]
+modes    = ["shift"]
+input_ns = [0.0, 4.0]
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["dsp_rst_n", "presetn", "adc_rst_n"]
+reason = "each domain's reset, asserted asynchronously and released through reset_sync in that domain"
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 # The kit's SRAM model ORs each write into the old word; the bench's model

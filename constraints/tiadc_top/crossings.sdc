@@ -1,0 +1,186 @@
+# ----------------------------------------------------------------------------
+# crossings.sdc  Top asynchronous ports and clock crossings
+# ----------------------------------------------------------------------------
+# Times in ps. Read after interfaces.sdc.
+#
+# Every crossing is bounded to one high-rate period, measured without clock
+# latency, and has no hold check. The bound keeps each crossing within one
+# cycle of the fastest receiving clock, which the synchronisers, handshakes
+# and FIFOs below assume.
+set crossing_bound 888.89
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+# Each reset asserts asynchronously and is released in its domain through
+# that domain's two-flop reset synchroniser, in the lane for adc_rst_n.
+set resets [get_ports {presetn dsp_rst_n adc_rst_n*}]
+# resets: bounded to every synchroniser and asynchronous pin
+set_max_delay -ignore_clock_latency $crossing_bound -from $resets
+# presetn, dsp_rst_n, adc_rst_n: asynchronous, released through synchronisers
+set_false_path -hold -from $resets
+
+# ----------------------------------------------------------------------------
+# Synchronisers
+# ----------------------------------------------------------------------------
+# The first stage of every two-flop synchroniser samples a level, a handshake
+# toggle or a Gray-coded FIFO pointer of another domain. Each group below is
+# bounded from the clocks of the other domains only, so that its own clock,
+# which also brings the synchroniser's reset, stays timed. In shift every
+# register is on scan_clk and these are plain shift stages.
+if {$sdc_mode ne "shift"} {
+  set clock_names [lmap clock [all_clocks] {get_name $clock}]
+
+  # PCLK side of the handshakes: acknowledges, domain states, status levels
+  set apb_stages  [get_cells u_apb.*meta*]
+  set apb_sources [get_clocks [lsearch -all -inline -not $clock_names PCLK]]
+  # PCLK synchronisers: bounded from every other clock
+  set_max_delay -ignore_clock_latency $crossing_bound -from $apb_sources -to $apb_stages
+  # PCLK synchronisers: levels from the DSP domain and the lanes
+  set_false_path -hold -from $apb_sources -to $apb_stages
+
+  # DSP side: the request, the switch status, lane resets, FIFO write pointers
+  set dsp_stages  [get_cells {u_dsp_regs.*meta* g_align*.u_ctrl.*meta* g_align*.u_fifo.u_pointer_sync.meta*}]
+  set dsp_sources [get_clocks [lsearch -all -inline -not $clock_names $dsp_clock]]
+  # DSP synchronisers: bounded from every other clock
+  set_max_delay -ignore_clock_latency $crossing_bound -from $dsp_sources -to $dsp_stages
+  # DSP synchronisers: levels and Gray pointers from PCLK and the lanes
+  set_false_path -hold -from $dsp_sources -to $dsp_stages
+
+  # lane side of each FIFO: the start level from the DSP domain
+  set start_stages [get_cells g_align*.u_fifo.u_start_sync.meta*]
+  # FIFO start: bounded from the DSP clock
+  set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks $dsp_clock] -to $start_stages
+  # FIFO start: DSP level synchronised on the lane clock
+  set_false_path -hold -from [get_clocks $dsp_clock] -to $start_stages
+
+  # DSP switch: the token toggles and rate_lo, each taken on the other source
+  set switch [string map {.u_merge {}} $merge_cell]
+  set hi_stages [get_cells [list $switch.rel_b_meta_a* $switch.sel_a_meta*]]
+  # switch synchronisers on the high-rate source, from the low-rate one
+  set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks DSP_LO] -to $hi_stages
+  # switch synchronisers on the high-rate source
+  set_false_path -hold -from [get_clocks DSP_LO] -to $hi_stages
+
+  set lo_stages [get_cells [list $switch.rel_a_meta_b* $switch.sel_b_meta*]]
+  # switch synchronisers on the low-rate source, from the high-rate one
+  set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks DSP_HI] -to $lo_stages
+  # switch synchronisers on the low-rate source
+  set_false_path -hold -from [get_clocks DSP_HI] -to $lo_stages
+}
+
+# ----------------------------------------------------------------------------
+# Handshakes between PCLK, the DSP domain and the lanes
+# ----------------------------------------------------------------------------
+# Write, address and data of a request are held from before the request rises
+# until the acknowledge falls, so a responder reads them only after its
+# synchronised request.
+set request [get_cells {u_apb.req_write* u_apb.req_addr* u_apb.req_wdata*}]
+if {$sdc_mode ne "shift"} {
+  # request fields: held stable while the request is up
+  set_max_delay -ignore_clock_latency $crossing_bound -from $request -to [get_clocks $dsp_clock]
+  # request fields to the DSP domain: qualified by the synchronised request
+  set_false_path -hold -from $request -to [get_clocks $dsp_clock]
+}
+
+# The same fields, and each lane's request level, enter the lanes, which
+# synchronise the request.
+set lane_requests [get_pins {u_lane*/cfg_req u_lane*/cfg_write u_lane*/cfg_addr* u_lane*/cfg_wdata*}]
+# request level and fields: bounded to the lane pins
+set_max_delay -ignore_clock_latency $crossing_bound -to $lane_requests
+# request level and fields to the lanes: synchronised and qualified there
+set_false_path -hold -to $lane_requests
+
+# A responder loads its read data and error before it raises the acknowledge,
+# and holds them until the request falls.
+set dsp_response [get_cells {u_dsp_regs.rdata* u_dsp_regs.err*}]
+if {$sdc_mode ne "shift"} {
+  # DSP read data and error: held until the request falls
+  set_max_delay -ignore_clock_latency $crossing_bound -from $dsp_response -to [get_clocks PCLK]
+  # DSP read data and error: qualified by the synchronised acknowledge
+  set_false_path -hold -from $dsp_response -to [get_clocks PCLK]
+}
+
+# Each lane's acknowledge level reaches a synchroniser on PCLK, and its read
+# data is qualified by that acknowledge.
+set lane_responses [get_pins {u_lane*/cfg_ack u_lane*/cfg_rdata*}]
+# lane acknowledge and read data: bounded from the lane pins
+set_max_delay -ignore_clock_latency $crossing_bound -from $lane_responses
+# lane acknowledge and read data: synchronised and qualified on PCLK
+set_false_path -hold -from $lane_responses
+
+# ----------------------------------------------------------------------------
+# Lane control from the DSP domain
+# ----------------------------------------------------------------------------
+# rate_lo and the lane enables are quasi-static levels, which each lane takes
+# through its own synchronisers.
+set lane_levels [get_pins {u_lane*/rate_lo u_lane*/enable}]
+# rate_lo, enable: quasi-static levels to the lanes
+set_max_delay -ignore_clock_latency $crossing_bound -to $lane_levels
+# rate_lo, enable: synchronised in the lanes
+set_false_path -hold -to $lane_levels
+
+# Each lane's synchronised reset also reaches synchronisers on the DSP clock
+# and PCLK; the FIFO's write side takes it on the lane's own clock.
+set lane_resets [get_pins u_lane*/out_rst_n]
+if {$sdc_mode ne "shift"} {
+  # out_rst_n: bounded to the DSP and PCLK synchronisers
+  set_max_delay -ignore_clock_latency $crossing_bound -from $lane_resets -to [get_clocks "$dsp_clock PCLK"]
+  # out_rst_n to the DSP domain and PCLK: two-flop synchronisers
+  set_false_path -hold -from $lane_resets -to [get_clocks "$dsp_clock PCLK"]
+}
+
+# ----------------------------------------------------------------------------
+# Alignment FIFOs
+# ----------------------------------------------------------------------------
+# An entry is read only once its Gray write pointer has passed the read side's
+# synchroniser, so it has settled for two DSP cycles at least.
+set fifo_entries [get_cells -hierarchical *u_fifo.g_entry*.stored*]
+if {$sdc_mode ne "shift"} {
+  # FIFO words: read two DSP cycles after their write at least
+  set_max_delay -ignore_clock_latency $crossing_bound -from $fifo_entries -to [get_clocks $dsp_clock]
+  # FIFO words: qualified by the synchronised write pointer
+  set_false_path -hold -from $fifo_entries -to [get_clocks $dsp_clock]
+}
+
+# ----------------------------------------------------------------------------
+# Test ports in the functional modes
+# ----------------------------------------------------------------------------
+# The chains shift only in the shift mode. In the functional modes scan_en is
+# 0, so the scan ports are static and are only bounded.
+if {$sdc_mode ne "shift"} {
+  set scan_inputs  [get_ports scan_in*]
+  set scan_outputs [get_ports scan_out*]
+
+  # scan_in: static while scan_en is 0
+  set_max_delay -ignore_clock_latency $crossing_bound -from $scan_inputs
+  # scan_in: read only while shifting
+  set_false_path -hold -from $scan_inputs
+
+  # scan_out: static while scan_en is 0
+  set_max_delay -ignore_clock_latency $crossing_bound -to $scan_outputs
+  # scan_out: observed only while shifting
+  set_false_path -hold -to $scan_outputs
+}
+
+# ----------------------------------------------------------------------------
+# Between the two DSP sources
+# ----------------------------------------------------------------------------
+# The DSP switch's status is made from the enable and the select of each side.
+# One side's flops change only while the other source is stopped, or at least
+# two of its cycles before it restarts, since the token returns through two
+# flops.
+if {$sdc_mode ne "shift"} {
+  set lo_side [get_cells [list $switch.own_b* $switch.sel_b_sync*]]
+  set hi_side [get_cells [list $switch.own_a* $switch.sel_a_sync*]]
+
+  # own_b, sel_b_sync: steady while the DSP domain runs on the high-rate source
+  set_max_delay -ignore_clock_latency $crossing_bound -from $lo_side -to [get_clocks DSP_HI]
+  # own_b, sel_b_sync: no hold check across sources
+  set_false_path -hold -from $lo_side -to [get_clocks DSP_HI]
+
+  # own_a, sel_a_sync: steady while the DSP domain runs on the low-rate source
+  set_max_delay -ignore_clock_latency $crossing_bound -from $hi_side -to [get_clocks DSP_LO]
+  # own_a, sel_a_sync: no hold check across sources
+  set_false_path -hold -from $hi_side -to [get_clocks DSP_LO]
+}

@@ -1,0 +1,93 @@
+# ----------------------------------------------------------------------------
+# interfaces.sdc  Top port drivers, loads and budgets
+# ----------------------------------------------------------------------------
+# Times in ps, loads in fF. Read after clocks.sdc.
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+set converter_outputs [get_ports {adc*_index* adc*_trim*}]
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10.0 [all_outputs]
+set_load 5.0  $converter_outputs
+
+# ----------------------------------------------------------------------------
+# Budgets
+# ----------------------------------------------------------------------------
+# Port delays count from the mean clock arrival at the registers, which the
+# helper finds once the clock tree is built.
+source /opt/signoff/sdc.tcl
+
+# Each clock is measured once a reading, since every measure times the whole
+# design.
+unset -nocomplain ::clock_references
+proc registers_of {clock} {
+  if {![info exists ::clock_references($clock)]} {
+    set ::clock_references($clock) [at_mean_arrival $clock]
+  }
+  return $::clock_references($clock)
+}
+
+switch $sdc_mode {
+  func_hi {
+    set converter_in  356.0
+    set converter_out 400.0
+    set dsp_out       444.0
+  }
+  func_lo {
+    set converter_in  533.0
+    set converter_out 600.0
+    set dsp_out       667.0
+  }
+  shift {
+    set converter_in  4000.0
+    set converter_out 4000.0
+    set dsp_out       4000.0
+  }
+}
+
+# converters, each on its own lane clock
+foreach lane $lanes {
+  if {$sdc_mode eq "shift"} {
+    set registers [registers_of SCAN_CLK]
+  } else {
+    set registers [registers_of ADC_${rate}_$lane]
+  }
+  set inputs  [get_ports adc${lane}_data*]
+  set outputs [get_ports "adc${lane}_index* adc${lane}_trim*"]
+  set_input_delay  {*}$registers -max $converter_in  $inputs
+  set_input_delay  {*}$registers -min 0.0            $inputs
+  set_output_delay {*}$registers -max $converter_out $outputs
+  set_output_delay {*}$registers -min 0.0            $outputs
+}
+
+# DSP bus
+set registers   [registers_of $dsp_clock]
+set dsp_outputs [get_ports {dsp_data* dsp_valid*}]
+set_output_delay {*}$registers -max $dsp_out $dsp_outputs
+set_output_delay {*}$registers -min 0.0      $dsp_outputs
+
+# APB
+set apb_inputs  [get_ports {psel penable pwrite paddr* pwdata*}]
+set apb_outputs [get_ports {prdata* pready pslverr irq}]
+if {$sdc_mode eq "shift"} {
+  set registers [registers_of SCAN_CLK]
+} else {
+  set registers [registers_of PCLK]
+}
+set_input_delay  {*}$registers -max 4000.0 $apb_inputs
+set_input_delay  {*}$registers -min 0.0    $apb_inputs
+set_output_delay {*}$registers -max 4000.0 $apb_outputs
+set_output_delay {*}$registers -min 0.0    $apb_outputs
+
+# test
+# In shift the chains run on scan_clk at half its period. The functional modes
+# bound them as asynchronous ports in crossings.sdc.
+if {$sdc_mode eq "shift"} {
+  set registers [registers_of SCAN_CLK]
+  set_input_delay  {*}$registers -max 5000.0 [get_ports scan_in*]
+  set_input_delay  {*}$registers -min 0.0    [get_ports scan_in*]
+  set_output_delay {*}$registers -max 5000.0 [get_ports scan_out*]
+  set_output_delay {*}$registers -min 0.0    [get_ports scan_out*]
+}
