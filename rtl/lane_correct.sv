@@ -10,7 +10,7 @@ module lane_correct (
   input  logic [95:0] slot_data,
   input  logic [31:0] slot_index,
   input  logic        slot_valid,
-  output logic [111:0] corrected,
+  output logic [231:0] corrected,
   output logic [31:0]  corrected_index,
   output logic         corrected_valid
 );
@@ -27,11 +27,18 @@ module lane_correct (
   logic signed [14:0] magnitude   [8][4];
   logic signed [14:0] row         [8][4];
   logic signed [12:0] diff_3      [8];
-  logic signed [16:0] low_3       [8];
-  logic signed [16:0] high_3      [8];
+  logic signed [14:0] row_3       [8][4];
   logic [3:0]         negate_3    [8];
-  logic signed [23:0] round_3     [8];
-  logic signed [23:0] total       [8];
+  logic [23:0]        term        [8][6];
+  logic [23:0]        level_a_sum   [8];
+  logic [23:0]        level_a_carry [8];
+  logic [23:0]        level_b_sum   [8];
+  logic [23:0]        level_b_carry [8];
+  logic [23:0]        level_c_sum   [8];
+  logic [23:0]        level_c_carry [8];
+  logic [23:0]        final_sum     [8];
+  logic [23:0]        final_carry   [8];
+  logic [10:0]        low_carry     [8];
   logic [31:0]        index_2;
   logic [31:0]        index_3;
   logic               valid_2;
@@ -89,10 +96,9 @@ module lane_correct (
   // ---------------------------------------------------------------------------
   // Stage 3: gain partial products
   // ---------------------------------------------------------------------------
-  // Digits 0 and 1 make low = d * t[3:0] read as signed, digits 2 and 3 make
-  // high = d * (t[7:4] read as signed, plus t[3]), so low + 16 * high = d * t.
-  // A negative row is left inverted here, and its +1 joins the rounding
-  // constant in stage 4.
+  // Digits 0 and 1 weigh 1 and 4, digits 2 and 3 weigh 16 and 64, so that the
+  // four rows sum to d * t. A negative row is left inverted here, and its +1
+  // joins the rounding constant in stage 4.
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       for (int i = 0; i < 4; i++) begin
@@ -105,28 +111,44 @@ module lane_correct (
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
       diff_3[s]   <= diff_2[s];
-      low_3[s]    <= 17'(row[s][0]) + (17'(row[s][1]) <<< 2);
-      high_3[s]   <= 17'(row[s][2]) + (17'(row[s][3]) <<< 2);
+      row_3[s]    <= row[s];
       negate_3[s] <= negate_2[s];
     end
     index_3 <= index_2;
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 4: sum and round
+  // Stage 4: carry-save sum, low carry
   // ---------------------------------------------------------------------------
   // d + ((d * t + 512) >>> 10) is formed as (d * 1024 + d * t + 512) >>> 10,
-  // which is the same value.
+  // which is the same value. The six terms are reduced to a sum and a carry
+  // word modulo 2^24. Only bits 23:10 are kept, with the carry out of the low
+  // ten bits, and the output stage adds them.
+
+  // full-adder row: {carry, sum} of three words
+  function automatic logic [47:0] compress(input logic [23:0] a, input logic [23:0] b, input logic [23:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      round_3[s] = {14'd0, 1'b1, 2'b00, negate_3[s][3], 1'b0, negate_3[s][2], 1'b0, negate_3[s][1], 1'b0, negate_3[s][0]};
-      total[s]   = (24'(diff_3[s]) <<< 10) + (24'(high_3[s]) <<< 4) + 24'(low_3[s]) + round_3[s];
+      term[s][0] = 24'(diff_3[s]) <<< 10;
+      for (int i = 0; i < 4; i++) begin
+        term[s][i+1] = 24'(row_3[s][i]) <<< (2 * i);
+      end
+      term[s][5] = {14'd0, 1'b1, 2'b00, negate_3[s][3], 1'b0, negate_3[s][2], 1'b0, negate_3[s][1], 1'b0, negate_3[s][0]};
+
+      {level_a_carry[s], level_a_sum[s]} = compress(term[s][0], term[s][1], term[s][2]);
+      {level_b_carry[s], level_b_sum[s]} = compress(term[s][3], term[s][4], term[s][5]);
+      {level_c_carry[s], level_c_sum[s]} = compress(level_a_sum[s], level_a_carry[s], level_b_sum[s]);
+      {final_carry[s], final_sum[s]}     = compress(level_c_sum[s], level_c_carry[s], level_b_carry[s]);
+      low_carry[s] = 11'(final_sum[s][9:0]) + 11'(final_carry[s][9:0]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
-      corrected[14*s +: 14] <= total[s][23:10];
+      corrected[29*s +: 29] <= {low_carry[s][10], final_carry[s][23:10], final_sum[s][23:10]};
     end
     corrected_index <= index_3;
   end

@@ -64,10 +64,15 @@ module lane_engine #(
   logic signed [27:0] work_gain   [N];
   logic signed [25:0] work_skew   [N];
   logic [7:0]         work_trim   [N];
-  logic signed [20:0] snap_error     [N];
-  logic signed [19:0] snap_magnitude [N];
-  logic [16:0]        snap_before    [N];
-  logic [16:0]        snap_after     [N];
+  logic signed [20:0] snap_error     [N-1];
+  logic signed [19:0] snap_magnitude [N-1];
+  logic [16:0]        snap_before    [N-1];
+  logic [16:0]        snap_after     [N-1];
+  logic signed [20:0] head_error;
+  logic signed [19:0] head_magnitude;
+  logic [16:0]        head_before;
+  logic [16:0]        head_after;
+  logic               take_snapshot;
 
   logic               running;
   logic [4:0]         cycle;
@@ -79,6 +84,8 @@ module lane_engine #(
   logic [3:0]         pass_shift;
   logic [23:0]        pass_deadband;
   logic [7:0]         skew_count;
+  logic               skew_late  [2];
+  logic               skew_early [2];
 
   logic signed [31:0] scaled_error;
   logic signed [31:0] scaled_magnitude;
@@ -135,11 +142,13 @@ module lane_engine #(
   // whatever happens in between.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      running     <= 1'b0;
-      cycle       <= '0;
-      trim_commit <= 1'b0;
+      running       <= 1'b0;
+      cycle         <= '0;
+      trim_commit   <= 1'b0;
+      take_snapshot <= 1'b0;
     end else begin
-      trim_commit <= running && !word_gap && (cycle == COMMIT);
+      trim_commit   <= running && !word_gap && (cycle == COMMIT);
+      take_snapshot <= block_done;
       if (block_done) begin
         running <= 1'b1;
         cycle   <= SCALE_FIRST;
@@ -168,11 +177,18 @@ module lane_engine #(
   // ---------------------------------------------------------------------------
   // The scaled errors of an element are registered one edge ahead of its
   // update, so the shifter and the saturating adder are in separate stages.
+  // Element 0 is taken straight from the accumulators, at the edge that
+  // copies the others into the snapshot.
+  assign head_error     = take_snapshot ? block_error[20:0]     : snap_error[0];
+  assign head_magnitude = take_snapshot ? block_magnitude[19:0] : snap_magnitude[0];
+  assign head_before    = take_snapshot ? block_before[16:0]    : snap_before[0];
+  assign head_after     = take_snapshot ? block_after[16:0]     : snap_after[0];
+
   always_ff @(posedge clk) begin
     if (running && cycle >= SCALE_FIRST && cycle <= SCALE_LAST) begin
-      scaled_error     <= 32'(snap_error[0]) <<< pass_shift;
-      scaled_magnitude <= 32'(snap_magnitude[0]) <<< pass_shift;
-      skew_step        <= 18'({1'b0, snap_before[0]}) - 18'({1'b0, snap_after[0]});
+      scaled_error     <= 32'(head_error) <<< pass_shift;
+      scaled_magnitude <= 32'(head_magnitude) <<< pass_shift;
+      skew_step        <= 18'({1'b0, head_before}) - 18'({1'b0, head_after});
     end
   end
 
@@ -231,15 +247,33 @@ module lane_engine #(
     end
   end
 
-  // the quotient is below 2^28; less the bias of 2^27 it is the signed mean
-  assign offset_mean = pass_offset ? {~offset_sum[27], offset_sum[26:0]} : 28'sd0;
-  assign gain_mean   = pass_gain ? {~gain_sum[27], gain_sum[26:0]} : 28'sd0;
+  // The quotient is below 2^28. Less the bias of 2^27 it is the signed mean,
+  // which is registered with the last digit and holds through pass 2.
+  always_ff @(posedge clk) begin
+    if (cycle == DIVIDE_LAST) begin
+      offset_mean <= pass_offset ? {~offset_sum[23], offset_sum[22:0], offset_quotient} : 28'sd0;
+      gain_mean   <= pass_gain ? {~gain_sum[23], gain_sum[22:0], gain_quotient} : 28'sd0;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Pass 2: remove the mean, skew decision
   // ---------------------------------------------------------------------------
   // Two elements an edge, so that the pass fits in the five edges left after
-  // the division.
+  // the division. The dead-band compares are registered one edge ahead, from
+  // the two elements that will be at the head after the edge.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (running && cycle >= PASS2_FIRST && cycle <= COMMIT) begin
+        skew_late[e]  <= 27'(work_skew[e+2]) > 27'(signed'({1'b0, pass_deadband}));
+        skew_early[e] <= 27'(work_skew[e+2]) < -27'(signed'({1'b0, pass_deadband}));
+      end else begin
+        skew_late[e]  <= 27'(work_skew[e]) > 27'(signed'({1'b0, pass_deadband}));
+        skew_early[e] <= 27'(work_skew[e]) < -27'(signed'({1'b0, pass_deadband}));
+      end
+    end
+  end
+
   always_comb begin
     for (int e = 0; e < 2; e++) begin
       offset_second[e] = saturate28(32'(work_offset[e]) - 32'(offset_mean));
@@ -248,9 +282,9 @@ module lane_engine #(
       trim_second[e]   = work_trim[e];
       if (pass_decide) begin
         skew_second[e] = '0;
-        if (27'(work_skew[e]) > 27'(signed'({1'b0, pass_deadband}))) begin
+        if (skew_late[e]) begin
           trim_second[e] = (work_trim[e] == 8'd0) ? 8'd0 : work_trim[e] - 8'd1;
-        end else if (27'(work_skew[e]) < -27'(signed'({1'b0, pass_deadband}))) begin
+        end else if (skew_early[e]) begin
           trim_second[e] = (work_trim[e] == 8'd255) ? 8'd255 : work_trim[e] + 8'd1;
         end
       end
@@ -276,18 +310,19 @@ module lane_engine #(
   // Working copies and block snapshot
   // ---------------------------------------------------------------------------
   // Both passes rotate the arrays and work on their head, so every element is
-  // back in its place after each pass. The snapshot runs one edge ahead of
-  // the working copies in pass 1.
+  // back in its place after each pass. The snapshot, of elements 1 to 9, is a
+  // plain copy of the accumulators one edge after the block's end, and runs
+  // one edge ahead of the working copies in pass 1.
   always_ff @(posedge clk) begin
-    if (block_done) begin
-      for (int j = 0; j < N; j++) begin
-        snap_error[j]     <= block_error[21*j +: 21];
-        snap_magnitude[j] <= block_magnitude[20*j +: 20];
-        snap_before[j]    <= block_before[17*j +: 17];
-        snap_after[j]     <= block_after[17*j +: 17];
+    if (take_snapshot) begin
+      for (int j = 0; j < N - 1; j++) begin
+        snap_error[j]     <= block_error[21*(j+1) +: 21];
+        snap_magnitude[j] <= block_magnitude[20*(j+1) +: 20];
+        snap_before[j]    <= block_before[17*(j+1) +: 17];
+        snap_after[j]     <= block_after[17*(j+1) +: 17];
       end
     end else if (running && cycle >= SCALE_FIRST && cycle <= SCALE_LAST) begin
-      for (int j = 0; j < N - 1; j++) begin
+      for (int j = 0; j < N - 2; j++) begin
         snap_error[j]     <= snap_error[j+1];
         snap_magnitude[j] <= snap_magnitude[j+1];
         snap_before[j]    <= snap_before[j+1];

@@ -7,7 +7,7 @@ module lane_estimate #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         cal_enable,
-  input  logic [95:0]  out_data,
+  input  logic [95:0]  estimate_data,
   input  logic [31:0]  out_index,
   input  logic [79:0]  out_match,
   input  logic         out_valid,
@@ -25,11 +25,15 @@ module lane_estimate #(
   localparam int WORDS    = 32;
 
   // ---------------------------------------------------------------------------
-  // Stage 1: select by sub-ADC, sums, magnitudes, steps
+  // Stage 1: select by sub-ADC, pair sums, steps
   // ---------------------------------------------------------------------------
-  // The sums of the observed slots are kept as two halves, which the next
-  // stage subtracts one after the other.
-  localparam int HALF     = P / 2;
+  // The sums of the observed slots and of their magnitudes are formed over
+  // pairs of slots here and completed in stage 2. Samples are summed in offset
+  // binary, so that no row needs sign extension. The offset, 2048 a sample,
+  // cancels in P * y - S. A magnitude is taken as the ones' complement of a
+  // negative sample, plus its sign bit. Of a pair, the first sign bit is the
+  // carry in here, and the second is added in stage 2.
+  localparam int PAIRS    = P / 2;
 
   logic signed [11:0] sample      [8];
   logic [3:0]         channel     [8];
@@ -40,12 +44,17 @@ module lane_estimate #(
   logic [P-1:0]       pick_select [10];
   logic signed [11:0] pick        [10];
   logic               present     [10];
-  logic signed [15:0] sum_now     [2];
+  logic [12:0]        pair_now    [PAIRS];
+  logic [12:0]        level_now   [PAIRS];
+  logic [PAIRS-1:0]   sign_now;
+  logic [10:0]        folded      [8];
+  logic [11:0]        biased      [8];
 
   logic signed [11:0] pick_1      [10];
   logic               present_1   [10];
-  logic signed [15:0] sum_1       [2];
-  logic [11:0]        level_1     [P];
+  logic [12:0]        pair_1      [PAIRS];
+  logic [12:0]        level_1     [PAIRS];
+  logic [PAIRS-1:0]   sign_1;
   logic signed [12:0] step_1      [STEPS+1];
   logic [9:0]         match_1     [8];
   logic [9:0]         last_match_1;
@@ -54,15 +63,19 @@ module lane_estimate #(
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      sample[s]     = signed'(out_data[12*s +: 12]);
+      sample[s]     = signed'(estimate_data[12*s +: 12]);
       channel[s]    = out_index[4*s +: 4];
       slot_match[s] = out_match[10*s +: 10];
     end
 
-    sum_now[0] = '0;
-    sum_now[1] = '0;
-    for (int s = 0; s < P; s++) begin
-      sum_now[s / HALF] = sum_now[s / HALF] + 16'(sample[s]);
+    for (int s = 0; s < 8; s++) begin
+      folded[s] = sample[s][10:0] ^ {11{sample[s][11]}};
+      biased[s] = {~sample[s][11], sample[s][10:0]};
+    end
+    for (int q = 0; q < PAIRS; q++) begin
+      pair_now[q]  = 13'(biased[2*q]) + 13'(biased[2*q+1]);
+      level_now[q] = 13'(folded[2*q]) + 13'(folded[2*q+1]) + 13'(sample[2*q][11]);
+      sign_now[q]  = sample[2*q+1][11];
     end
 
     // the last observed slot of a sub-ADC wins, as a priority chain would
@@ -84,10 +97,9 @@ module lane_estimate #(
     last_channel <= channel[7];
 
     pick_1  <= pick;
-    sum_1   <= sum_now;
-    for (int s = 0; s < P; s++) begin
-      level_1[s] <= (sample[s] < 0) ? 12'(-sample[s]) : 12'(sample[s]);
-    end
+    pair_1  <= pair_now;
+    level_1 <= level_now;
+    sign_1  <= sign_now;
     step_1[0] <= 13'(sample[0]) - 13'(last_sample);
     for (int s = 1; s <= STEPS; s++) begin
       step_1[s] <= 13'(sample[s]) - 13'(sample[s-1]);
@@ -113,30 +125,33 @@ module lane_estimate #(
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 2: sample error, magnitude sum, step selects
+  // Stage 2: sums, magnitude of the pick, step selects
   // ---------------------------------------------------------------------------
   // The step selects of stage 3 are resolved here, one-hot per sub-ADC, with
   // the priority the select chains had: the last slot wins, and the step
   // across the word boundary wins over all.
-  logic signed [15:0] error_2         [10];
+  logic signed [11:0] pick_2          [10];
   logic [11:0]        level_pick_2    [10];
   logic               present_2       [10];
-  logic [14:0]        level_sum_2     [2];
+  logic [14:0]        sum_2;
+  logic [14:0]        level_sum_2;
   logic [11:0]        jump_2          [STEPS+1];
   logic [P-1:0]       before_select_2 [10];
   logic [STEPS:0]     after_select_2  [10];
   logic               valid_2;
-  logic [14:0]        level_sum_now   [2];
+  logic [14:0]        sum_now;
+  logic [14:0]        level_sum_now;
   logic [P-1:0]       before_select   [10];
   logic [STEPS:0]     after_select    [10];
   logic               before_taken    [10];
   logic               after_taken     [10];
 
   always_comb begin
-    level_sum_now[0] = '0;
-    level_sum_now[1] = '0;
-    for (int s = 0; s < P; s++) begin
-      level_sum_now[s / HALF] = level_sum_now[s / HALF] + 15'(level_1[s]);
+    sum_now       = '0;
+    level_sum_now = '0;
+    for (int q = 0; q < PAIRS; q++) begin
+      sum_now       = sum_now + 15'(pair_1[q]);
+      level_sum_now = level_sum_now + 15'(level_1[q]) + 15'(sign_1[q]);
     end
 
     for (int j = 0; j < 10; j++) begin
@@ -157,9 +172,10 @@ module lane_estimate #(
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 10; j++) begin
-      error_2[j]      <= present_1[j] ? (16'(pick_1[j]) <<< LOG2_P) - sum_1[0] - sum_1[1] : 16'sd0;
+      pick_2[j]       <= pick_1[j];
       level_pick_2[j] <= (pick_1[j] < 0) ? 12'(-pick_1[j]) : 12'(pick_1[j]);
     end
+    sum_2       <= sum_now;
     level_sum_2 <= level_sum_now;
     for (int s = 0; s <= STEPS; s++) begin
       jump_2[s] <= (step_1[s] < 0) ? 12'(-step_1[s]) : 12'(step_1[s]);
@@ -179,7 +195,7 @@ module lane_estimate #(
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 3: magnitude error, steps by sub-ADC
+  // Stage 3: sample and magnitude errors, steps by sub-ADC
   // ---------------------------------------------------------------------------
   logic signed [15:0] error_3     [10];
   logic signed [15:0] magnitude_3 [10];
@@ -204,8 +220,8 @@ module lane_estimate #(
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 10; j++) begin
-      error_3[j]     <= error_2[j];
-      magnitude_3[j] <= present_2[j] ? 16'({4'd0, level_pick_2[j]} <<< LOG2_P) - 16'(level_sum_2[0]) - 16'(level_sum_2[1]) : 16'sd0;
+      error_3[j]     <= present_2[j] ? 16'({4'd0, ~pick_2[j][11], pick_2[j][10:0]} <<< LOG2_P) - 16'(sum_2) : 16'sd0;
+      magnitude_3[j] <= present_2[j] ? 16'({4'd0, level_pick_2[j]} <<< LOG2_P) - 16'(level_sum_2) : 16'sd0;
       before_3[j]    <= before_now[j];
       after_3[j]     <= after_now[j];
     end
@@ -224,18 +240,21 @@ module lane_estimate #(
   // ---------------------------------------------------------------------------
   // Blocks are runs of 32 consecutive valid words. A gap discards the partial
   // block, so accumulation restarts after every reset, disable or rate switch.
+  // The sums hold a finished block for one cycle, in which the engine copies
+  // them, and the next block starts from its first term.
   logic signed [20:0] error_sum     [10];
   logic signed [19:0] magnitude_sum [10];
   logic [16:0]        before_sum    [10];
   logic [16:0]        after_sum     [10];
   logic [4:0]         word_count;
+  logic               restart;
 
   always_comb begin
     for (int j = 0; j < 10; j++) begin
-      block_error[21*j +: 21]     = error_sum[j] + 21'(error_3[j]);
-      block_magnitude[20*j +: 20] = magnitude_sum[j] + 20'(magnitude_3[j]);
-      block_before[17*j +: 17]    = before_sum[j] + 17'(before_3[j]);
-      block_after[17*j +: 17]     = after_sum[j] + 17'(after_3[j]);
+      block_error[21*j +: 21]     = error_sum[j];
+      block_magnitude[20*j +: 20] = magnitude_sum[j];
+      block_before[17*j +: 17]    = before_sum[j];
+      block_after[17*j +: 17]     = after_sum[j];
     end
   end
 
@@ -243,7 +262,15 @@ module lane_estimate #(
   assign block_done = !word_gap && (word_count == 5'(WORDS - 1));
 
   always_ff @(posedge clk) begin
-    if (!rst_n || word_gap || block_done) begin
+    if (!rst_n) begin
+      restart <= 1'b0;
+    end else begin
+      restart <= block_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || word_gap) begin
       word_count <= '0;
       for (int j = 0; j < 10; j++) begin
         error_sum[j]     <= '0;
@@ -252,12 +279,12 @@ module lane_estimate #(
         after_sum[j]     <= '0;
       end
     end else begin
-      word_count <= word_count + 5'd1;
+      word_count <= block_done ? 5'd0 : word_count + 5'd1;
       for (int j = 0; j < 10; j++) begin
-        error_sum[j]     <= block_error[21*j +: 21];
-        magnitude_sum[j] <= block_magnitude[20*j +: 20];
-        before_sum[j]    <= block_before[17*j +: 17];
-        after_sum[j]     <= block_after[17*j +: 17];
+        error_sum[j]     <= (restart ? 21'sd0 : error_sum[j]) + 21'(error_3[j]);
+        magnitude_sum[j] <= (restart ? 20'sd0 : magnitude_sum[j]) + 20'(magnitude_3[j]);
+        before_sum[j]    <= (restart ? 17'd0 : before_sum[j]) + 17'(before_3[j]);
+        after_sum[j]     <= (restart ? 17'd0 : after_sum[j]) + 17'(after_3[j]);
       end
     end
   end

@@ -1,17 +1,20 @@
 // ----------------------------------------------------------------------------
-// lane_output.sv  Saturation and lane output registers
+// lane_output.sv  Final sum, saturation and lane output registers
 // ----------------------------------------------------------------------------
 module lane_output (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic [111:0] corrected,
+  input  logic [231:0] corrected,
   input  logic [31:0]  corrected_index,
   input  logic         corrected_valid,
   output logic [95:0]  out_data,
   output logic         out_valid,
+  output logic [95:0]  estimate_data,
   output logic [31:0]  out_index,
   output logic [79:0]  out_match
 );
+
+  logic signed [13:0] total [8];
 
   function automatic logic [11:0] saturate(input logic signed [13:0] value);
     if (value > 14'sd2047) begin
@@ -23,9 +26,18 @@ module lane_output (
     end
   endfunction
 
+  // sum word + carry word + carry out of the low bits, then saturate
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      total[s] = corrected[29*s +: 14] + corrected[29*s+14 +: 14] + 14'(corrected[29*s+28]);
+    end
+  end
+
+  // The estimators read their own copy, which keeps them off the port loads.
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
-      out_data[12*s +: 12] <= saturate(corrected[14*s +: 14]);
+      out_data[12*s +: 12]      <= saturate(total[s]);
+      estimate_data[12*s +: 12] <= saturate(total[s]);
     end
     out_index <= corrected_index;
   end

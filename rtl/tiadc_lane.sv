@@ -47,9 +47,10 @@ module tiadc_lane #(
   logic [95:0]  slot_data;
   logic [31:0]  slot_index;
   logic         slot_valid;
-  logic [111:0] corrected;
+  logic [231:0] corrected;
   logic [31:0]  corrected_index;
   logic         corrected_valid;
+  logic [95:0]  estimate_data;
   logic [31:0]  out_index;
   logic [79:0]  out_match;
   logic         block_done;
@@ -98,7 +99,16 @@ module tiadc_lane #(
     .rst_n_out (lane_rst_n)
   );
 
-  assign out_rst_n = lane_rst_n;
+  // out_rst_n has a flop of its own, released one edge after the lane, so
+  // that the port is not timed through the reset fan-out. It is cleared with
+  // rst_n, as the lane is.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_rst_n <= 1'b0;
+    end else begin
+      out_rst_n <= lane_rst_n;
+    end
+  end
 
   sync_2ff u_enable_sync (
     .clk   (clk),
@@ -167,6 +177,7 @@ module tiadc_lane #(
     .corrected_valid (corrected_valid),
     .out_data        (out_data),
     .out_valid       (out_valid),
+    .estimate_data   (estimate_data),
     .out_index       (out_index),
     .out_match       (out_match)
   );
@@ -180,7 +191,7 @@ module tiadc_lane #(
     .clk             (clk),
     .rst_n           (lane_rst_n),
     .cal_enable      (cal_enable),
-    .out_data        (out_data),
+    .estimate_data   (estimate_data),
     .out_index       (out_index),
     .out_match       (out_match),
     .out_valid       (out_valid),
