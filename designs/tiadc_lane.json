@@ -57,8 +57,20 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=vectors",
+      "+test=rate_lo",
+      "+test=switch",
+      "+test=switch_cal",
+      "+test=switch_reset",
+      "+test=reset",
+      "+test=registers",
+      "+test=converge",
+      "+test=switch +seed=2",
+      "+test=switch_reset +seed=3",
+      "+test=converge +seed=4"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/tiadc_model/lane.py",
