@@ -27,15 +27,12 @@ sdc  = ["constraints/tiadc_top/shift.sdc"]
 # ------------------------------------------------------------------------------
 # Port budgets beyond the locked ones
 # ------------------------------------------------------------------------------
+# In shift every port is timed on SCAN_CLK, with 4 ns each way.
 [[timing.port]]
-name      = ["adc*_index", "adc*_trim", "scan_out"]
+name      = "*"
 modes     = ["shift"]
+input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name     = ["adc*_data", "scan_in"]
-modes    = ["shift"]
-input_ns = [0.0, 4.0]
 
 # ------------------------------------------------------------------------------
 # Crossings
