@@ -1,0 +1,101 @@
+# ------------------------------------------------------------------------------
+# config.mk  Layout settings of the converter back end top
+# ------------------------------------------------------------------------------
+
+export TOP_FLOW_DIR    := $(realpath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR     ?= $(realpath $(TOP_FLOW_DIR)/../..)
+export COMMON_FLOW_DIR := $(PROJECT_DIR)/flow/common
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+export DESIGN_NAME     = tiadc_top
+export DESIGN_NICKNAME = tiadc_top
+export PLATFORM        = asap7
+
+export VERILOG_FILES   ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export CONSTRAINTS_DIR ?= $(PROJECT_DIR)/constraints
+export SDC_FILE        ?= $(CONSTRAINTS_DIR)/tiadc_top/func_hi.sdc
+
+export ASAP7_USE_VT    = LVT RVT SLVT
+
+# The platform's list, DFFHQx4 (no scan twin) and the storage cells of the
+# later Vts, so that every flop stays LVT. The platform sets this list after
+# the design's settings, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* \
+                                 $(foreach vt,R SL,*DFF*_ASAP7_75t_$(vt) \
+                                   SDF*_ASAP7_75t_$(vt) DHL*_ASAP7_75t_$(vt) DLL*_ASAP7_75t_$(vt))
+
+export PRE_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/dont_use.tcl
+
+# ------------------------------------------------------------------------------
+# Macros: the hardened lane and the capture SRAMs
+# ------------------------------------------------------------------------------
+# LANE_VIEWS holds the lane's LEF and one Liberty view a corner, written from
+# the lane's layout (tiadc_lane.lef, tiadc_lane_SS.lib, tiadc_lane_FF.lib).
+export LANE_VIEWS      ?= $(PROJECT_DIR)/build/tiadc_lane/abstract
+export SRAM_NAME        = fakeram_256x64
+
+export ADDITIONAL_LEFS  = $(LANE_VIEWS)/tiadc_lane.lef \
+                          $(PLATFORM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/$(SRAM_NAME).lib
+
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LANE_VIEWS)/tiadc_lane_SS.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LANE_VIEWS)/tiadc_lane_FF.lib
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# Width: eight lanes of 63.72 um, six 10.8 um channels, the 60 um PLL keep-out
+# with a 10.8 um gap on each side (12,152 sites). Height: the 147.69 um lanes,
+# a 27 um FIFO band, the 42 um SRAM row with its halo and a 20 um band for the
+# DSP output stage (880 rows). Four empty rows at the north edge keep the M5
+# straps clear of the DSP bus pins.
+export DIE_AREA        = 0 0 656.208 237.600
+export CORE_AREA       = 0 0 656.208 236.520
+
+export LANE_CHANNEL     = 10.8
+export FIFO_BAND        = 27.0
+export SRAM_PIN_CHANNEL = 16.2
+export SRAM_CENTRE_GAP  = 21.6
+export KEEPOUT_SIZE     = 60 45
+
+export FOOTPRINT_TCL      = $(TOP_FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/placement.tcl
+export TAPCELL_TCL        = $(COMMON_FLOW_DIR)/tapcell.tcl
+export PDN_TCL            = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL       = $(COMMON_FLOW_DIR)/save_floorplan.tcl
+
+# Synthesis gives each lane its own tie cells; spreading them again would put
+# them in the lanes' row halo, off the grid, before placement.
+export SKIP_REPAIR_TIE_FANOUT = 1
+
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.60
+
+# The converter ports meet the lane pins at the die edge, and the DSP bus and
+# APB outputs leave from registers; a port buffer would pull each converter
+# net sideways out from under its lane, where only M7 is free.
+export DONT_BUFFER_PORTS      = 1
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT        = 100
+
+export POST_DETAIL_PLACE_TCL  = $(COMMON_FLOW_DIR)/place_repair.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# LVT only: SLVT never enters a clock tree
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
