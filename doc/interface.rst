@@ -94,7 +94,10 @@ A transfer ends with PSLVERR, read data 0 and no effect in these cases:
   reset of that domain,
 * a lane register while a rate switch is in progress (section 6),
 * a CAP_DATA read while the capture is busy,
-* the target domain enters reset while the transfer waits for it.
+* the target domain is seen in reset while the transfer waits for it,
+* no acknowledge arrives within 64 PCLK cycles of the request (specification, section 5.3).
+
+Where the responder performed the transfer just before its domain's reset, that reset clears the effect.
 
 3.1 Ports in reset
 ------------------
@@ -278,9 +281,10 @@ case marked "order free" has two legal outcomes, and a testbench must accept eit
        until the responder's acknowledge has been seen low and then completes normally. PCLK registers answer
        normally once the APB side is out of reset.
    * - ``adc_rst_n[i]`` or ``dsp_rst_n`` during an access to that domain
-     - Order free. The transfer ends with PSLVERR, or without error if the acknowledge was seen first. Either
-       way the reset then clears the domain's registers, and the responder is not armed before it sees the
-       request low, so nothing is replayed.
+     - Order free. A transfer that ends with PSLVERR has no effect that survives. A transfer that ends without
+       error was performed, and if the reset came after it, keeps only what the reset does not clear. The
+       responder is not armed before it sees the request low, so nothing is replayed. After a short reset
+       pulse the PSLVERR can come as late as the 64-cycle time-out.
    * - ``adc_rst_n[i]`` or ``dsp_rst_n`` during an access to another domain
      - No effect on that access.
    * - A lane register is accessed while the lane is disabled

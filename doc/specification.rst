@@ -579,7 +579,8 @@ handshake. A request and an acknowledge are levels whose reset value is the idle
 * The requester takes the read data when it sees the acknowledge high, lowers the request, and ends the APB
   access when it sees the acknowledge low.
 * After its own reset the responder is armed only once it has seen the request low, and the requester starts
-  no request until it has seen the acknowledge low.
+  no request until it has seen the acknowledge low. Each side's synchroniser of the other side's level resets to
+  1, so its own reset value is never taken for a low level.
 
 A reset of either side sets its own level to idle, which the other side reads as the normal end of a phase, so
 no reset of one side creates a request or an acknowledge on the other. A toggle handshake fails here, because
@@ -588,9 +589,25 @@ command repeated after ``presetn`` alone, for example).
 
 A requester also checks the responder's domain through the synchronised ``out_rst_n`` (lanes) or the
 synchronised DSP reset (the DSP side's own synchronised reset, not the raw port). A responder in reset takes
-no request, and a responder whose domain enters reset during an access ends that access with PSLVERR. Because
-these are the responders' own synchronised resets, the requester sees a domain as up only after its logic is
-out of reset and its clock runs.
+no request. Because these are the responders' own synchronised resets, the requester sees a domain as up only
+after its logic is out of reset and its clock runs.
+
+Once the request is raised, the requester lowers it without an acknowledge in the two cases below, and ends
+the APB access with PSLVERR and read data 0.
+
+* The domain is seen in reset in a sample taken after the request rose, which is from the third PCLK cycle of
+  the request on. An earlier sample can show a reset that the responder has already left, and a responder that
+  left reset before the request reached it still performs the access, so such a sample is ignored.
+* No acknowledge is seen within 64 PCLK cycles of raising the request. A responder reset too short for the
+  APB side to see leaves the responder disarmed while the request stays high, and the time-out ends that wait.
+
+The requester then starts no request to that responder until it has seen the acknowledge low, as after
+``presetn``. With a working responder the APB access ends about 6 PCLK cycles after the request rises, far
+inside the time-out.
+
+An access that ends with PSLVERR has no effect that survives, because its responder either never performed it
+or performed it just before a reset that clears it. An access whose target is reset after it completed keeps
+only what the reset does not clear.
 
 5.4 Reset crossings
 -------------------

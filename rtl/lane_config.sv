@@ -61,9 +61,12 @@ module lane_config #(
   // ---------------------------------------------------------------------------
   // Four-phase responder
   // ---------------------------------------------------------------------------
-  // After reset the responder arms only once it has seen the request low, so
-  // a request left high across a lane reset is never performed twice.
-  sync_2ff u_request_sync (
+  // The synchroniser resets to a high request, so after its reset the
+  // responder arms only on a real low. A request left high across a lane
+  // reset is then never performed after the release.
+  sync_2ff #(
+    .RESET_VALUE (1'b1)
+  ) u_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (cfg_req),

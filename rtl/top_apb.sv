@@ -42,6 +42,8 @@ module top_apb (
 
   localparam logic [31:0] ID_VALUE = 32'h7ADC_0001;
   localparam logic [3:0]  DSP      = 4'd8;
+  localparam logic [5:0]  SETTLE   = 6'd2;
+  localparam logic [5:0]  TIMEOUT  = 6'd63;
 
   localparam logic [5:0] ADDR_ID         = 6'd0;
   localparam logic [5:0] ADDR_CTRL       = 6'd1;
@@ -86,6 +88,8 @@ module top_apb (
   logic [31:0] response_data;
   logic        selected_up;
   logic        selected_ack;
+  logic [5:0]  wait_count;
+  logic        give_up;
 
   // ---------------------------------------------------------------------------
   // Synchronisers
@@ -228,12 +232,19 @@ module top_apb (
   // ---------------------------------------------------------------------------
   // Access sequence
   // ---------------------------------------------------------------------------
-  // A responder whose domain is in reset ends the access with PSLVERR and
-  // its request is dropped, so nothing is left pending for its release.
+  // A raised request is dropped with PSLVERR after 64 cycles without an
+  // acknowledge, or when the domain is seen in reset. The reset view counts
+  // only from SETTLE cycles on, once it was sampled after the request rose,
+  // because an older sample can show a reset that the responder has already
+  // left, and that responder can still perform the access. The time-out
+  // covers a responder reset too short for the synchroniser to catch.
+  assign give_up = (wait_count == TIMEOUT) || (!selected_up && wait_count >= SETTLE);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state          <= IDLE;
       req            <= '0;
+      wait_count     <= '0;
       response_error <= 1'b0;
     end else begin
       case (state)
@@ -247,11 +258,13 @@ module top_apb (
             state <= IDLE;
           end else if (!selected_ack) begin
             req[domain] <= 1'b1;
+            wait_count  <= '0;
             state       <= REQUEST;
           end
         end
         REQUEST: begin
-          if (!selected_up) begin
+          wait_count <= wait_count + 6'd1;
+          if (give_up) begin
             req   <= '0;
             state <= IDLE;
           end else if (selected_ack) begin
@@ -280,7 +293,7 @@ module top_apb (
         end
       end
       REQUEST: begin
-        if (selected_up && selected_ack) begin
+        if (!give_up && selected_ack) begin
           prdata <= response_data;
         end
       end
@@ -314,7 +327,7 @@ module top_apb (
           end
         end
         REQUEST: begin
-          if (!selected_up) begin
+          if (give_up) begin
             pready  <= 1'b1;
             pslverr <= 1'b1;
           end

@@ -69,7 +69,10 @@ module top_dsp_regs (
   // ---------------------------------------------------------------------------
   // Request synchroniser and access strobe
   // ---------------------------------------------------------------------------
-  sync_2ff u_req_sync (
+  // Resets to a high request, so the arming below waits for a real low.
+  sync_2ff #(
+    .RESET_VALUE (1'b1)
+  ) u_req_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (req),
