@@ -66,7 +66,7 @@
       "+test=reset",
       "+test=registers",
       "+test=converge",
-      "+test=switch +seed=2",
+      "+test=switch +seed=5",
       "+test=switch_reset +seed=3",
       "+test=converge +seed=4"
     ],

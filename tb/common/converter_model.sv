@@ -85,10 +85,13 @@ module converter_model #(
   // --------------------------------------------------------------------------
   // Rate follower
   // --------------------------------------------------------------------------
-  // The converter moves to the requested rate only after two consecutive
-  // all-15 words read since the last change of rate_lo, so it never samples a
-  // real word on the wrong clock.
-  int  idle_reads;
+  // The converter moves to the requested rate at the first all-15 word that it
+  // reads after rate_lo has changed. At a switch the lane holds that word from
+  // the last edge of its old clock, and its first new edge comes at least
+  // three new periods later, so the read on the old clock always falls inside
+  // the stop. A second read there would not: from the low rate to the high
+  // one, two low periods equal three high ones, and the read can land on the
+  // lane's first new edge.
   real last_hi_ns;
   real last_lo_ns;
   real period_hi_ns;
@@ -96,20 +99,15 @@ module converter_model #(
 
   initial begin
     rate_now     = 1'b0;
-    idle_reads   = 0;
     last_hi_ns   = -1.0;
     last_lo_ns   = -1.0;
     period_hi_ns = 0.88889;
     period_lo_ns = 1.33333;
   end
 
-  always @(rate_lo)
-    idle_reads = 0;
-
   // for a bench that knows the lane's source better than the idle-word rule
   task automatic follow_rate(input logic rate);
-    rate_now   = rate;
-    idle_reads = 0;
+    rate_now = rate;
   endtask
 
   initial begin
@@ -286,17 +284,9 @@ module converter_model #(
       end
     join_none
 
-    // rate change after two idle words
-    if (rate_lo !== rate_now && rate_lo !== 1'bx) begin
-      if (all_idle)
-        idle_reads++;
-      else
-        idle_reads = 0;
-      if (idle_reads >= 2) begin
-        rate_now   = rate_lo;
-        idle_reads = 0;
-      end
-    end
+    // rate change on the first idle word read
+    if (rate_lo !== rate_now && rate_lo !== 1'bx && all_idle)
+      rate_now = rate_lo;
   endtask
 
 endmodule

@@ -24,6 +24,8 @@ module lane_clock_check #(
   real    last_fall_ns;
   real    hi_rise_ns;
   real    lo_rise_ns;
+  real    hi_fall_ns;
+  real    lo_fall_ns;
   int     source;
   bit     in_switch;
   int     old_source;
@@ -43,6 +45,8 @@ module lane_clock_check #(
     last_fall_ns     = -1.0;
     hi_rise_ns       = -1.0;
     lo_rise_ns       = -1.0;
+    hi_fall_ns       = -1.0;
+    lo_fall_ns       = -1.0;
     source           = -1;
     in_switch        = 0;
     reversed         = 0;
@@ -102,16 +106,35 @@ module lane_clock_check #(
       new_edges++;
   end
 
+  always @(negedge clk_hi)
+    hi_fall_ns = $realtime;
+
+  always @(negedge clk_lo)
+    lo_fall_ns = $realtime;
+
   // The switched edge follows its raw edge through the gate cells in the
-  // same time step, so the raw counters are read a little later.
+  // same time step, so the raw counters are read a little later. When both
+  // sources rise in the same time step, the falling edge tells them apart:
+  // the high phases differ, and no raw rising edge comes before it.
   always @(posedge out_clk) begin
     int  from;
     real edge_ns;
+    real fall_ns;
     edge_ns = $realtime;
     #0.01;
-    if (hi_rise_ns == edge_ns && lo_rise_ns == edge_ns)
-      from = (source >= 0) ? source : int'(rate_lo);
-    else if (hi_rise_ns == edge_ns)
+    if (hi_rise_ns == edge_ns && lo_rise_ns == edge_ns) begin
+      @(negedge out_clk);
+      fall_ns = $realtime;
+      #0.01;
+      if (hi_fall_ns == fall_ns && lo_fall_ns != fall_ns)
+        from = 0;
+      else if (lo_fall_ns == fall_ns && hi_fall_ns != fall_ns)
+        from = 1;
+      else begin
+        fail("rising and falling edges match both source clocks");
+        from = source;
+      end
+    end else if (hi_rise_ns == edge_ns)
       from = 0;
     else if (lo_rise_ns == edge_ns)
       from = 1;

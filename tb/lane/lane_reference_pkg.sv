@@ -5,15 +5,15 @@
 
 package lane_reference_pkg;
 
-  localparam int  SUB_ADCS = 10;
-  localparam int  SLOTS    = 8;
-  localparam int  BLOCK    = 32;
-  localparam int  D_COMMIT = 30;
-  localparam int  GAP_SURE = 20;
-  localparam longint MAX28 =  (64'sd1 <<< 27) - 1;
-  localparam longint MIN28 = -(64'sd1 <<< 27);
-  localparam longint MAX26 =  (64'sd1 <<< 25) - 1;
-  localparam longint MIN26 = -(64'sd1 <<< 25);
+  localparam int     SUB_ADCS   = 10;
+  localparam int     SLOTS      = 8;
+  localparam int     BLOCK      = 32;
+  localparam int     D_COMMIT   = 30;
+  localparam int     PASS_WORDS = 24;
+  localparam longint MAX28      =  (64'sd1 <<< 27) - 1;
+  localparam longint MIN28      = -(64'sd1 <<< 27);
+  localparam longint MAX26      =  (64'sd1 <<< 25) - 1;
+  localparam longint MIN26      = -(64'sd1 <<< 25);
 
   // --------------------------------------------------------------------------
   // Arithmetic
@@ -262,7 +262,7 @@ package lane_reference_pkg;
     function bit same_as(input calibration_model other);
       if (ctrl != other.ctrl || pending != other.pending || words != other.words)
         return 0;
-      if (skew_count != other.skew_count || action != other.action)
+      if (skew_count != other.skew_count || action != other.action || commits != other.commits)
         return 0;
       if (pending && pending_edge != other.pending_edge)
         return 0;
@@ -392,20 +392,14 @@ package lane_reference_pkg;
       return trim_ring[int'(edge_number % 8)][j];
     endfunction
 
-    // An invalid output word discards the partial block and a pass in flight.
-    // Near the commit edge the lane's exact cut-off is not fixed, so the
-    // caller keeps both outcomes (return value 1).
-    function bit gap(input longint edge_number);
+    // An invalid output word discards the partial block, and the pass in
+    // flight if it is one of the PASS_WORDS words after the block's last one.
+    function void gap(input longint edge_number);
       if (!ctrl[0])
-        return 0;
+        return;
       clear_accumulators();
-      if (pending && edge_number > block_end_edge) begin
-        if (edge_number <= block_end_edge + GAP_SURE)
-          pending = 0;
-        else
-          return 1;
-      end
-      return 0;
+      if (pending && edge_number > block_end_edge && edge_number <= block_end_edge + PASS_WORDS)
+        pending = 0;
     endfunction
 
     // Estimators over one valid output word, shown after edge_number.

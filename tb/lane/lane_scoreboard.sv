@@ -130,10 +130,10 @@ module lane_scoreboard
     events.push_back(item);
   endfunction
 
-  // states read back with cal_enable = 0, effective long before now
+  // states and STATUS block count read back with cal_enable = 0, effective long before now
   function automatic void note_frozen(input longint offsets [SUB_ADCS], input longint gains [SUB_ADCS],
-                                      input int trims [SUB_ADCS], input int step, input int skew_blocks,
-                                      input longint skew_db);
+                                      input int trims [SUB_ADCS], input int block_count, input int step,
+                                      input int skew_blocks, input longint skew_db);
     event_t item;
     bit     same;
     // The skew sums and the decision count are not readable, so they come
@@ -145,6 +145,8 @@ module lane_scoreboard
         if (models[h].offset_state[j] != offsets[j] || models[h].gain_state[j] != gains[j]
             || models[h].trim[j] != trims[j])
           same = 0;
+      if (models[h].commits % 256 != block_count)
+        same = 0;
       if (same && frozen_model == null)
         frozen_model = models[h].clone();
     end
@@ -157,6 +159,7 @@ module lane_scoreboard
     frozen_model.offset_state = offsets;
     frozen_model.gain_state   = gains;
     frozen_model.trim         = trims;
+    frozen_model.commits      = block_count;
     frozen_model.label        = "read back";
     frozen_model.action       = ACTION_NONE;
     frozen_model.abandon();
@@ -183,13 +186,18 @@ module lane_scoreboard
     return models.size();
   endfunction
 
-  // committed states read back with cal_enable = 0; one surviving hypothesis must hold them
+  // committed states and passes read back with cal_enable = 0; one surviving hypothesis must hold them
   function automatic bit states_match(input longint offsets [SUB_ADCS], input longint gains [SUB_ADCS],
-                                      input int trims [SUB_ADCS], output string detail);
+                                      input int trims [SUB_ADCS], input int block_count, output string detail);
     bit same;
     detail = "no calibration hypothesis left";
     foreach (models[h]) begin
       same = 1;
+      if (models[h].commits % 256 != block_count) begin
+        detail = $sformatf("STATUS block count %0d, reference %0d committed passes (%0d hypotheses)", block_count,
+                           models[h].commits, models.size());
+        same = 0;
+      end
       for (int j = 0; j < SUB_ADCS; j++) begin
         if (models[h].offset_state[j] != offsets[j] || models[h].gain_state[j] != gains[j]
             || models[h].trim[j] != trims[j]) begin
@@ -454,18 +462,8 @@ module lane_scoreboard
       foreach (models[h])
         models[h].accumulate(m, y, index);
     end else begin
-      alive.delete();
-      foreach (models[h]) begin
-        alive.push_back(models[h]);
-        if (models[h].gap(m)) begin
-          calibration_model copy;
-          copy = models[h].clone();
-          copy.pending = 0;
-          copy.label   = $sformatf("%s, pass dropped by the gap at edge %0d", copy.label, m);
-          alive.push_back(copy);
-        end
-      end
-      models = alive;
+      foreach (models[h])
+        models[h].gap(m);
     end
 
     foreach (models[h])

@@ -93,6 +93,15 @@ module lane_tb;
   logic         cfg_write;
   logic [5:0]   cfg_addr;
   logic [31:0]  cfg_wdata;
+  logic         master_req;
+  logic         master_write;
+  logic [5:0]   master_addr;
+  logic [31:0]  master_wdata;
+  logic         replay_cfg    = 1'b0;
+  logic         replay_req    = 1'b0;
+  logic         replay_write  = 1'b0;
+  logic [5:0]   replay_addr   = '0;
+  logic [31:0]  replay_wdata  = '0;
   logic         cfg_ack;
   logic [31:0]  cfg_rdata;
   logic         pclk;
@@ -117,6 +126,12 @@ module lane_tb;
   int           cfg_refused;
 
   assign adc_data = replay_active ? replay_data : converter_data;
+
+  // vector events drive the request in the lane clock domain
+  assign cfg_req   = replay_cfg ? replay_req   : master_req;
+  assign cfg_write = replay_cfg ? replay_write : master_write;
+  assign cfg_addr  = replay_cfg ? replay_addr  : master_addr;
+  assign cfg_wdata = replay_cfg ? replay_wdata : master_wdata;
 
   tiadc_lane dut (
     .clk_hi    (clk_hi),
@@ -166,10 +181,10 @@ module lane_tb;
     .cfg_ack   (cfg_ack),
     .cfg_rdata (cfg_rdata),
     .pclk      (pclk),
-    .cfg_req   (cfg_req),
-    .cfg_write (cfg_write),
-    .cfg_addr  (cfg_addr),
-    .cfg_wdata (cfg_wdata),
+    .cfg_req   (master_req),
+    .cfg_write (master_write),
+    .cfg_addr  (master_addr),
+    .cfg_wdata (master_wdata),
     .errors    (cfg_errors),
     .accesses  (cfg_accesses),
     .refused   (cfg_refused)
@@ -270,6 +285,30 @@ module lane_tb;
     if (rst_n === 1'b1 && cfg_req !== 1'b0)
       fail("cfg_ack fell while the request was still high");
 
+  // block position of the word on out_data, counted as the estimator does
+  // while cal_enable stays 1
+  int block_words      = 0;
+  int words_before_gap = -1;
+  bit word_was_valid   = 1'b0;
+
+  always @(posedge out_clk) begin
+    #0.03;
+    if (out_valid === 1'b1) begin
+      block_words    = (block_words + 1) % 32;
+      word_was_valid = 1'b1;
+    end else begin
+      if (word_was_valid)
+        words_before_gap = block_words;
+      block_words    = 0;
+      word_was_valid = 1'b0;
+    end
+  end
+
+  always @(negedge rst_n) begin
+    block_words    = 0;
+    word_was_valid = 1'b0;
+  end
+
   // --------------------------------------------------------------------------
   // Watchdog
   // --------------------------------------------------------------------------
@@ -361,17 +400,26 @@ module lane_tb;
   int current_skew_blocks = 16;
   longint current_skew_db = 64'h1000;
 
-  // stop the loops, read the states and hold the scoreboard to them
+  task automatic read_block_count(output int block_count);
+    logic [31:0] status;
+    u_cfg.read_register(STATUS, status);
+    block_count = int'(status[15:8]);
+  endtask
+
+  // stop the loops, read the states and the committed passes, hold the scoreboard to them
   task automatic freeze_and_check(output longint offsets [SUB_ADCS], output longint gains [SUB_ADCS],
                                   output int trims [SUB_ADCS]);
     string detail;
+    int    block_count;
     u_scoreboard.expect_ctrl_write(4'h0, current_step, current_skew_blocks, current_skew_db);
     u_cfg.write_register(CTRL, 32'h0);
     wait_edges(24);
     read_states(offsets, gains, trims);
-    if (u_scoreboard.model_count() > 0 && !u_scoreboard.states_match(offsets, gains, trims, detail))
+    read_block_count(block_count);
+    if (u_scoreboard.model_count() > 0 && !u_scoreboard.states_match(offsets, gains, trims, block_count, detail))
       fail($sformatf("states read back differ from the calibration rules: %s", detail));
-    u_scoreboard.note_frozen(offsets, gains, trims, current_step, current_skew_blocks, current_skew_db);
+    u_scoreboard.note_frozen(offsets, gains, trims, block_count, current_step, current_skew_blocks,
+                             current_skew_db);
   endtask
 
   // calibration settings are written with cal_enable = 0
@@ -393,6 +441,7 @@ module lane_tb;
     longint read_offsets [SUB_ADCS];
     longint read_gains   [SUB_ADCS];
     int     read_trims   [SUB_ADCS];
+    int     block_count;
     u_scoreboard.note_unknown();
     for (int j = 0; j < SUB_ADCS; j++) begin
       u_cfg.write_register(OFFSET_0 + 6'(j), 32'(offsets[j]));
@@ -405,7 +454,9 @@ module lane_tb;
       if (read_offsets[j] != offsets[j] || read_gains[j] != gains[j] || read_trims[j] != trims[j])
         fail($sformatf("sub-ADC %0d states read %0d %0d %0d after writing %0d %0d %0d", j,
                        read_offsets[j], read_gains[j], read_trims[j], offsets[j], gains[j], trims[j]));
-    u_scoreboard.note_frozen(offsets, gains, trims, current_step, current_skew_blocks, current_skew_db);
+    read_block_count(block_count);
+    u_scoreboard.note_frozen(offsets, gains, trims, block_count, current_step, current_skew_blocks,
+                             current_skew_db);
   endtask
 
   task automatic random_states(output longint offsets [SUB_ADCS], output longint gains [SUB_ADCS],

@@ -77,6 +77,28 @@
   // --------------------------------------------------------------------------
   // rate_lo: low rate from reset, lane disabled and enabled in mid-traffic
   // --------------------------------------------------------------------------
+  // One invalid word in place of the last word of a block. The partial block
+  // is discarded and no pass may start, which freeze_and_check sees in the
+  // STATUS block count. A one-cycle enable pulse driven after edge e forces
+  // W(e+3) to all 15, so the word on out_data after edge e+12 is invalid.
+  task automatic gap_on_block_end();
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge out_clk);
+      #0.05;
+      waited++;
+    end while (block_words != 20 && waited < 200);
+    enable = 1'b0;
+    @(posedge out_clk);
+    #0.05;
+    enable = 1'b1;
+    words_before_gap = -1;
+    wait_edges(14);
+    if (words_before_gap != 31)
+      fail($sformatf("the timed gap followed %0d words of a block, not 31", words_before_gap));
+  endtask
+
   task automatic test_rate_lo();
     longint      offsets [SUB_ADCS];
     longint      gains   [SUB_ADCS];
@@ -90,6 +112,8 @@
     u_cfg.read_register(STATUS, status);
     if (status[2:0] !== 3'b111)
       fail($sformatf("STATUS %h in traffic at the low rate", status));
+    gap_on_block_end();
+    wait_edges(100);
 
     for (int round = 0; round < 2; round++) begin
       random_phase(period_lo_ns);
@@ -150,9 +174,9 @@
       random_phase(2.0 * period_lo_ns);
       if (!calibrating && round % 4 == 3) begin
         // A request that reverses can run the lane for a few words on the
-        // other source while the converter, which moves only after two idle
-        // words, stays where it was. Converter and data checks pause until
-        // both have settled; the clock checks go on.
+        // other source while the converter, which moves only on an idle word
+        // read after a change of rate_lo, stays where it was. Converter and
+        // data checks pause until both have settled; the clock checks go on.
         converter_hold = 1'b1;
         u_scoreboard.set_data_checks(0);
         rate_lo = ~rate_lo;
@@ -514,6 +538,7 @@
   logic [95:0]  vector_out     [VECTOR_LINES];
   logic [0:0]   vector_valid   [VECTOR_LINES];
   logic [31:0]  vector_commits [VECTOR_COMMITS];
+  logic [63:0]  vector_events  [64];
 
   function automatic bit file_present(input string path);
     int handle;
@@ -542,6 +567,12 @@
     longint      offsets [SUB_ADCS];
     longint      gains   [SUB_ADCS];
     int          trims   [SUB_ADCS];
+    int          event_count;
+    int          next_event;
+    int          line_before;
+    int          line_after;
+    int          lowest;
+    int          highest;
 
     folder = {"tests/cases/lane/", name, "/"};
     files  = '{"config.hex", "cfg.hex", "adc_data.hex", "adc_index.hex", "adc_trim.hex", "out_data.hex",
@@ -556,12 +587,14 @@
     total_lines  = int'(vector_config[1]);
     operations   = int'(vector_config[4]);
     commit_count = int'(vector_config[5]);
+    event_count  = int'(vector_config[6]);
     if (int'(vector_config[3]) != obs_slots) begin
       $display("NOTE vectors %s: made for OBS_SLOTS = %0d, the lane has %0d; not replayed", name,
                vector_config[3], obs_slots);
       return;
     end
-    if (total_lines > VECTOR_LINES || operations > 255 || 32 * (commit_count + 1) > VECTOR_COMMITS) begin
+    if (total_lines > VECTOR_LINES || operations > 255 || 32 * (commit_count + 1) > VECTOR_COMMITS
+        || event_count > 63) begin
       fail($sformatf("vectors %s larger than the bench's memories", name));
       return;
     end
@@ -572,6 +605,19 @@
     $readmemh({folder, "out_data.hex"}, vector_out);
     $readmemh({folder, "out_valid.hex"}, vector_valid);
     $readmemh({folder, "commits.hex"}, vector_commits);
+    vector_events[0] = '0;
+    if (event_count > 0) begin
+      if (!file_present({folder, "events.hex"})) begin
+        fail($sformatf("vector file %sevents.hex is missing", folder));
+        return;
+      end
+      $readmemh({folder, "events.hex"}, vector_events);
+      if (vector_events[event_count][43:40] !== 4'd0) begin
+        fail($sformatf("vectors %s: events.hex does not end after %0d events", name, event_count));
+        return;
+      end
+    end
+    next_event = 0;
 
     // reset with the scenario's lane number, then its register set-up
     replay_active = 1'b0;
@@ -622,6 +668,30 @@
             replay_data   = vector_adc[line];
             replay_active = 1'b1;
           end
+
+          // events of this line, driven with its port data
+          if (replay_req && cfg_ack === 1'b1)
+            replay_req = 1'b0;
+          while (next_event < event_count && int'(vector_events[next_event][63:44]) <= line) begin
+            if (int'(vector_events[next_event][63:44]) < line) begin
+              fail($sformatf("vectors %s: event %0d for line %0d out of order", name, next_event,
+                             vector_events[next_event][63:44]));
+            end else if (vector_events[next_event][43:40] == 4'd3) begin
+              enable = vector_events[next_event][0];
+            end else if (vector_events[next_event][43:40] == 4'd1) begin
+              if (replay_req || cfg_ack !== 1'b0)
+                fail($sformatf("vectors %s line %0d: register write while the last one is open", name, line));
+              replay_cfg   = 1'b1;
+              replay_write = 1'b1;
+              replay_addr  = vector_events[next_event][37:32];
+              replay_wdata = vector_events[next_event][31:0];
+              replay_req   = 1'b1;
+            end else begin
+              fail($sformatf("vectors %s: event %0d has op %0d", name, next_event,
+                             vector_events[next_event][43:40]));
+            end
+            next_event++;
+          end
           if (line < check_lines && mismatches < 20) begin
             if (adc_index !== vector_index[line] || adc_trim !== vector_trim[line]
                 || out_valid !== vector_valid[line][0]
@@ -640,19 +710,36 @@
       begin
         wait (line >= check_lines || !replaying);
         if (replaying) begin
+          if (next_event < event_count)
+            fail($sformatf("vectors %s: %0d events not replayed", name, event_count - next_event));
+          if (replay_req || cfg_ack !== 1'b0)
+            fail($sformatf("vectors %s: register write still open at the end", name));
+          replay_cfg  = 1'b0;
+          line_before = line;
           u_cfg.write_register(CTRL, 32'h0);
+          line_after  = line;
           if (line >= total_lines)
             fail($sformatf("vectors %s: CTRL = 0 landed after the last vector line", name));
           u_cfg.read_register(STATUS, status);
           read_states(offsets, gains, trims);
+
+          // The write lands between the two lines noted. A commit survives a
+          // write of cal_enable = 0 made up to 2 edges before it.
+          lowest  = 0;
+          highest = 0;
+          for (int r = 1; r <= commit_count; r++) begin
+            if (int'(vector_commits[32 * r]) <= line_before)
+              lowest = r;
+            if (int'(vector_commits[32 * r]) <= line_after + 2)
+              highest = r;
+          end
           record = -1;
-          for (int r = commit_count; r >= 0; r--)
-            if (vector_commits[32 * r + 31][7:0] == status[15:8]) begin
+          for (int r = lowest; r <= highest; r++)
+            if (vector_commits[32 * r + 31][7:0] == status[15:8])
               record = r;
-              break;
-            end
           if (record < 0)
-            fail($sformatf("vectors %s: STATUS block count %0d matches no commit record", name, status[15:8]));
+            fail($sformatf("vectors %s: STATUS block count %0d, the model committed %0d to %0d passes by then",
+                           name, status[15:8], lowest, highest));
           else
             for (int j = 0; j < SUB_ADCS; j++)
               if (offsets[j] != to_signed28(vector_commits[32 * record + 1 + j])
@@ -681,5 +768,6 @@
     replay_scenario("step8");
     replay_scenario("plain");
     replay_scenario("obs4");
+    replay_scenario("gaps");
     wait_edges(20);
   endtask
