@@ -108,8 +108,11 @@ Steps 2 and 3 may be exchanged. The lanes are realigned after the switch and aga
 
 A converter that can change its rate within the all-15 period of the lane may be switched with the lanes
 enabled. The lane then sends real words on the new clock at once after its switch. Such a converter must
-follow the rule of the testbench's converter model, which changes its rate only after it has read two
-consecutive all-15 words after the change of ``rate_lo``, and before the next real word.
+follow the rule of the testbench's converter model, which changes its rate at the first all-15 word that it
+reads after the change of ``rate_lo``. That read comes one old period after the lane's last edge on the old
+clock, and the lane's first edge on the new clock comes at least three new periods later. A converter that
+waits for a second all-15 word has no margin on a switch from the low to the high rate, because two low periods
+equal three high periods.
 
 5 Converter interface
 =====================
