@@ -7,10 +7,12 @@ SHELL       := /bin/bash
 BUILD       := build
 
 .PHONY: all synth synth-lane synth-top synth-timing place-lane place-top \
-        early-lane early-top model test bench bench-lane bench-top clean
+        gate-lane equiv-lane targets-lane function-lane function-top \
+        early-lane early-top model test bench bench-lane bench-top ci clean
 all: synth
 
 include tools/tools.mk
+include flow/layout.mk
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -67,18 +69,96 @@ synth-timing: $(LANE_NETLIST) $(TOP_NETLIST)
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
-place-lane: $(LANE_NETLIST)
+# The lane's placed database is also written as DEF and Verilog, for the
+# checks below.
+LANE_PLACED_DB   = $(call flow_results,tiadc_lane)/3_place.odb
+LANE_PLACED_DIR := $(BUILD)/tiadc_lane/placed
+LANE_PLACED_DEF := $(LANE_PLACED_DIR)/tiadc_lane.def
+LANE_PLACED_V   := $(LANE_PLACED_DIR)/tiadc_lane.v
+
+define place_lane
 	$(call layout_flow,tiadc_lane,$(LANE_NETLIST),place)
+	@mkdir -p $(LANE_PLACED_DIR)
+	@PLACED_DB=$(LANE_PLACED_DB) PLACED_DEF=$(LANE_PLACED_DEF) PLACED_VERILOG=$(LANE_PLACED_V) \
+	  $(LAYOUT_EXE) -exit checks/write_placed.tcl > $(LANE_PLACED_DIR)/write.log 2>&1 \
+	  || { tail -n 20 $(LANE_PLACED_DIR)/write.log; exit 1; }
+endef
+
+place-lane: $(LANE_NETLIST)
+	$(place_lane)
+
+$(LANE_PLACED_DEF) $(LANE_PLACED_V) &: $(LANE_NETLIST)
+	$(place_lane)
+
+# The top places the hardened lane from its views, which come from the
+# lane's placement.
+LANE_VIEWS ?= $(CURDIR)/$(BUILD)/tiadc_lane/abstract
+
+views-lane: place-lane
 
 place-top: $(TOP_NETLIST)
+	@test -f $(LANE_VIEWS)/tiadc_lane.lef -a -f $(LANE_VIEWS)/tiadc_lane_SS.lib \
+	  -a -f $(LANE_VIEWS)/tiadc_lane_FF.lib || $(MAKE) views-lane
 	$(call layout_flow,tiadc_top,$(TOP_NETLIST),place)
 
-# Constraints and taps of each level, before routing
-early-lane: $(LANE_NETLIST)
-	signoff run signoff/tiadc_lane.toml --early $(LANE_NETLIST)
+# ----------------------------------------------------------------------------
+# Checks of the placed lane
+# ----------------------------------------------------------------------------
+# Gate: every mode's constraints, then placement and supplies once
+gate-lane: $(LANE_PLACED_DEF)
+	@$(foreach mode,$(MODES),\
+	  GATE_DESIGN=$(LANE_PLACED_DB) GATE_LIBS='$(PLACED_CELL_LIBS)' \
+	  GATE_MODE=$(mode) GATE_SDC=constraints/tiadc_lane/$(mode).sdc \
+	  GATE_LAYOUT=$(if $(filter $(firstword $(MODES)),$(mode)),1,0) \
+	  $(LAYOUT_EXE) -threads $(LAYOUT_CORES) -exit checks/placed_gate.tcl \
+	  > $(LANE_PLACED_DIR)/gate_$(mode).log 2>&1 || failed=1; \
+	  grep -E "^(PASS|FAIL)  " $(LANE_PLACED_DIR)/gate_$(mode).log;) exit $${failed:-0}
+
+# Placed netlist against the RTL, with scan held in functional mode
+design_clocks = $(shell python3 -c 'import json, sys; \
+                  print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' designs/$(1).json)
+
+equiv-lane: $(LANE_PLACED_V)
+	$(call equiv_level,tiadc_lane,$(LANE_FILES),$(LANE_PLACED_V),$(call design_clocks,tiadc_lane),\
+	  scan_en=0,scan_out,$(LANE_SYNTH_DIR)/stages,$(BUILD)/tiadc_lane/equiv)
+
+# Floorplan and scan targets
+targets-lane: $(LANE_PLACED_DEF)
+	python3 checks/floorplan_targets.py tiadc_lane $(LANE_PLACED_DEF) flow/tiadc_lane/config.mk --stage place
+
+# ----------------------------------------------------------------------------
+# Sign-off runs
+# ----------------------------------------------------------------------------
+# signoff_run CONFIG,ARGUMENTS,OUT: passes on SIGNOFF PASS, on OPEN (every
+# failure pending) and on PARTIAL (checks left out), and fails otherwise.
+signoff_run = mkdir -p $(dir $(3)); signoff run $(1) $(2) -j $(SIGNOFF_CORES) --out $(3) > $(3).log 2>&1; \
+              status=$$?; tail -n 1 $(3).log; echo; \
+              [ $$status -eq 0 ] && tail -n 1 $(3).log | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"
+
+SIGNOFF_CORES     ?= 4
+FUNCTION_CHECKS   := lock,design,bench,mutants
+FUNCTION_LANE_OUT ?= $(BUILD)/signoff/tiadc_lane.function
+FUNCTION_TOP_OUT  ?= $(BUILD)/signoff/tiadc_top.function
+EARLY_LANE_OUT    ?= $(BUILD)/signoff/tiadc_lane.early
+EARLY_TOP_OUT     ?= $(BUILD)/signoff/tiadc_top.early
+
+# Sources, testbench and mutants of each level
+function-lane:
+	@$(call signoff_run,signoff/tiadc_lane.toml,--only $(FUNCTION_CHECKS),$(FUNCTION_LANE_OUT))
+
+# The top's mutants are the longest step of CI: give them more cores
+FUNCTION_TOP_CORES ?= 8
+function-top: SIGNOFF_CORES = $(FUNCTION_TOP_CORES)
+function-top:
+	@$(call signoff_run,signoff/tiadc_top.toml,--only $(FUNCTION_CHECKS),$(FUNCTION_TOP_OUT))
+
+# Constraints and taps before routing: the lane as placed, the top as
+# synthesized
+early-lane: $(LANE_PLACED_DEF)
+	@$(call signoff_run,signoff/tiadc_lane.toml,--early $(LANE_PLACED_DEF),$(EARLY_LANE_OUT))
 
 early-top: $(TOP_NETLIST)
-	signoff run signoff/tiadc_top.toml --early $(TOP_NETLIST)
+	@$(call signoff_run,signoff/tiadc_top.toml,--early $(TOP_NETLIST),$(EARLY_TOP_OUT))
 
 # ----------------------------------------------------------------------------
 # Model, tests and benches
@@ -111,6 +191,78 @@ define bench_run
 	    tail -n 1 $$log | grep -q "^BENCH PASS" || failed=1; \
 	  done; exit $${failed:-0}; }
 endef
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Each step is a make call of its own whose pass or fail, time and log are
+# kept in build/ci. Steps run side by side where they are independent. A step
+# after placement takes the placed files as they are (-o), so that no two
+# steps rebuild them at once, and fails unrun when its earlier step failed.
+CI_DIR   := $(BUILD)/ci
+CI_JOBS  ?= 5
+CI_STEPS := test function-lane function-top synth-lane synth-top place-lane \
+            gate-lane equiv-lane early-lane early-top targets-lane
+CI_FIRST := synth-lane place-lane function-top function-lane synth-top test
+
+PLACED_AS_IS := -o $(LANE_PLACED_DEF) -o $(LANE_PLACED_V)
+
+.PHONY: $(addprefix ci-,$(CI_STEPS))
+
+# ci_step STEP,COMMAND,EARLIER
+define ci_step
+	@mkdir -p $(CI_DIR)
+	@for earlier in $(3); do \
+	  if ! grep -q "^pass" $(CI_DIR)/$$earlier.result 2>/dev/null; then \
+	    echo "fail 0 not run, $$earlier failed" > $(CI_DIR)/$(1).result; \
+	    echo "ci: $(1) not run, $$earlier failed"; exit 0; \
+	  fi; \
+	done; \
+	echo "ci: $(1) started"; start=$$(date +%s); \
+	if $(2) > $(CI_DIR)/$(1).log 2>&1; then result=pass; else result=fail; fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$$result $$seconds" > $(CI_DIR)/$(1).result; \
+	echo "ci: $(1) $$result in $$seconds s"; \
+	[ $$result = pass ] || tail -n 25 $(CI_DIR)/$(1).log
+endef
+
+ci-test:
+	$(call ci_step,test,$(MAKE) test)
+ci-function-lane:
+	$(call ci_step,function-lane,$(MAKE) function-lane FUNCTION_LANE_OUT=$(BUILD)/signoff/ci_lane_function)
+ci-function-top:
+	$(call ci_step,function-top,$(MAKE) function-top FUNCTION_TOP_OUT=$(BUILD)/signoff/ci_top_function)
+ci-synth-lane:
+	$(call ci_step,synth-lane,$(MAKE) synth-lane)
+ci-synth-top:
+	$(call ci_step,synth-top,$(MAKE) synth-top)
+ci-place-lane: ci-synth-lane
+	$(call ci_step,place-lane,$(MAKE) place-lane -o $(LANE_NETLIST),synth-lane)
+ci-gate-lane: ci-place-lane
+	$(call ci_step,gate-lane,$(MAKE) gate-lane $(PLACED_AS_IS),place-lane)
+ci-equiv-lane: ci-place-lane
+	$(call ci_step,equiv-lane,$(MAKE) equiv-lane $(PLACED_AS_IS),place-lane)
+ci-early-lane: ci-place-lane
+	$(call ci_step,early-lane,$(MAKE) early-lane $(PLACED_AS_IS) EARLY_LANE_OUT=$(BUILD)/signoff/ci_lane_early,place-lane)
+ci-early-top: ci-synth-top
+	$(call ci_step,early-top,$(MAKE) early-top -o $(TOP_NETLIST) EARLY_TOP_OUT=$(BUILD)/signoff/ci_top_early,synth-top)
+ci-targets-lane: ci-place-lane
+	$(call ci_step,targets-lane,$(MAKE) targets-lane $(PLACED_AS_IS),place-lane)
+
+ci:
+	@rm -rf $(CI_DIR)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) $(addprefix ci-,$(CI_FIRST) $(filter-out $(CI_FIRST),$(CI_STEPS))); \
+	echo; echo "ci: steps in $$(( $$(date +%s) - start )) s"; \
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  result=fail; seconds=0; note="no result"; \
+	  [ -f $(CI_DIR)/$$step.result ] && read -r result seconds note < $(CI_DIR)/$$step.result; \
+	  printf "%-4s  %-14s %5s s  %s\n" "$$(echo $$result | tr a-z A-Z)" $$step $$seconds "$$note"; \
+	  if [ "$$result" = pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary.txt; \
+	[ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------------
 # Clean
