@@ -42,6 +42,7 @@ module top_capture (
   logic [1:0]   select_bank;
   logic [1:0]   select_column;
   logic         select_half;
+  logic         read_returned;
   logic [7:0]   sram_address;
   logic [63:0]  sram_read_data [BANKS][COLUMNS];
   logic [63:0]  column_data;
@@ -155,6 +156,14 @@ module top_capture (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_returned <= 1'b0;
+    end else begin
+      read_returned <= read;
+    end
+  end
+
   always_comb begin
     column_data = '0;
     if (select_column < 2'd3) begin
@@ -162,6 +171,14 @@ module top_capture (
     end
   end
 
-  assign read_data = select_half ? column_data[63:32] : column_data[31:0];
+  // The selected part is registered here, next to the SRAM row, and held
+  // until the next read. The twelve-way selection and the wire from the far
+  // end of the row take most of a high-rate cycle after the SRAM's access
+  // time, so nothing else may follow them in that cycle.
+  always_ff @(posedge clk) begin
+    if (read_returned) begin
+      read_data <= select_half ? column_data[63:32] : column_data[31:0];
+    end
+  end
 
 endmodule

@@ -45,11 +45,12 @@ module top_dsp_regs (
   localparam logic [5:0] ADDR_CAP_STATUS = 6'd9;
   localparam logic [5:0] ADDR_CAP_DATA   = 6'd11;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     RESPOND,
     READ_ISSUE,
-    READ_WAIT
+    READ_WAIT,
+    READ_DATA
   } state_t;
 
   state_t      state;
@@ -188,7 +189,8 @@ module top_dsp_regs (
   end
 
   // Register reads answer one cycle after the access, capture SRAM reads
-  // two cycles after the read is issued.
+  // three cycles after the read is issued: the SRAM access, then the
+  // capture's own read data register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state        <= IDLE;
@@ -203,6 +205,9 @@ module top_dsp_regs (
           state        <= READ_WAIT;
         end
         READ_WAIT: begin
+          state <= READ_DATA;
+        end
+        READ_DATA: begin
           state <= IDLE;
         end
         default: begin
@@ -222,7 +227,7 @@ module top_dsp_regs (
     if (state == RESPOND) begin
       rdata <= read_value;
       err   <= !req_write && (req_addr == ADDR_CAP_DATA);
-    end else if (state == READ_WAIT) begin
+    end else if (state == READ_DATA) begin
       rdata <= capture_read_data;
       err   <= 1'b0;
     end
@@ -231,7 +236,7 @@ module top_dsp_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ack <= 1'b0;
-    end else if (state == RESPOND || state == READ_WAIT) begin
+    end else if (state == RESPOND || state == READ_DATA) begin
       ack <= 1'b1;
     end else if (!req_sync) begin
       ack <= 1'b0;

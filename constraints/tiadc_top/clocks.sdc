@@ -83,6 +83,25 @@ foreach lane $lanes {
 }
 
 # ----------------------------------------------------------------------------
+# Lane sources behind each lane's clock switch
+# ----------------------------------------------------------------------------
+# The lane's view has arcs from clk_hi, clk_lo and scan_clk to out_clk and to
+# its outputs, and checks against each on its inputs. Inside the lane, case
+# analysis leaves only the mode's source; at the top the idle converter
+# clock's arcs are disabled to the same effect, and scan_clk is held low.
+if {$sdc_mode ne "shift"} {
+  set idle_source [expr {$rate eq "HI" ? "clk_lo" : "clk_hi"}]
+  foreach lane $lanes {
+    # lane switch on the mode's source: no arc from the idle source is live
+    set_disable_timing -from $idle_source [get_cells u_lane$lane]
+  }
+
+  # scan_clk is held low outside the shift mode, and each test multiplexer
+  # passes the functional clock while test_mode is 0
+  set_case_analysis 0 [get_ports scan_clk]
+}
+
+# ----------------------------------------------------------------------------
 # Margins
 # ----------------------------------------------------------------------------
 # Setup uncertainty is 3% of the period, hold uncertainty 8 ps, for every

@@ -3,11 +3,14 @@
 # ----------------------------------------------------------------------------
 # Times in ps. Read after interfaces.sdc.
 #
-# Every crossing is bounded to one high-rate period, measured without clock
-# latency, and has no hold check. The bound keeps each crossing within one
-# cycle of the fastest receiving clock, which the synchronisers, handshakes
-# and FIFOs below assume.
+# Every crossing is bounded, measured without clock latency, and has no hold
+# check. The bound is one high-rate period, which keeps each crossing within
+# one cycle of the fastest receiving clock, as the synchronisers, handshakes
+# and FIFOs below assume; responses into PCLK take one PCLK period.
 set crossing_bound 888.89
+
+# Read data and acknowledges into PCLK: one PCLK period (see Handshakes)
+set response_bound 10000.0
 
 # ----------------------------------------------------------------------------
 # Resets
@@ -95,19 +98,32 @@ set_false_path -hold -to $lane_requests
 # and holds them until the request falls.
 set dsp_response [get_cells {u_dsp_regs.rdata* u_dsp_regs.err*}]
 if {$sdc_mode ne "shift"} {
-  # DSP read data and error: held until the request falls
-  set_max_delay -ignore_clock_latency $crossing_bound -from $dsp_response -to [get_clocks PCLK]
+  # DSP read data and error: held until the request falls, bounded by one PCLK
+  # period for the reason given with the lane responses below
+  set_max_delay -ignore_clock_latency $response_bound -from $dsp_response -to [get_clocks PCLK]
   # DSP read data and error: qualified by the synchronised acknowledge
   set_false_path -hold -from $dsp_response -to [get_clocks PCLK]
 }
 
 # Each lane's acknowledge level reaches a synchroniser on PCLK, and its read
-# data is qualified by that acknowledge.
+# data is qualified by that acknowledge. The lane pins are outputs of its
+# view, not startpoints, so the paths are named through them; the bound then
+# includes the lane's own clock-to-output. In shift both ends run on scan_clk
+# and these are plain paths of its period.
+#
+# The requester loads the read data two PCLK edges after the edge at which
+# the acknowledge's first synchroniser stage can first see it, and the
+# responder launches the data no later than the acknowledge. One PCLK period
+# for both therefore leaves a whole PCLK period of margin on the data. The
+# fast-clock bound would ask the lanes at the die's ends for 190 ps across
+# 300 um, which the handshake does not need.
 set lane_responses [get_pins {u_lane*/cfg_ack u_lane*/cfg_rdata*}]
-# lane acknowledge and read data: bounded from the lane pins
-set_max_delay -ignore_clock_latency $crossing_bound -from $lane_responses
-# lane acknowledge and read data: synchronised and qualified on PCLK
-set_false_path -hold -from $lane_responses
+if {$sdc_mode ne "shift"} {
+  # lane acknowledge and read data: bounded through the lane pins by one PCLK period
+  set_max_delay -ignore_clock_latency $response_bound -through $lane_responses
+  # lane acknowledge and read data: synchronised and qualified on PCLK
+  set_false_path -hold -through $lane_responses
+}
 
 # ----------------------------------------------------------------------------
 # Lane control from the DSP domain
@@ -125,9 +141,9 @@ set_false_path -hold -to $lane_levels
 set lane_resets [get_pins u_lane*/out_rst_n]
 if {$sdc_mode ne "shift"} {
   # out_rst_n: bounded to the DSP and PCLK synchronisers
-  set_max_delay -ignore_clock_latency $crossing_bound -from $lane_resets -to [get_clocks "$dsp_clock PCLK"]
+  set_max_delay -ignore_clock_latency $crossing_bound -through $lane_resets -to [get_clocks "$dsp_clock PCLK"]
   # out_rst_n to the DSP domain and PCLK: two-flop synchronisers
-  set_false_path -hold -from $lane_resets -to [get_clocks "$dsp_clock PCLK"]
+  set_false_path -hold -through $lane_resets -to [get_clocks "$dsp_clock PCLK"]
 }
 
 # ----------------------------------------------------------------------------
@@ -147,7 +163,8 @@ if {$sdc_mode ne "shift"} {
 # Test ports in the functional modes
 # ----------------------------------------------------------------------------
 # The chains shift only in the shift mode. In the functional modes scan_en is
-# 0, so the scan ports are static and are only bounded.
+# 0, so scan_in is never read and scan_out is never observed, and both are
+# only bounded.
 if {$sdc_mode ne "shift"} {
   set scan_inputs  [get_ports scan_in*]
   set scan_outputs [get_ports scan_out*]
@@ -157,8 +174,10 @@ if {$sdc_mode ne "shift"} {
   # scan_in: read only while shifting
   set_false_path -hold -from $scan_inputs
 
-  # scan_out: static while scan_en is 0
-  set_max_delay -ignore_clock_latency $crossing_bound -to $scan_outputs
+  # scan_out: follows the last flop of each chain, which runs on its lane's
+  # clock, but is observed only while shifting; bounded by the scan period,
+  # since a lane's chain ends up to 600 um from the west edge
+  set_max_delay -ignore_clock_latency $scan_period -to $scan_outputs
   # scan_out: observed only while shifting
   set_false_path -hold -to $scan_outputs
 }

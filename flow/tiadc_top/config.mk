@@ -92,7 +92,8 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 
-export POST_DETAIL_PLACE_TCL  = $(COMMON_FLOW_DIR)/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL   = $(TOP_FLOW_DIR)/join_groups.tcl
+export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/place_repair.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree

@@ -27,8 +27,10 @@ foreach inst [$block getInsts] {
 # FIFO above each lane
 # ------------------------------------------------------------------------------
 # The FIFO's write side takes out_data and out_clk from its lane's north pins;
-# its band reaches half a channel to each side. Names keep the escaped
-# brackets of the generate loop.
+# its band is as wide as the lane. The placer keeps cells of no group out of
+# a region, so the bands leave the lane channels free for the buffers of the
+# nets that pass along them (resets, scan enable, clock tree). Names keep the
+# escaped brackets of the generate loop.
 set channel $::env(LANE_CHANNEL)
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] != "tiadc_lane" } {
@@ -36,8 +38,8 @@ foreach inst [$block getInsts] {
   }
   regexp {u_lane(\d)$} [$inst getName] -> lane
   set box [$inst getBBox]
-  set x1 [expr { max(0, [ord::dbu_to_microns [$box xMin]] - $channel / 2) }]
-  set x2 [expr { min($die_width, [ord::dbu_to_microns [$box xMax]] + $channel / 2) }]
+  set x1 [ord::dbu_to_microns [$box xMin]]
+  set x2 [ord::dbu_to_microns [$box xMax]]
   set y1 [expr { [ord::dbu_to_microns [$box yMax]] + $halo }]
   set y2 [expr { $sram_bottom - $halo }]
   create_placement_region fifo_$lane [list $x1 $y1 $x2 $y2] \
@@ -81,3 +83,65 @@ create_placement_region dsp_clock_switch \
   [list [expr { $die_width / 2 - $switch_half_width }] [expr { $switch_y - 5.0 }] \
         [expr { $die_width / 2 + $switch_half_width }] [expr { $switch_y + 5.0 }]] \
   {^u_dsp_clock\.}
+
+# ------------------------------------------------------------------------------
+# Logic of each group
+# ------------------------------------------------------------------------------
+# The global placer keeps every cell outside a group out of its region, so a
+# region that holds only the named registers pushes their logic out. The FIFO
+# read multiplexers left their bands this way, through the SRAM pin channels,
+# and overflowed the channel mouths. Each group therefore also takes the
+# unnamed cells whose inputs all come from the group, until none is left.
+proc group_of_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set inst [$iterm getInst]
+      if { [string match TIE* [[$inst getMaster] getName]] } {
+        return tie
+      }
+      return [$inst getGroup]
+    }
+  }
+  return NULL
+}
+
+set added 0
+set free_cells {}
+foreach inst [$block getInsts] {
+  if { [$inst getGroup] == "NULL" && ![[$inst getMaster] isBlock] \
+         && [regexp {^_\d+_$} [$inst getName]] } {
+    lappend free_cells $inst
+  }
+}
+for { set round 0 } { $round < 20 } { incr round } {
+  set still_free {}
+  foreach inst $free_cells {
+    set group NULL
+    set whole 1
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
+        continue
+      }
+      set driver_group [group_of_driver [$iterm getNet]]
+      if { $driver_group == "tie" } {
+        continue
+      }
+      if { $driver_group == "NULL" || ($group != "NULL" && $driver_group != $group) } {
+        set whole 0
+        break
+      }
+      set group $driver_group
+    }
+    if { $whole && $group != "NULL" } {
+      $group addInst $inst
+      incr added
+    } else {
+      lappend still_free $inst
+    }
+  }
+  if { [llength $still_free] == [llength $free_cells] } {
+    break
+  }
+  set free_cells $still_free
+}
+utl::info FLW 952 "Groups took $added cells of their own logic in $round rounds."

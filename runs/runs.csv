@@ -1,0 +1,14 @@
+run,level,stage,wns_setup_ps,tns_setup_ps,worst_hold_ps,grt_overflow,drc,cell_area_um2,note
+lane_r1,tiadc_lane,4_cts,5.2,0.0,10.0,,,,tree delayed the switch's clock gate; insertion 488 ps at SS
+lane_r2,tiadc_lane,6_final,21.7,0.0,10.0,0,0,5449,sign-off setup +32.6 hold +8.6 util 58.8%; structure crossings electrical sdc gatesim failed
+top-place-1,tiadc_top,3_place,-625.4,-9352186.7,,4527,,7698,first placement; placed lane views without tree; func_hi -589.9 func_lo -625.4 shift 60.8; idle lane source timed against the mode's budgets
+top-place-2,tiadc_top,3_place,-16.4,-83.2,,5029,,7643,lane sources exclusive per lane; capture read data registered; lane views after tree; func_hi -16.4 func_lo 17.3 shift 17.3
+top-place-3,tiadc_top,3_place,-39.7,-479.6,,4975,,7624,capture registers fenced to the north band; overflow unchanged; reverted
+top-place-4,tiadc_top,3_place,35.3,0.0,,4466,,7605,as top-place-3 with 21.6 um SRAM pin channels; overflow barely moved; width is not the cause
+top-place-5,tiadc_top,3_place,-153.2,-714.7,,1,,7608,groups take their own logic; FIFO read multiplexers back in their bands; func -104.9 shift -153.2 on the dsp_rst_n bound
+top-place-6,tiadc_top,3_place,-19.6,-78.3,,5,,7603,as top-place-5 with 21.6 um pin channels; func 21.0 shift -19.6 on the dsp_rst_n bound
+top-place-7,tiadc_top,3_place,-102.0,-589.0,,4,,7608,FIFO bands as wide as their lanes so the lane channels take passing buffers; routed lane views; dsp_rst_n bound met; scan_out of lane 7 over 600 um misses the 888.89 ps bound
+top-place-8,tiadc_top,3_place,-218.7,-10637.3,,4,,7608,lane pins bounded through (sign-off saw no bound before); idle source arcs disabled; scan_out bounded by the scan period; func_hi -198.0 func_lo -196.2 on lane responses; repair buffers still pushed out of the bands
+top-place-9,tiadc_top,3_place,-156.4,-8338.0,,7,,7671,buffers join the region they stand in; own paths met (DSP_HI 44.0); func_hi -156.4 func_lo -154.6 shift 22.7 only on lane cfg_ack and cfg_rdata against the 888.89 ps bound
+lane_r3,tiadc_lane,6_final,23.7,0.0,10.0,0,0,,scan_out tie cells removed; not signed off
+lane_r4,tiadc_lane,6_final,23.7,0.0,10.0,0,0,,port buffers restored after global route; signed off next
