@@ -16,10 +16,13 @@ set response_bound 10000.0
 # Resets
 # ----------------------------------------------------------------------------
 # Each reset asserts asynchronously and is released in its domain through
-# that domain's two-flop reset synchroniser, in the lane for adc_rst_n.
+# that domain's two-flop reset synchroniser, in the lane for adc_rst_n. Its
+# delay only moves the cycle in which a domain leaves reset, so the ports are
+# bounded by one PCLK period, not by a fast cycle: dsp_rst_n crosses 330 um
+# from the west edge to the DSP clock switch at the die's centre.
 set resets [get_ports {presetn dsp_rst_n adc_rst_n*}]
-# resets: bounded to every synchroniser and asynchronous pin
-set_max_delay -ignore_clock_latency $crossing_bound -from $resets
+# resets: bounded to every synchroniser and asynchronous pin by one PCLK period
+set_max_delay -ignore_clock_latency $response_bound -from $resets
 # presetn, dsp_rst_n, adc_rst_n: asynchronous, released through synchronisers
 set_false_path -hold -from $resets
 
@@ -37,8 +40,9 @@ if {$sdc_mode ne "shift"} {
   # PCLK side of the handshakes: acknowledges, domain states, status levels
   set apb_stages  [get_cells u_apb.*meta*]
   set apb_sources [get_clocks [lsearch -all -inline -not $clock_names PCLK]]
-  # PCLK synchronisers: bounded from every other clock
-  set_max_delay -ignore_clock_latency $crossing_bound -from $apb_sources -to $apb_stages
+  # PCLK synchronisers: bounded from every other clock by one PCLK period, the
+  # receiving clock's, as the responses they qualify are
+  set_max_delay -ignore_clock_latency $response_bound -from $apb_sources -to $apb_stages
   # PCLK synchronisers: levels from the DSP domain and the lanes
   set_false_path -hold -from $apb_sources -to $apb_stages
 
@@ -88,11 +92,14 @@ if {$sdc_mode ne "shift"} {
 
 # The same fields, and each lane's request level, enter the lanes, which
 # synchronise the request.
+# In shift both ends run on scan_clk and these are plain paths of its period.
 set lane_requests [get_pins {u_lane*/cfg_req u_lane*/cfg_write u_lane*/cfg_addr* u_lane*/cfg_wdata*}]
-# request level and fields: bounded to the lane pins
-set_max_delay -ignore_clock_latency $crossing_bound -to $lane_requests
-# request level and fields to the lanes: synchronised and qualified there
-set_false_path -hold -to $lane_requests
+if {$sdc_mode ne "shift"} {
+  # request level and fields: bounded to the lane pins
+  set_max_delay -ignore_clock_latency $crossing_bound -to $lane_requests
+  # request level and fields to the lanes: synchronised and qualified there
+  set_false_path -hold -to $lane_requests
+}
 
 # A responder loads its read data and error before it raises the acknowledge,
 # and holds them until the request falls.
@@ -130,11 +137,14 @@ if {$sdc_mode ne "shift"} {
 # ----------------------------------------------------------------------------
 # rate_lo and the lane enables are quasi-static levels, which each lane takes
 # through its own synchronisers.
+# In shift both ends run on scan_clk and these are plain paths of its period.
 set lane_levels [get_pins {u_lane*/rate_lo u_lane*/enable}]
-# rate_lo, enable: quasi-static levels to the lanes
-set_max_delay -ignore_clock_latency $crossing_bound -to $lane_levels
-# rate_lo, enable: synchronised in the lanes
-set_false_path -hold -to $lane_levels
+if {$sdc_mode ne "shift"} {
+  # rate_lo, enable: quasi-static levels to the lanes
+  set_max_delay -ignore_clock_latency $crossing_bound -to $lane_levels
+  # rate_lo, enable: synchronised in the lanes
+  set_false_path -hold -to $lane_levels
+}
 
 # Each lane's synchronised reset also reaches synchronisers on the DSP clock
 # and PCLK; the FIFO's write side takes it on the lane's own clock.
