@@ -24,6 +24,7 @@ module top_apb_master (
   int unsigned errors        = 0;
   int unsigned aborts        = 0;
   int unsigned failures      = 0;
+  int unsigned last_waited    = 0;
   bit          busy           = 1'b0;
   bit          start_now      = 1'b0;
 
@@ -90,6 +91,7 @@ module top_apb_master (
       @(negedge pclk);
     end
 
+    last_waited = waited;
     if (!aborted) begin
       read_data = prdata;
       error     = pslverr;
@@ -165,6 +167,18 @@ module top_apb_master (
       failures++;
       $display("BENCH FAIL apb %s %04h ended without PSLVERR", write ? "write" : "read", address);
       $error("APB PSLVERR missing at %0h", address);
+    end
+  endtask
+
+  // An access to a domain in reset ends in the second cycle of its access
+  // phase, without a request to the domain.
+  task automatic expect_error_now(input bit write, input logic [15:0] address, input logic [31:0] data);
+    expect_error(write, address, data);
+    if (last_waited > 1) begin
+      failures++;
+      $display("BENCH FAIL apb %s %04h ended with PSLVERR after %0d wait cycles, expected at once",
+               write ? "write" : "read", address, last_waited + 1);
+      $error("APB PSLVERR late at %0h", address);
     end
   endtask
 

@@ -18,6 +18,7 @@ module top_lane_checker #(
   input  logic         dsp_rate_lo,
   input  logic         dsp_loose,
   input  logic         armed,
+  input  logic [1:0]   mode,
   input  logic [95:0]  dsp_data,
   input  logic         dsp_valid,
   output int unsigned  produced,
@@ -26,7 +27,10 @@ module top_lane_checker #(
   output int unsigned  resyncs,
   output int unsigned  skipped,
   output int unsigned  errors,
-  output longint       latency_ps
+  output longint       latency_ps,
+  output logic         learned,
+  output int           learned_offset [10],
+  output int           learned_gain   [10]
 );
 
   // The expected words are rebuilt from the converter pins alone: word W(n)
@@ -34,13 +38,21 @@ module top_lane_checker #(
   // after edge n+3. The sample point is three quarters into the cycle, after
   // both the lane's registered index and the converter's data have settled.
   localparam int QUEUE_LIMIT = 96;
+  localparam int SAMPLES     = 24;
+
+  // modes: the bus word is the converter's with no correction, any word
+  // while the calibration moves, or the correction learned once it holds
+  localparam logic [1:0] PLAIN = 2'd0;
+  localparam logic [1:0] LOOSE = 2'd1;
+  localparam logic [1:0] LEARN = 2'd2;
 
   // converter side
   logic        last_source;
   logic [31:0] index_history [4];
   realtime     time_history  [4];
-  logic [95:0] expected_data [$];
-  realtime     expected_time [$];
+  logic [95:0] expected_data  [$];
+  logic [31:0] expected_index [$];
+  realtime     expected_time  [$];
 
   // bus side
   logic        last_valid;
@@ -48,6 +60,12 @@ module top_lane_checker #(
   bit          in_run;
   bit          after_loose;
   int unsigned unknowns;
+
+  // learning
+  logic [1:0]  last_mode;
+  int          sample_count [10];
+  int          sample_in    [10][SAMPLES];
+  int          sample_out   [10][SAMPLES];
 
   initial begin
     last_source    = 1'b0;
@@ -62,18 +80,55 @@ module top_lane_checker #(
     skipped        = 0;
     errors         = 0;
     unknowns       = 0;
+    learned        = 1'b0;
+    last_mode      = PLAIN;
     for (int k = 0; k < 4; k++) begin
       index_history[k] = '1;
       time_history[k]  = 0.0;
     end
+    for (int j = 0; j < 10; j++) begin
+      learned_offset[j] = 0;
+      learned_gain[j]   = 0;
+      sample_count[j]   = 0;
+    end
   end
+
+  // ---------------------------------------------------------------------------
+  // Correction as the specification gives it
+  // ---------------------------------------------------------------------------
+  function automatic int correct_sample(input int x, input int offset, input int gain);
+    int d;
+    int y;
+    d = x - offset;
+    y = d + ((d * gain + 512) >>> 10);
+    if (y > 2047)
+      y = 2047;
+    if (y < -2048)
+      y = -2048;
+    return y;
+  endfunction
+
+  function automatic logic [95:0] correct_word(input logic [95:0] data, input logic [31:0] index);
+    logic [95:0] word;
+    for (int s = 0; s < 8; s++) begin
+      int j;
+      int x;
+      j = index[4*s +: 4];
+      x = int'(signed'(data[12*s +: 12]));
+      if (learned && j < 10)
+        word[12*s +: 12] = 12'(correct_sample(x, learned_offset[j], learned_gain[j]));
+      else
+        word[12*s +: 12] = data[12*s +: 12];
+    end
+    return word;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Converter side
   // ---------------------------------------------------------------------------
   task automatic converter_sample(input realtime edge_ns);
     logic [31:0] word;
-    logic [95:0] expected;
+    logic [95:0] data;
 
     word = adc_index;
     for (int k = 3; k > 0; k--) begin
@@ -87,13 +142,15 @@ module top_lane_checker #(
       for (int s = 0; s < 8; s++) begin
         int port;
         port = index_history[3][4*s +: 4];
-        expected[12*s +: 12] = (port < 10) ? adc_data[12*port +: 12] : 12'h000;
+        data[12*s +: 12] = (port < 10) ? adc_data[12*port +: 12] : 12'h000;
       end
-      expected_data.push_back(expected);
+      expected_data.push_back(data);
+      expected_index.push_back(index_history[3]);
       expected_time.push_back(time_history[3]);
       produced++;
       if (expected_data.size() > QUEUE_LIMIT) begin
         void'(expected_data.pop_front());
+        void'(expected_index.pop_front());
         void'(expected_time.pop_front());
       end
     end
@@ -126,6 +183,72 @@ module top_lane_checker #(
   end
 
   // ---------------------------------------------------------------------------
+  // Learning a frozen correction
+  // ---------------------------------------------------------------------------
+  // With the calibration stopped, every sub-ADC's words follow one offset and
+  // one gain trim. They are found from a few samples, and every later word
+  // must then follow them exactly.
+  task automatic learn_word(input logic [95:0] data, input logic [31:0] index, input logic [95:0] word);
+    bit full;
+    for (int s = 0; s < 8; s++) begin
+      int j;
+      j = index[4*s +: 4];
+      if (j < 10 && sample_count[j] < SAMPLES) begin
+        sample_in[j][sample_count[j]]  = int'(signed'(data[12*s +: 12]));
+        sample_out[j][sample_count[j]] = int'(signed'(word[12*s +: 12]));
+        sample_count[j]++;
+      end
+    end
+    full = 1'b1;
+    for (int j = 0; j < 10; j++)
+      full &= (sample_count[j] == SAMPLES);
+    if (full)
+      fit_correction();
+  endtask
+
+  task automatic fit_correction();
+    int fits;
+    int anchor;
+    learned = 1'b1;
+    for (int j = 0; j < 10; j++) begin
+      fits   = 0;
+      anchor = 0;
+      for (int k = 0; k < SAMPLES; k++) begin
+        if (sample_out[j][k] > -2048 && sample_out[j][k] < 2047) begin
+          anchor = k;
+          break;
+        end
+      end
+      for (int gain = -128; gain < 128; gain++) begin
+        int centre;
+        centre = (sample_out[j][anchor] * 1024) / (1024 + gain);
+        for (int d = centre - 3; d <= centre + 3; d++) begin
+          int  offset;
+          bit  match;
+          offset = sample_in[j][anchor] - d;
+          if (offset < -256 || offset > 255)
+            continue;
+          match = 1'b1;
+          for (int k = 0; k < SAMPLES && match; k++)
+            match = (correct_sample(sample_in[j][k], offset, gain) == sample_out[j][k]);
+          if (match) begin
+            if (fits == 0) begin
+              learned_offset[j] = offset;
+              learned_gain[j]   = gain;
+            end
+            fits++;
+          end
+        end
+      end
+      if (fits != 1) begin
+        errors++;
+        $display("BENCH FAIL lane %0d sub-ADC %0d: %0d offset and gain pairs fit its bus words", LANE, j, fits);
+        $error("lane %0d correction", LANE);
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Bus side
   // ---------------------------------------------------------------------------
   task automatic report(input string what, input logic [95:0] word);
@@ -133,17 +256,30 @@ module top_lane_checker #(
     if (errors <= 5) begin
       $display("BENCH FAIL lane %0d %s at %0.3f ns: bus %h, expected next %h (queue %0d)",
                LANE, what, $realtime, word,
-               expected_data.size() > 0 ? expected_data[0] : 96'h0, expected_data.size());
-      $display("  previous bus word %h, expected words %h %h %h", last_word,
-               expected_data.size() > 1 ? expected_data[1] : 96'h0,
-               expected_data.size() > 2 ? expected_data[2] : 96'h0,
-               expected_data.size() > 3 ? expected_data[3] : 96'h0);
+               expected_data.size() > 0 ? correct_word(expected_data[0], expected_index[0]) : 96'h0,
+               expected_data.size());
+      $display("  previous bus word %h, index %h", last_word,
+               expected_index.size() > 0 ? expected_index[0] : 32'h0);
       $error("lane %0d bus word", LANE);
     end
   endtask
 
+  task automatic pop_expected();
+    latency_ps = longint'(($realtime - expected_time[0]) * 1000.0);
+    void'(expected_data.pop_front());
+    void'(expected_index.pop_front());
+    void'(expected_time.pop_front());
+  endtask
+
   task automatic bus_sample();
     logic [95:0] word;
+
+    if (mode != last_mode) begin
+      last_mode = mode;
+      learned   = 1'b0;
+      for (int j = 0; j < 10; j++)
+        sample_count[j] = 0;
+    end
 
     if (!armed)
       return;
@@ -176,10 +312,16 @@ module top_lane_checker #(
     after_loose = dsp_loose;
 
     if (in_run) begin
-      if (expected_data.size() > 0 && expected_data[0] == word) begin
-        latency_ps = longint'(($realtime - expected_time[0]) * 1000.0);
-        void'(expected_data.pop_front());
-        void'(expected_time.pop_front());
+      if (expected_data.size() == 0) begin
+        report("word ahead of the converter", word);
+        in_run = 1'b0;
+      end else if (mode == LOOSE || (mode == LEARN && !learned)) begin
+        if (mode == LEARN)
+          learn_word(expected_data[0], expected_index[0], word);
+        pop_expected();
+        checked++;
+      end else if (correct_word(expected_data[0], expected_index[0]) == word) begin
+        pop_expected();
         checked++;
       end else begin
         report("slip or wrong word", word);
@@ -189,23 +331,20 @@ module top_lane_checker #(
       int found;
       found = -1;
       for (int k = 0; k < expected_data.size(); k++) begin
-        if (expected_data[k] == word) begin
+        if (correct_word(expected_data[k], expected_index[k]) == word) begin
           found = k;
           break;
         end
       end
-      if (found < 0) begin
-        report("word never produced by the converter", word);
-      end else begin
+      if (found >= 0) begin
         skipped += found;
-        for (int k = 0; k <= found; k++) begin
-          latency_ps = longint'(($realtime - expected_time[0]) * 1000.0);
-          void'(expected_data.pop_front());
-          void'(expected_time.pop_front());
-        end
+        for (int k = 0; k <= found; k++)
+          pop_expected();
         checked++;
         resyncs++;
         in_run = 1'b1;
+      end else if (mode == PLAIN || learned) begin
+        report("word never produced by the converter", word);
       end
     end
     last_valid = 1'b1;

@@ -55,6 +55,7 @@ module top_tb;
   int          lane_adjust_ps [8];
   real         dsp_phase_ns;
   bit          clocks_go      = 1'b0;
+  logic [7:0]  lane_clock_on  = '1;
 
   logic [7:0]  adc_clk_hi     = '0;
   logic [7:0]  adc_clk_lo     = '0;
@@ -63,22 +64,30 @@ module top_tb;
   logic        pclk           = 1'b0;
   logic        scan_clk       = 1'b0;
 
+  // A lane that a run leaves in reset gets no clock, which only saves
+  // simulation time; its edges keep their places for when it is turned on.
   for (genvar i = 0; i < 8; i++) begin : g_clock
     initial begin
+      logic level;
+      level = 1'b0;
       wait (clocks_go);
       #(lane_phase_ns[i]);
       forever begin
         #(half_hi_ns + 0.001 * lane_adjust_ps[i]);
-        adc_clk_hi[i] = ~adc_clk_hi[i];
+        level          = ~level;
+        adc_clk_hi[i]  = level & lane_clock_on[i];
       end
     end
 
     initial begin
+      logic level;
+      level = 1'b0;
       wait (clocks_go);
       #(0.1 + 1.5 * lane_phase_ns[i]);
       forever begin
         #(half_lo_ns);
-        adc_clk_lo[i] = ~adc_clk_lo[i];
+        level          = ~level;
+        adc_clk_lo[i]  = level & lane_clock_on[i];
       end
     end
   end
@@ -133,6 +142,7 @@ module top_tb;
   logic         pready;
   logic         pslverr;
   logic         irq;
+  logic         test_mode = 1'b0;
   logic [35:0]  scan_out;
 
   tiadc_top dut (
@@ -194,7 +204,7 @@ module top_tb;
     .pslverr     (pslverr),
     .irq         (irq),
     .scan_clk    (scan_clk),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_en     (1'b0),
     .scan_in     (36'h0),
     .scan_out    (scan_out)
@@ -211,6 +221,22 @@ module top_tb;
   logic          dsp_rate_lo     = 1'b0;
   logic          dsp_loose       = 1'b0;
   logic          armed           = 1'b0;
+
+  // converter errors and signal, taken by every converter on signal_change
+  real           signal_amplitude = 480.0;
+  real           signal_noise     = 12.0;
+  real           signal_base_ghz  = 0.0113;
+  real           signal_step_ghz  = 0.0017;
+  real           error_offset [8][10];
+  real           error_gain   [8][10];
+  real           error_skew   [8][10];
+  event          signal_change;
+
+  logic          converter_check = 1'b0;
+  logic [1:0]    check_mode    [8];
+  logic          lane_learned  [8];
+  int            learned_offset [8][10];
+  int            learned_gain   [8][10];
 
   logic [7:0]    converter_lo;
   int            converter_violations [8];
@@ -229,6 +255,7 @@ module top_tb;
       .clk_hi          (adc_clk_hi[i]),
       .clk_lo          (adc_clk_lo[i]),
       .rate_lo         (rate_lo_request),
+      .checking        (converter_check),
       .adc_index       (adc_index[i]),
       .adc_trim        (adc_trim[i]),
       .adc_data        (adc_data[i]),
@@ -245,7 +272,13 @@ module top_tb;
     // both exact for such samples, so every bus word equals the converter's.
     initial begin
       #(0.001);
-      u_converter.set_signal(480.0, 0.0113 + 0.0017 * i, 0.0, 12.0);
+      -> signal_change;
+    end
+
+    always @(signal_change) begin
+      u_converter.set_signal(signal_amplitude, signal_base_ghz + signal_step_ghz * i, 0.0, signal_noise);
+      for (int j = 0; j < 10; j++)
+        u_converter.set_sub_adc(j, error_offset[i][j], error_gain[i][j], error_skew[i][j]);
     end
 
     top_lane_checker #(
@@ -263,6 +296,7 @@ module top_tb;
       .dsp_rate_lo (dsp_rate_lo),
       .dsp_loose   (dsp_loose),
       .armed       (armed),
+      .mode        (check_mode[i]),
       .dsp_data    (dsp_data[96*i +: 96]),
       .dsp_valid   (dsp_valid[i]),
       .produced    (lane_produced[i]),
@@ -271,7 +305,10 @@ module top_tb;
       .resyncs     (lane_resyncs[i]),
       .skipped     (lane_skipped[i]),
       .errors      (lane_errors[i]),
-      .latency_ps  (lane_latency[i])
+      .latency_ps     (lane_latency[i]),
+      .learned        (lane_learned[i]),
+      .learned_offset (learned_offset[i]),
+      .learned_gain   (learned_gain[i])
     );
   end
 
@@ -360,6 +397,43 @@ module top_tb;
   always @(negedge pclk) begin
     if (armed && presetn && $isunknown(irq))
       fail("irq unknown");
+  end
+
+  // idle_watch: lanes whose converter must see all-15 words only (disabled)
+  // trim_watch: lanes whose trims must hold trim_expect
+  logic [7:0]    idle_watch  = '0;
+  logic [7:0]    trim_watch  = '0;
+  logic [79:0]   trim_expect [8];
+
+  for (genvar i = 0; i < 8; i++) begin : g_watch
+    always @(adc_index[i]) begin
+      if (armed && idle_watch[i] && adc_index[i] !== '1)
+        fail($sformatf("lane %0d sends index word %h while disabled", i, adc_index[i]));
+    end
+
+    always @(adc_trim[i] or trim_watch[i]) begin
+      if (armed && trim_watch[i] && adc_trim[i] !== trim_expect[i])
+        fail($sformatf("lane %0d trims %h, expected %h", i, adc_trim[i], trim_expect[i]));
+    end
+  end
+
+  // test mode: every lane's converter outputs change at rising scan_clk edges only
+  bit            scan_watch   = 1'b0;
+  realtime       scan_rise_ns = -1.0;
+  int unsigned   scan_changes [8];
+
+  always @(posedge scan_clk)
+    scan_rise_ns = $realtime;
+
+  for (genvar i = 0; i < 8; i++) begin : g_scan_watch
+    always @(adc_index[i] or adc_trim[i]) begin
+      if (scan_watch) begin
+        scan_changes[i]++;
+        if ($realtime != scan_rise_ns)
+          fail($sformatf("lane %0d converter outputs changed %0.3f ns after the rising scan_clk edge",
+                         i, $realtime - scan_rise_ns));
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -492,17 +566,20 @@ module top_tb;
   // Resets, then the chosen lanes out of reset and enabled at the high rate
   task automatic bring_up(input logic [7:0] lanes, input logic [7:0] enabled);
     #(0.01);
-    adc_rst_n = '0;
-    dsp_rst_n = 1'b0;
-    presetn   = 1'b0;
-    clocks_go = 1'b1;
+    adc_rst_n     = '0;
+    dsp_rst_n     = 1'b0;
+    presetn       = 1'b0;
+    lane_clock_on = lanes;
+    clocks_go     = 1'b1;
     #(25.0);
     @(negedge pclk);
     presetn   = 1'b1;
     dsp_rst_n = 1'b1;
     adc_rst_n = lanes;
     pclk_wait(3);
-    armed = 1'b1;
+    armed           = 1'b1;
+    converter_check = 1'b1;
+    trim_watch      = lanes;
     if (enabled != 0) begin
       apb.write_ok(CTRL, 32'(enabled));
       wait_valid(enabled, 300, "first alignment");
@@ -590,6 +667,158 @@ module top_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Calibration with known converter errors
+  // ---------------------------------------------------------------------------
+  // Every lane calibrates at STEP 8 against offsets, gains and skews of zero
+  // mean, then stops. Its frozen correction is learned from the bus words and
+  // must cancel the errors, and every later word must follow it exactly. A
+  // reset of every lane must then bring back the plain words and trims.
+  localparam int CAL_CYCLES = 1700;
+
+  task automatic calibrate_lanes();
+    logic [31:0] data;
+    logic [79:0] trims [8];
+
+    for (int i = 0; i < 8; i++) begin
+      for (int j = 0; j < 10; j++) begin
+        error_offset[i][j] = 4.0 * ((3 * j + i) % 10) - 18.0;
+        error_gain[i][j]   = 0.012 * (((7 * j + i) % 10) - 4.5);
+        error_skew[i][j]   = 6.0 * (((3 * j + 5 + i) % 10) - 4.5);
+      end
+      check_mode[i] = 2'd1;
+    end
+    trim_watch       = 8'h00;
+    signal_amplitude = 1400.0;
+    signal_noise     = 1.0;
+    signal_base_ghz  = 0.041;
+    signal_step_ghz  = 0.0023;
+    -> signal_change;
+
+    for (int i = 0; i < 8; i++)
+      apb.write_ok(lane_address(i, L_STEP), 32'd8);
+    for (int i = 0; i < 8; i++)
+      apb.write_ok(lane_address(i, L_SKEW_BLOCKS), 32'd1);
+    for (int i = 0; i < 8; i++)
+      apb.write_ok(lane_address(i, L_SKEW_DB), 32'd100 + i);
+    dsp_wait(CAL_CYCLES);
+
+    // stop every lane's calibration, then learn the frozen correction
+    for (int i = 0; i < 8; i++)
+      apb.write_ok(lane_address(i, L_CTRL), 32'h0);
+    dsp_wait(100);
+    for (int i = 0; i < 8; i++) begin
+      trims[i]       = adc_trim[i];
+      trim_expect[i] = adc_trim[i];
+      check_mode[i]  = 2'd2;
+    end
+    trim_watch = 8'hFF;
+    for (int k = 0; k < 400; k++) begin
+      int count;
+      count = 0;
+      for (int i = 0; i < 8; i++)
+        count += lane_learned[i];
+      if (count == 8)
+        break;
+      dsp_wait(1);
+    end
+
+    // the correction and trims must move against the converter's errors
+    for (int i = 0; i < 8; i++) begin
+      int offset_miss;
+      int gain_miss;
+      check(lane_learned[i], $sformatf("lane %0d correction not learned", i));
+      offset_miss = 0;
+      gain_miss   = 0;
+      for (int j = 0; j < 10; j++) begin
+        int trim;
+        int gain_target;
+        trim        = trims[i][8*j +: 8];
+        gain_target = int'(-1024.0 * error_gain[i][j]);
+        $display("lane %0d sub-ADC %0d: offset %0d (error %0.1f), gain trim %0d (target %0d), skew trim %0d (skew %0.1f ps)",
+                 i, j, learned_offset[i][j], error_offset[i][j], learned_gain[i][j], gain_target, trim, error_skew[i][j]);
+        offset_miss += (learned_offset[i][j] - int'(error_offset[i][j])) ** 2;
+        gain_miss   += (learned_gain[i][j] - gain_target) ** 2;
+        check(learned_offset[i][j] - int'(error_offset[i][j]) <= 10 && int'(error_offset[i][j]) - learned_offset[i][j] <= 10,
+              $sformatf("lane %0d sub-ADC %0d offset %0d for an error of %0.1f LSB", i, j, learned_offset[i][j], error_offset[i][j]));
+        check(learned_gain[i][j] - gain_target <= 10 && gain_target - learned_gain[i][j] <= 10,
+              $sformatf("lane %0d sub-ADC %0d gain trim %0d, expected about %0d", i, j, learned_gain[i][j], gain_target));
+        // a late sub-ADC (positive skew) must be advanced, to a lower code
+        if (error_skew[i][j] > 20.0)
+          check(trim <= 128 - 40, $sformatf("lane %0d sub-ADC %0d skew trim %0d for %0.1f ps late", i, j, trim, error_skew[i][j]));
+        else if (error_skew[i][j] > 8.0)
+          check(trim <= 128 - 12, $sformatf("lane %0d sub-ADC %0d skew trim %0d for %0.1f ps late", i, j, trim, error_skew[i][j]));
+        else if (error_skew[i][j] < -20.0)
+          check(trim >= 128 + 40, $sformatf("lane %0d sub-ADC %0d skew trim %0d for %0.1f ps early", i, j, trim, -error_skew[i][j]));
+        else if (error_skew[i][j] < -8.0)
+          check(trim >= 128 + 12, $sformatf("lane %0d sub-ADC %0d skew trim %0d for %0.1f ps early", i, j, trim, -error_skew[i][j]));
+        else if (error_skew[i][j] > 0.0)
+          check(trim >= 128 - 24 && trim <= 128 + 6, $sformatf("lane %0d sub-ADC %0d skew trim %0d for %0.1f ps late", i, j, trim, error_skew[i][j]));
+        else
+          check(trim >= 128 - 6 && trim <= 128 + 24, $sformatf("lane %0d sub-ADC %0d skew trim %0d for %0.1f ps early", i, j, trim, -error_skew[i][j]));
+      end
+      $display("lane %0d residual after calibration: offset %0.2f LSB rms, gain trim %0.2f codes rms", i,
+               $sqrt(real'(offset_miss) / 10.0), $sqrt(real'(gain_miss) / 10.0));
+      check(offset_miss <= 10 * 25 && gain_miss <= 10 * 25,
+            $sformatf("lane %0d residual after calibration above 5 rms", i));
+    end
+
+    // Two offset states of each lane, read through APB, must give the learned
+    // offsets, and the other registers keep their written values.
+    dsp_wait(64);
+    for (int i = 0; i < 8; i++) begin
+      for (int k = 0; k < 2; k++) begin
+        int j;
+        int state;
+        int applied;
+        j = (3 * i + 7 * k) % 10;
+        apb.read_ok(lane_address(i, L_OFFSET + j), data);
+        state   = int'(data);
+        applied = (state + 262144) >>> 19;
+        applied = (applied > 255) ? 255 : applied;
+        check(data[31:28] == {4{data[27]}}, $sformatf("lane %0d OFFSET_%0d %08h not sign-extended", i, j, data));
+        check(applied == learned_offset[i][j], $sformatf("lane %0d OFFSET_%0d %08h applies %0d, the bus words show %0d",
+                                                          i, j, data, applied, learned_offset[i][j]));
+      end
+      apb.read_expect(lane_address(i, L_SKEW_DB), 32'd100 + i, 32'hFFFF_FFFF);
+    end
+
+    // reset of every lane: plain words and nominal trims again
+    for (int i = 0; i < 8; i++)
+      check_mode[i] = 2'd1;
+    for (int i = 0; i < 8; i++) begin
+      for (int j = 0; j < 10; j++) begin
+        error_offset[i][j] = 0.0;
+        error_gain[i][j]   = 0.0;
+        error_skew[i][j]   = 0.0;
+      end
+    end
+    signal_amplitude = 480.0;
+    signal_noise     = 12.0;
+    signal_base_ghz  = 0.0113;
+    signal_step_ghz  = 0.0017;
+    -> signal_change;
+    trim_watch = 8'h00;
+    adc_rst_n  = 8'h00;
+    dsp_wait(6);
+    for (int i = 0; i < 8; i++)
+      trim_expect[i] = {10{8'd128}};
+    trim_watch = 8'hFF;
+    #(20.0);
+    adc_rst_n = 8'hFF;
+    wait_valid(8'hFF, 400, "realignment after every lane's reset");
+    dsp_wait(16);
+    for (int i = 0; i < 8; i++)
+      check_mode[i] = 2'd0;
+    mark_checked();
+    dsp_wait(200);
+    expect_progress(8'hFF, 150, "after every lane's reset");
+    for (int i = 0; i < 8; i++) begin
+      apb.read_expect(lane_address(i, L_STEP),    32'd16,   32'hFFFF_FFFF);
+      apb.read_expect(lane_address(i, L_SKEW_DB), 32'h1000, 32'hFFFF_FFFF);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run: workload
   // ---------------------------------------------------------------------------
   // All lanes streaming at the high rate with a continuous capture running.
@@ -637,113 +866,147 @@ module top_tb;
       high = (lane_latency[i] > high) ? lane_latency[i] : high;
     end
     $display("FIGURE latency_ps %0d", lane_latency[0]);
+    for (int i = 0; i < 8; i++)
+      $display("FIGURE latency_ps_lane%0d_hi %0d", i, lane_latency[i]);
     check(high - low <= 40, $sformatf("latency from converter sample to bus differs across lanes: %0d to %0d ps", low, high));
 
     apb.read_expect(STATUS, 32'h0000_FF00, 32'h0001_FFFF);
     apb.write_ok(CAP_CTRL, CAP_TRIGGER | CAP_CONT | (7 << 4) | 0);
     wait_capture_done(4, data);
     check(data[12:2] == 11'd1024, $sformatf("continuous capture over the workload counted %0d words", data[12:2]));
+
+    calibrate_lanes();
     finish_run("workload");
   endtask
 
   // ---------------------------------------------------------------------------
   // Run: registers
   // ---------------------------------------------------------------------------
+  task automatic lane_reset_group(input logic [7:0] group, input int other);
+    for (int i = 0; i < 8; i++)
+      if (group[i])
+        trim_expect[i] = {10{8'd128}};
+    adc_rst_n = adc_rst_n & ~group;
+    pclk_wait(4);
+    for (int i = 0; i < 8; i++) begin
+      if (group[i]) begin
+        apb.expect_error_now(1'b0, lane_address(i, L_INFO), 32'h0);
+        apb.expect_error_now(1'b1, lane_address(i, L_SKEW_DB), 32'h1234);
+      end
+    end
+    apb.read_expect(lane_address(other, L_INFO), 32'(other), 32'h7);
+    check(adc_index[other] === '1, $sformatf("lane %0d index %h while disabled", other, adc_index[other]));
+    adc_rst_n = adc_rst_n | group;
+    for (int i = 0; i < 8; i++)
+      if (group[i])
+        wait_lane_ready(i, 10);
+  endtask
+
   task automatic run_registers();
     logic [31:0] data;
     logic [15:0] unmapped [$] = '{16'h0018, 16'h001C, 16'h0030, 16'h0040, 16'h0100, 16'h0FFC,
                                   16'h1800, 16'h1F00, 16'h2000, 16'h8000, 16'hFFFC};
 
     bring_up(8'hFF, 8'h00);
+    idle_watch = 8'hFF;
 
     // identity and reset values
     apb.read_expect(ID,         ID_VALUE,     32'hFFFF_FFFF);
-    apb.read_expect(CTRL,       32'h0,        32'h0000_01FF);
-    apb.read_expect(STATUS,     32'h0,        32'h0001_00FF);
-    apb.read_expect(IRQ_EN,     32'h0,        32'h0000_0003);
-    apb.read_expect(IRQ_STATUS, 32'h0,        32'h0000_0003);
-    apb.read_expect(CAP_CTRL,   32'h0,        32'h0001_0177);
-    apb.read_expect(CAP_STATUS, 32'h0,        32'h03FF_1FFF);
-    apb.read_expect(CAP_ADDR,   32'h0,        32'h0000_1FFF);
+    apb.read_expect(CTRL,       32'h0,        32'hFFFF_FFFF);
+    apb.read_expect(ALIGN,      32'h0,        32'hFFFF_FFFF);
+    apb.read_expect(STATUS,     32'h0,        32'hFFFF_FFFF);
+    apb.read_expect(IRQ_EN,     32'h0,        32'hFFFF_FFFF);
+    apb.read_expect(IRQ_STATUS, 32'h0,        32'hFFFF_FFFF);
+    apb.read_expect(CAP_CTRL,   32'h0,        32'hFFFF_FFFF);
+    apb.read_expect(CAP_STATUS, 32'h0,        32'hFFFF_FFFF);
+    apb.read_expect(CAP_ADDR,   32'h0,        32'hFFFF_FFFF);
     check(irq === 1'b0, "irq set after reset");
 
     // PCLK registers
-    apb.write_ok(IRQ_EN, 32'h3);
-    apb.read_expect(IRQ_EN, 32'h3, 32'h3);
+    apb.write_ok(IRQ_EN, 32'hFFFF_FFFF);
+    apb.read_expect(IRQ_EN, 32'h3, 32'hFFFF_FFFF);
     apb.write_ok(IRQ_EN, 32'h0);
-    apb.write_ok(CAP_ADDR, 32'h0A5B);
-    apb.read_expect(CAP_ADDR, 32'h0A5B, 32'h1FFF);
+    apb.write_ok(CAP_ADDR, 32'hFFFF_EA5B);
+    apb.read_expect(CAP_ADDR, 32'h0A5B, 32'hFFFF_FFFF);
     apb.write_ok(CAP_ADDR, 32'h0);
+    apb.write_ok(ALIGN, 32'h0);
+    apb.read_expect(ALIGN, 32'h0, 32'hFFFF_FFFF);
 
     // unmapped addresses
     foreach (unmapped[k]) begin
-      apb.expect_error(1'b0, unmapped[k], 32'h0);
-      apb.expect_error(1'b1, unmapped[k], 32'hFFFF_FFFF);
+      apb.expect_error_now(1'b0, unmapped[k], 32'h0);
+      apb.expect_error_now(1'b1, unmapped[k], 32'hFFFF_FFFF);
     end
     apb.read_expect(ID, ID_VALUE, 32'hFFFF_FFFF);
 
-    // every lane through the bridge
+    // every lane through the bridge: identity and reset values
     for (int i = 0; i < 8; i++) begin
       apb.read_ok(lane_address(i, L_INFO), data);
       check(data[2:0] == 3'(i), $sformatf("lane %0d INFO lane_id %0d", i, data[2:0]));
       check(data[15:8] == 8'd8 || data[15:8] == 8'd4, $sformatf("lane %0d INFO OBS_SLOTS %0d", i, data[15:8]));
-      apb.write_ok(lane_address(i, L_SKEW_DB), 32'h0000_0100 + i);
+      check(data[31:16] == 16'h0 && data[7:3] == 5'h0, $sformatf("lane %0d INFO %08h", i, data));
+      apb.write_ok(lane_address(i, L_SKEW_DB), 32'hFF00_0100 + i);
     end
     for (int i = 0; i < 8; i++)
-      apb.read_expect(lane_address(i, L_SKEW_DB), 32'h0000_0100 + i, 32'h00FF_FFFF);
+      apb.read_expect(lane_address(i, L_SKEW_DB), 32'h0000_0100 + i, 32'hFFFF_FFFF);
 
-    // lane register reset values and fields
-    apb.read_expect(lane_address(4, L_CTRL),        32'hF,      32'hF);
-    apb.read_expect(lane_address(4, L_STEP),        32'd16,     32'h1F);
-    apb.read_expect(lane_address(4, L_SKEW_BLOCKS), 32'd16,     32'hFF);
-    apb.read_expect(lane_address(3, L_SKEW_DB),     32'h103,    32'h00FF_FFFF);
-    apb.read_expect(lane_address(4, L_STATUS),      32'h0,      32'h7);
+    // lane register fields
+    apb.read_expect(lane_address(4, L_CTRL),        32'hF,      32'hFFFF_FFFF);
+    apb.read_expect(lane_address(4, L_STEP),        32'd16,     32'hFFFF_FFFF);
+    apb.read_expect(lane_address(4, L_SKEW_BLOCKS), 32'd16,     32'hFFFF_FFFF);
+    apb.read_expect(lane_address(4, L_STATUS),      32'h0,      32'h0000_00FF);
     apb.read_expect(lane_address(4, L_OFFSET + 0),  32'h0,      32'hFFFF_FFFF);
     apb.read_expect(lane_address(4, L_GAIN + 9),    32'h0,      32'hFFFF_FFFF);
-    apb.read_expect(lane_address(4, L_TRIM + 0),    32'd128,    32'hFF);
-    apb.read_expect(lane_address(4, L_TRIM + 9),    32'd128,    32'hFF);
+    apb.read_expect(lane_address(4, L_TRIM + 0),    32'd128,    32'hFFFF_FFFF);
+    apb.read_expect(lane_address(4, L_TRIM + 9),    32'd128,    32'hFFFF_FFFF);
     apb.read_expect(lane_address(4, 6'h06),         32'h0,      32'hFFFF_FFFF);
     apb.read_expect(lane_address(4, 6'h3F),         32'h0,      32'hFFFF_FFFF);
     apb.write_ok(lane_address(4, L_STEP), 32'd5);
-    apb.read_expect(lane_address(4, L_STEP), 32'd8, 32'h1F);
+    apb.read_expect(lane_address(4, L_STEP), 32'd8, 32'hFFFF_FFFF);
     apb.write_ok(lane_address(4, L_STEP), 32'd31);
-    apb.read_expect(lane_address(4, L_STEP), 32'd16, 32'h1F);
+    apb.read_expect(lane_address(4, L_STEP), 32'd16, 32'hFFFF_FFFF);
     apb.write_ok(lane_address(4, L_STEP), 32'd12);
-    apb.read_expect(lane_address(4, L_STEP), 32'd12, 32'h1F);
+    apb.read_expect(lane_address(4, L_STEP), 32'd12, 32'hFFFF_FFFF);
     apb.write_ok(lane_address(4, L_SKEW_BLOCKS), 32'd0);
-    apb.read_expect(lane_address(4, L_SKEW_BLOCKS), 32'd1, 32'hFF);
+    apb.read_expect(lane_address(4, L_SKEW_BLOCKS), 32'd1, 32'hFFFF_FFFF);
     apb.write_ok(lane_address(4, L_SKEW_DB), 32'h00AB_CDEF);
-    apb.read_expect(lane_address(4, L_SKEW_DB), 32'h00AB_CDEF, 32'h00FF_FFFF);
+    apb.read_expect(lane_address(4, L_SKEW_DB), 32'h00AB_CDEF, 32'hFFFF_FFFF);
+    apb.read_expect(lane_address(4, L_STEP), 32'd12, 32'hFFFF_FFFF);
+    apb.read_expect(lane_address(4, L_SKEW_BLOCKS), 32'd1, 32'hFFFF_FFFF);
 
     // states and trims take writes only with calibration off
     apb.write_ok(lane_address(4, L_TRIM + 3), 32'd77);
-    apb.read_expect(lane_address(4, L_TRIM + 3), 32'd128, 32'hFF);
-    apb.write_ok(lane_address(4, L_CTRL), 32'hE);
-    apb.write_ok(lane_address(4, L_TRIM + 3), 32'd77);
-    apb.read_expect(lane_address(4, L_TRIM + 3), 32'd77, 32'hFF);
+    apb.read_expect(lane_address(4, L_TRIM + 3), 32'd128, 32'hFFFF_FFFF);
+    apb.write_ok(lane_address(4, L_CTRL), 32'hFFFF_FFFE);
+    apb.read_expect(lane_address(4, L_CTRL), 32'hE, 32'hFFFF_FFFF);
+    trim_expect[4][31:24] = 8'd77;
+    apb.write_ok(lane_address(4, L_TRIM + 3), 32'hFFFF_FF4D);
+    apb.read_expect(lane_address(4, L_TRIM + 3), 32'd77, 32'hFFFF_FFFF);
     apb.write_ok(lane_address(4, L_OFFSET + 2), 32'h0800_0005);
     apb.read_expect(lane_address(4, L_OFFSET + 2), 32'hF800_0005, 32'hFFFF_FFFF);
-    apb.write_ok(lane_address(4, L_GAIN + 7), 32'h0012_3456);
+    apb.write_ok(lane_address(4, L_GAIN + 7), 32'hF012_3456);
     apb.read_expect(lane_address(4, L_GAIN + 7), 32'h0012_3456, 32'hFFFF_FFFF);
+    apb.read_expect(lane_address(4, L_SKEW_DB), 32'h00AB_CDEF, 32'hFFFF_FFFF);
 
-    // a lane in reset refuses access at once
-    adc_rst_n[5] = 1'b0;
-    pclk_wait(4);
-    apb.expect_error(1'b0, lane_address(5, L_INFO), 32'h0);
-    apb.expect_error(1'b1, lane_address(5, L_SKEW_DB), 32'h1234);
-    apb.read_expect(lane_address(6, L_INFO), 32'h6, 32'h7);
-    adc_rst_n[5] = 1'b1;
-    wait_lane_ready(5, 10);
-    apb.read_expect(lane_address(5, L_SKEW_DB), 32'h1000, 32'h00FF_FFFF);
+    // each lane in reset refuses access at once, and its reset restores its registers
+    lane_reset_group(8'h55, 1);
+    lane_reset_group(8'hAA, 0);
+    for (int i = 0; i < 8; i++)
+      apb.read_expect(lane_address(i, L_SKEW_DB), 32'h1000, 32'hFFFF_FFFF);
+    apb.read_expect(lane_address(4, L_CTRL),       32'hF,   32'hFFFF_FFFF);
+    apb.read_expect(lane_address(4, L_STEP),       32'd16,  32'hFFFF_FFFF);
+    apb.read_expect(lane_address(4, L_TRIM + 3),   32'd128, 32'hFFFF_FFFF);
+    apb.read_expect(lane_address(4, L_OFFSET + 2), 32'h0,   32'hFFFF_FFFF);
+    apb.read_expect(lane_address(4, L_GAIN + 7),   32'h0,   32'hFFFF_FFFF);
 
     // the DSP domain in reset refuses access at once, PCLK registers still answer
     dsp_rst_n = 1'b0;
     pclk_wait(4);
-    apb.expect_error(1'b0, CTRL,       32'h0);
-    apb.expect_error(1'b1, CTRL,       32'hFF);
-    apb.expect_error(1'b0, STATUS,     32'h0);
-    apb.expect_error(1'b0, CAP_STATUS, 32'h0);
-    apb.expect_error(1'b0, CAP_DATA,   32'h0);
+    apb.expect_error_now(1'b0, CTRL,       32'h0);
+    apb.expect_error_now(1'b1, CTRL,       32'hFF);
+    apb.expect_error_now(1'b0, STATUS,     32'h0);
+    apb.expect_error_now(1'b0, CAP_STATUS, 32'h0);
+    apb.expect_error_now(1'b0, CAP_DATA,   32'h0);
     apb.read_expect(ID,     ID_VALUE, 32'hFFFF_FFFF);
     apb.read_expect(IRQ_EN, 32'h0,    32'h3);
     dsp_rst_n = 1'b1;
@@ -751,12 +1014,15 @@ module top_tb;
     apb.read_expect(CTRL, 32'h0, 32'h1FF);
 
     // lanes start from the written enable
+    idle_watch = 8'hBD;
     apb.write_ok(CTRL, 32'h42);
     wait_valid(8'h42, 300, "enable of lanes 1 and 6");
-    apb.read_expect(CTRL, 32'h42, 32'h1FF);
+    apb.read_expect(CTRL, 32'h42, 32'hFFFF_FFFF);
     dsp_wait(64);
     check((dsp_valid & 8'hBD) == 0, $sformatf("dsp_valid %b with only lanes 1 and 6 enabled", dsp_valid));
-    apb.read_expect(STATUS, 32'h0000_4200, 32'h0001_FFFF);
+    apb.read_expect(STATUS, 32'h0000_4200, 32'hFFFF_FFFF);
+    apb.read_expect(lane_address(6, L_STATUS), 32'h5, 32'h0000_00FF);
+    apb.read_expect(lane_address(5, L_STATUS), 32'h0, 32'h0000_00FF);
     finish_run("registers");
   endtask
 
@@ -777,6 +1043,12 @@ module top_tb;
     adc_rst_n[lane] = 1'b0;
     dsp_wait(6);
     quiet_lanes[lane] = 1'b1;
+    check(adc_index[lane] === '1 && adc_trim[lane] === {10{8'd128}},
+          $sformatf("lane %0d in reset sends index %h, trims %h", lane, adc_index[lane], adc_trim[lane]));
+    if (hold_ns > 40.0) begin
+      pclk_wait(3);
+      apb.expect_error_now(1'b0, lane_address(lane, L_STEP), 32'h0);
+    end
     #(hold_ns);
     @(negedge pclk);
     quiet_lanes[lane] = 1'b0;
@@ -787,19 +1059,21 @@ module top_tb;
     wait_lane_ready(lane, 20);
     apb.read_expect(lane_address(lane, L_SKEW_DB), error ? 32'h1000 : value, 32'h00FF_FFFF);
     wait_valid(8'hFF, 400, $sformatf("realignment after adc_rst_n[%0d]", lane));
-    dsp_wait(128);
+    dsp_wait(48);
     expect_gaps(8'hFF & ~(8'h1 << lane), 0, $sformatf("adc_rst_n[%0d]", lane));
     expect_gaps(8'h1 << lane, 1, $sformatf("adc_rst_n[%0d]", lane));
-    expect_progress(8'hFF, 100, $sformatf("after adc_rst_n[%0d]", lane));
+    expect_progress(8'hFF, 40, $sformatf("after adc_rst_n[%0d]", lane));
   endtask
 
+  // every lane in turn, with hold times from under one lane cycle to several PCLK cycles
   task automatic run_lane_reset();
+    real hold_ns [8] = '{30.0, 1.0, 61.0, 0.4, 75.0, 12.0, 1.0, 55.0};
     bring_up(8'hFF, 8'hFF);
     apb.write_ok(IRQ_EN, 32'h1);
     irq_forbidden = 1'b1;
     dsp_wait(64);
-    lane_reset_pulse(3, 30.0, 32'h00C0_FFEE);
-    lane_reset_pulse(6, 1.0,  32'h0000_ABCD);
+    for (int k = 0; k < 8; k++)
+      lane_reset_pulse((3 + 5 * k) % 8, hold_ns[k], 32'h00C0_FF00 + k);
     apb.read_expect(STATUS, 32'h0000_FF00, 32'h0001_FFFF);
     apb.read_expect(IRQ_STATUS, 32'h0, 32'h1);
     finish_run("lane_reset");
@@ -867,6 +1141,8 @@ module top_tb;
     apb.read_expect(STATUS, 32'h0001_FF00, 32'h0001_FFFF);
     dsp_wait(96);
     expect_progress(8'hFF, 80, "after the switch to the low rate");
+    for (int i = 0; i < 8; i++)
+      $display("FIGURE latency_ps_lane%0d_lo %0d", i, lane_latency[i]);
 
     mark_gaps();
     mark_checked();
@@ -1128,6 +1404,41 @@ module top_tb;
     wait_lane_ready(7, 20);
     apb.read_expect(lane_address(7, L_SKEW_DB), error ? 32'h1000 : 32'h0E01, 32'h00FF_FFFF);
     wait_valid(8'h81, 400, "lane 7 after a short reset");
+
+    // A reset held for many PCLK cycles, asserted from the access phase's first
+    // cycle to after the acknowledge: the requester must see it and end the
+    // access within a few cycles, never at the time-out.
+    for (int k = 0; k < 12; k++) begin
+      int          lane;
+      int          cycles;
+      logic [31:0] value;
+      lane   = (k % 2) ? 0 : 7;
+      value  = 32'h0000_0F00 + k;
+      cycles = 0;
+      fork
+        apb.access(1'b1, lane_address(lane, L_SKEW_DB), value, data, error, aborted);
+        begin
+          wait (psel && penable);
+          #(1.3 + 3.1 * k);
+          adc_rst_n[lane] = 1'b0;
+          #(150.0);
+          adc_rst_n[lane] = 1'b1;
+        end
+        begin
+          wait (psel && penable);
+          while (psel) begin
+            @(negedge pclk);
+            cycles++;
+          end
+        end
+      join
+      check(cycles <= 16, $sformatf("lane %0d write with a reset %0.1f ns into its access phase took %0d PCLK cycles (%s)",
+                                    lane, 1.3 + 3.1 * k, cycles, error ? "PSLVERR" : "OKAY"));
+      wait_lane_ready(lane, 30);
+      apb.read_expect(lane_address(lane, L_SKEW_DB), 32'h1000, 32'h00FF_FFFF);
+    end
+
+    wait_valid(8'h81, 400, "lanes 0 and 7 after the long resets");
     mark_checked();
     dsp_wait(64);
     expect_progress(8'h81, 60, "after the short resets");
@@ -1193,6 +1504,21 @@ module top_tb;
     dsp_wait(32);
     expect_gaps(8'hFF, 1, "ALIGN");
     apb.read_expect(STATUS, 32'h0000_FF00, 32'h0000_FFFF);
+
+    // test mode: every clock root takes scan_clk, and the running lanes' converter
+    // outputs change at its rising edges only
+    armed           = 1'b0;
+    converter_check = 1'b0;
+    @(negedge scan_clk);
+    test_mode = 1'b1;
+    repeat (3) @(negedge scan_clk);
+    for (int i = 0; i < 8; i++)
+      scan_changes[i] = 0;
+    scan_watch = 1'b1;
+    repeat (12) @(negedge scan_clk);
+    scan_watch = 1'b0;
+    for (int i = 0; i < 8; i++)
+      check(scan_changes[i] >= 6, $sformatf("lane %0d converter outputs changed %0d times in 12 scan_clk cycles", i, scan_changes[i]));
     finish_run("fifo_drift");
   endtask
 
@@ -1396,6 +1722,15 @@ module top_tb;
     end
     dsp_phase_ns = 0.45;
     $display("run %s, seed %0d, high-rate period %0.5f ns", test, seed, period_hi_ns);
+    for (int i = 0; i < 8; i++) begin
+      check_mode[i]  = 2'd0;
+      trim_expect[i] = {10{8'd128}};
+      for (int j = 0; j < 10; j++) begin
+        error_offset[i][j] = 0.0;
+        error_gain[i][j]   = 0.0;
+        error_skew[i][j]   = 0.0;
+      end
+    end
 
     case (test)
       "workload":           run_workload();
