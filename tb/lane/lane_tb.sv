@@ -285,6 +285,32 @@ module lane_tb;
     if (rst_n === 1'b1 && cfg_req !== 1'b0)
       fail("cfg_ack fell while the request was still high");
 
+  // latency of the first real word after reset, in lane cycles from its port
+  // data: its index leaves after edge n, its data is on the ports in cycle n+3
+  longint latency_edges = 0;
+  longint index_edge    = -1;
+  longint valid_edge    = -1;
+
+  always @(posedge out_clk) begin
+    #0.03;
+    latency_edges++;
+    if (out_rst_n !== 1'b1) begin
+      index_edge = -1;
+      valid_edge = -1;
+    end else if (index_edge < 0 && adc_index !== '1) begin
+      index_edge = latency_edges;
+    end else if (index_edge >= 0 && valid_edge < 0 && out_valid === 1'b1) begin
+      valid_edge = latency_edges;
+    end
+  end
+
+  task automatic report_latency(input string rate);
+    if (index_edge < 0 || valid_edge < 0)
+      fail($sformatf("no first word to measure the latency at the %s rate", rate));
+    else
+      $display("FIGURE latency_cycles_%s %0d", rate, valid_edge - index_edge - 3);
+  endtask
+
   // block position of the word on out_data, counted as the estimator does
   // while cal_enable stays 1
   int block_words      = 0;

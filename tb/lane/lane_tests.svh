@@ -58,6 +58,7 @@
     else
       $display("FIGURE samples_per_cycle %0.3f", 8.0 * real'(span_words) / real'(span_edges));
     $display("FIGURE cycles %0d", lane_edges);
+    report_latency("hi");
     if (span_words != span_edges)
       fail($sformatf("%0d valid words in %0d steady lane cycles", span_words, span_edges));
 
@@ -109,6 +110,7 @@
     u_converter.set_signal(1500.0, 1.3117, 0.0, 1.0);
     bring_up(1'b1, 1'b1);
     wait_edges(900);
+    report_latency("lo");
     u_cfg.read_register(STATUS, status);
     if (status[2:0] !== 3'b111)
       fail($sformatf("STATUS %h in traffic at the low rate", status));
