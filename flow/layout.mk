@@ -13,7 +13,7 @@ LAYOUT_STAGE ?= 3_place
 VIEWS_STAGE  ?= $(LAYOUT_STAGE)
 
 # Cell libraries of one corner (SS, TT or FF), every Vt
-corner_libs = $(filter-out %FAKE.lib,$(foreach vt,LVT RVT SLVT,\
+corner_libs = $(filter-out %FAKE.lib %_250407.lib.gz,$(foreach vt,LVT RVT SLVT,\
                 $(wildcard $(ASAP7_LIBS)/asap7sc7p5t_*_$(vt)_$(1)_nldm_*.lib*)))
 
 sram_lib    = $(ASAP7_LIBS)/fakeram_256x64.lib
@@ -26,6 +26,29 @@ views_dir   = $(CURDIR)/build/$(1)/abstract
 reports_dir = $(CURDIR)/build/$(1)/reports
 
 # ------------------------------------------------------------------------------
+# Lane layout to GDS
+# ------------------------------------------------------------------------------
+# The whole flow, from the synthesized netlist to the routed and filled lane,
+# then the files that sign-off reads. Each stage leaves a DEF beside its
+# database.
+LANE_FINAL_DIR := $(CURDIR)/build/tiadc_lane/final
+
+.PHONY: layout-lane
+layout-lane: $(LANE_NETLIST)
+	$(call layout_flow,tiadc_lane,$(LANE_NETLIST),finish)
+	@mkdir -p $(LANE_FINAL_DIR)
+	cp $(call results_dir,tiadc_lane)/6_final.def $(LANE_FINAL_DIR)/tiadc_lane.def
+	cp $(call results_dir,tiadc_lane)/6_final.gds $(LANE_FINAL_DIR)/tiadc_lane.gds
+	cp $(call results_dir,tiadc_lane)/6_final.v $(LANE_FINAL_DIR)/tiadc_lane.v
+	cp $(call results_dir,tiadc_lane)/6_final.odb $(LANE_FINAL_DIR)/tiadc_lane.odb
+
+# Every scan flop on one of the four chains, traced in the final layout
+.PHONY: chains-lane
+chains-lane:
+	CHAINS_DB=$(LANE_FINAL_DIR)/tiadc_lane.odb SCAN_CHAINS=4 \
+	  $(LAYOUT_EXE) -exit flow/common/check_chains.tcl
+
+# ------------------------------------------------------------------------------
 # Lane views for the top
 # ------------------------------------------------------------------------------
 # Constraints first, then one session a corner; the LEF comes with the first.
@@ -33,6 +56,7 @@ reports_dir = $(CURDIR)/build/$(1)/reports
 # the tree as built.
 LANE_VIEW_CLOCKS := ADC_HI clk_hi 888.89 ADC_LO clk_lo 1333.33 SCAN_CLK scan_clk 10000.0
 VIEWS_CLOCK_TREE  = $(if $(filter 1_% 2_% 3_%,$(VIEWS_STAGE)),0,1)
+VIEWS_ROUTED      = $(if $(filter 5_2% 5_3% 6_%,$(VIEWS_STAGE)),1,0)
 
 .PHONY: views-lane
 views-lane:
@@ -49,7 +73,7 @@ views-lane:
 	$(foreach corner,SS TT FF,\
 	PLATFORM_DIR=$(ASAP7_DIR) \
 	ABSTRACT_DB=$(call results_dir,tiadc_lane)/$(VIEWS_STAGE).odb \
-	ABSTRACT_CLOCK_TREE=$(VIEWS_CLOCK_TREE) \
+	ABSTRACT_CLOCK_TREE=$(VIEWS_CLOCK_TREE) ABSTRACT_ROUTED=$(VIEWS_ROUTED) \
 	ABSTRACT_SDC=$(call views_dir,tiadc_lane)/abstract.sdc \
 	ABSTRACT_LIBS='$(call corner_libs,$(corner))' ABSTRACT_CORNER=$(corner) \
 	ABSTRACT_DIR=$(call views_dir,tiadc_lane) ABSTRACT_LEF=$(if $(filter SS,$(corner)),1,0) \
@@ -85,17 +109,22 @@ report-top:
 # ------------------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------------------
-# picture LEVEL,EXTRA_LEFS,PIXELS
+# picture LEVEL,EXTRA_LEFS,PIXELS[,DEF,NAME]
 define picture
-	PICTURE_DEF=$(call results_dir,$(1))/3_5_place_dp.def \
-	PICTURE_IMAGE=$(CURDIR)/build/$(1)/$(1)_placed.png \
+	PICTURE_DEF=$(or $(4),$(call results_dir,$(1))/3_5_place_dp.def) \
+	PICTURE_ROUTED=$(if $(4),1,0) \
+	PICTURE_IMAGE=$(if $(4),$(CURDIR)/build/layout/pictures/$(1)_$(5).png,$(CURDIR)/build/$(1)/$(1)_placed.png) \
 	PICTURE_LEFS='$(cell_lefs) $(2)' PICTURE_PIXELS=$(3) QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_EXE) -exit flow/common/picture.tcl > $(CURDIR)/build/$(1)/picture.log
 endef
 
-.PHONY: picture-lane picture-top
+.PHONY: picture-lane picture-lane-routed picture-top
 picture-lane:
 	$(call picture,tiadc_lane,,1600)
+
+picture-lane-routed:
+	@mkdir -p build/layout/pictures
+	$(call picture,tiadc_lane,,1600,$(LANE_FINAL_DIR)/tiadc_lane.def,routed)
 
 picture-top:
 	$(call picture,tiadc_top,$(call views_dir,tiadc_lane)/tiadc_lane.lef $(sram_lef),5000)

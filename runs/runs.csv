@@ -11,5 +11,6 @@ top-place-7,tiadc_top,3_place,-102.0,-589.0,,4,,7608,FIFO bands as wide as their
 top-place-8,tiadc_top,3_place,-218.7,-10637.3,,4,,7608,lane pins bounded through (sign-off saw no bound before); idle source arcs disabled; scan_out bounded by the scan period; func_hi -198.0 func_lo -196.2 on lane responses; repair buffers still pushed out of the bands
 top-place-9,tiadc_top,3_place,-156.4,-8338.0,,7,,7671,buffers join the region they stand in; own paths met (DSP_HI 44.0); func_hi -156.4 func_lo -154.6 shift 22.7 only on lane cfg_ack and cfg_rdata against the 888.89 ps bound
 lane_r3,tiadc_lane,6_final,23.7,0.0,10.0,0,0,,scan_out tie cells removed; not signed off
-lane_r4,tiadc_lane,6_final,23.7,0.0,10.0,0,0,,port buffers restored after global route; signed off next
+lane_r4,tiadc_lane,6_final,23.7,0.0,10.0,0,0,5467,SIGNOFF PASS; sign-off setup +36.0 hold +9.2; util 59.0%; insertion 334 ps skew 5.7 ps at SS
 top-place-10,tiadc_top,3_place,95.1,0.0,,,,7748,make place-top; responses and synchronisers into PCLK and the reset ports bounded by one PCLK period; func_hi 113.0 func_lo 106.6 shift 95.1
+lane_r5,tiadc_lane,6_final,23.7,0.0,10.0,0,0,5467,repeat of r4 for reproducibility; every stage's DEF identical

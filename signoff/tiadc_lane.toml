@@ -40,6 +40,18 @@ name      = ["out_data", "out_valid", "out_rst_n"]
 modes     = ["func_lo"]
 output_ns = [0.0, 0.6666]
 
+# scan_out keeps half a period in the functional modes, where it carries
+# the last flop of each chain.
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["func_hi"]
+output_ns = [0.0, 0.4444]
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["func_lo"]
+output_ns = [0.0, 0.6666]
+
 [[timing.port]]
 name      = ["out_data", "out_valid", "out_rst_n", "adc_index", "adc_trim", "scan_out"]
 modes     = ["shift"]
@@ -80,6 +92,33 @@ from   = ["cfg_write", "cfg_addr", "cfg_wdata"]
 reason = "request payload, held stable by the requester while cfg_req is high"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_clock_switch.rel_a", "u_clock_switch.rel_b"]
+reason = "clock switch token toggles, each taken by two flops on the other source"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_clock_switch.own_a", "u_clock_switch.sel_a_sync", "u_clock_switch.own_b", "u_clock_switch.sel_b_sync"]
+reason = "clock switch status into the switched domain: the flops of the idle source change only while their own source is stopped or at least two edges before it restarts, since the token returns through two flops, so they are steady whenever the running source samples them"
+
+[[crossing]]
 scheme = "static"
 from   = ["lane_id"]
 reason = "tied to a constant at each lane instance"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into four chains after global placement, so the synthesized netlist has neither; scan_en is held low for the functional comparison"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no lane register is wider than 28 bits; the interface specification has the unlisted bits ignore writes"

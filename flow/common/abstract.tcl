@@ -13,7 +13,16 @@ foreach library $::env(ABSTRACT_LIBS) {
 read_db $::env(ABSTRACT_DB)
 read_sdc $::env(ABSTRACT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Routed stages are extracted, earlier ones estimated
+if { [info exists ::env(ABSTRACT_ROUTED)] && $::env(ABSTRACT_ROUTED) } {
+  set spef $::env(ABSTRACT_DIR)/[file rootname [file tail $::env(ABSTRACT_DB)]]_$::env(ABSTRACT_CORNER).spef
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Before the tree the clock root is one unbuffered net, so the arcs to out_clk
 # carry its whole load; views for the top's timing come from a built tree.

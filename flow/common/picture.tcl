@@ -29,6 +29,14 @@ proc take_picture { } {
   gui::set_display_controls "Blockages/*" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
 
+  # Wires of a routed level, when PICTURE_ROUTED is 1
+  if { [info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED) } {
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+  }
+
   # Optional heat map over the cells, such as "Placement Density"
   if { [info exists ::env(PICTURE_HEAT_MAP)] } {
     gui::set_display_controls "Heat Maps/$::env(PICTURE_HEAT_MAP)" visible true

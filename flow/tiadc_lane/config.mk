@@ -67,7 +67,52 @@ export TNS_END_PERCENT        = 100
 export POST_DETAIL_PLACE_TCL  = $(COMMON_FLOW_DIR)/place_repair.tcl
 
 # ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+# Flops are swapped after the floorplan (floorplan.tcl) and stitched by
+# location after global placement.
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS           = 4
+export SCAN_PORT_BUFFER      = BUFx2_ASAP7_75t_R
+export SCAN_ENABLE_BUFFER    = BUFx4_ASAP7_75t_R
+export SCAN_ENABLE_FANOUT    = 24
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+# The flow reads func_hi; the hooks after the tree and after global routing
+# add func_lo and shift, so that hold is repaired in all three at FF.
+export FLOW_MAIN_MODE     = func_hi
+export FLOW_MODES         = func_lo shift
+export FLOW_MODE_SDC_DIR  = $(CONSTRAINTS_DIR)/tiadc_lane
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
+
+# ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-# LVT only: SLVT never enters a clock tree
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# LVT only: SLVT never enters a clock tree. The lane tree starts at the clock
+# switch's output; each raw source gets a small tree of its own for the
+# switch's synchronisers. out_clk leaves on a buffer at the switch.
+export CTS_BUF_LIST         = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CLOCK_SWITCH_OUTPUT  = u_clock_switch.u_test_mux.u_mux
+export CLOCK_ROOT_NET       = lane_clock
+export CLOCK_SOURCE_PORTS   = clk_hi clk_lo
+export CLOCK_INPUT_PORTS    = clk_hi clk_lo scan_clk
+export FORWARDED_CLOCK_PORT = out_clk
+export CLOCK_FORWARD_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
+                  -buf_list {$(CTS_BUF_LIST)} -clk_nets {$(CLOCK_ROOT_NET) clk_hi_flops clk_lo_flops}
+
+export PRE_CTS_TCL            = $(COMMON_FLOW_DIR)/clock_root.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(COMMON_FLOW_DIR)/post_cts.tcl
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# Repair can take out port buffers: post_grt.tcl puts one back where needed.
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW_DIR)/post_grt.tcl
+export PORT_BUFFER           = BUFx2_ASAP7_75t_R
+export POST_DETAIL_ROUTE_TCL = $(COMMON_FLOW_DIR)/save_route.tcl
+export SKIP_REPORT_METRICS   = 1

@@ -96,7 +96,65 @@ export PRE_DETAIL_PLACE_TCL   = $(TOP_FLOW_DIR)/join_groups.tcl
 export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/place_repair.tcl
 
 # ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+# Flops are swapped after the floorplan (placement.tcl). After global
+# placement the top's own flops are stitched into the last SCAN_CHAINS scan
+# ports by clock root, with a lockup latch where a chain changes root.
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS           = 4
+export SCAN_PCLK_ROOT        = u_pclk_mux.u_mux
+export SCAN_DSP_ROOT         = u_dsp_clock.u_test_mux.u_mux
+export SCAN_LOCKUP_LATCH     = DLLx1_ASAP7_75t_L
+export SCAN_PORT_BUFFER      = BUFx2_ASAP7_75t_R
+export SCAN_ENABLE_BUFFER    = BUFx4_ASAP7_75t_R
+export SCAN_ENABLE_FANOUT    = 24
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+# The flow reads func_hi; the hooks after the tree and after global routing
+# add func_lo and shift, so that hold is repaired in all three at FF. The
+# hold margin leaves room at the SRAM inputs, which need 50 ps at every
+# corner.
+export FLOW_MAIN_MODE     = func_hi
+export FLOW_MODES         = func_lo shift
+export FLOW_MODE_SDC_DIR  = $(CONSTRAINTS_DIR)/tiadc_top
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
+
+# ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-# LVT only: SLVT never enters a clock tree
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# LVT only: SLVT never enters a clock tree. Roots: the DSP clock switch at
+# the die's centre, the PCLK test multiplexer and each lane's out_clk, which
+# feeds its FIFO's write side. The SRAMs' clock pins join the DSP register
+# tree after it is built.
+export CTS_BUF_LIST        = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CLOCK_ROOTS         = u_dsp_clock.u_test_mux.u_mux dsp_clock u_pclk_mux.u_mux apb_clock
+export DSP_CLOCK_NET       = dsp_clock
+export CLOCK_SOURCE_PORTS  = dsp_clk_hi dsp_clk_lo
+export CLOCK_SOURCE_BUFFER = BUFx4_ASAP7_75t_L
+export CLOCK_INPUT_PORTS   = scan_clk pclk dsp_clk_hi dsp_clk_lo adc*_clk_hi adc*_clk_lo
+export SRAM_CLOCK_PIN      = clk
+export CTS_ARGS = -max_skew 40 -buf_list {$(CTS_BUF_LIST)} -root_buf BUFx12f_ASAP7_75t_L \
+                  -sink_clustering_buffer BUFx4_ASAP7_75t_L
+
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/clock_roots.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# The lanes leave only M7 free above them, and the keep-out is blocked on
+# every layer (floorplan.tcl).
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_grt.tcl
+export POST_DETAIL_ROUTE_TCL = $(COMMON_FLOW_DIR)/save_route.tcl
+export SKIP_REPORT_METRICS   = 1
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+# The lane's own GDS is merged into the top's; the SRAMs stay black boxes.
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/tiadc_lane/final/tiadc_lane.gds
