@@ -6,7 +6,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 BUILD       := build
 
-.PHONY: all synth synth-lane synth-top synth-timing place-lane place-top \
+.PHONY: all synth synth-lane synth-top synth-timing place-lane place-top layout-top \
         gate-lane equiv-lane targets-lane function-lane function-top \
         early-lane early-top model test bench bench-lane bench-top ci clean
 all: synth
@@ -101,6 +101,29 @@ place-top: $(TOP_NETLIST)
 	  -a -f $(LANE_VIEWS)/tiadc_lane_FF.lib || $(MAKE) views-lane
 	$(call layout_flow,tiadc_top,$(TOP_NETLIST),place)
 
+# The top from placement to the routed, filled and streamed layout, with the
+# lane's GDS merged; TOP_LAYOUT_TARGET=grt stops at global routing. The files
+# that sign-off reads are copied to the top's final folder.
+TOP_LAYOUT_TARGET ?= finish
+TOP_FINAL_DIR     := $(BUILD)/tiadc_top/final
+
+.PHONY: layout-top
+layout-top: $(TOP_NETLIST)
+	@test -f $(LANE_VIEWS)/tiadc_lane.lef -a -f $(BUILD)/tiadc_lane/final/tiadc_lane.gds \
+	  || { echo "layout-top: the lane's views and GDS are needed first"; exit 1; }
+	$(call layout_flow,tiadc_top,$(TOP_NETLIST),$(TOP_LAYOUT_TARGET))
+	@if [ "$(TOP_LAYOUT_TARGET)" = finish ]; then \
+	  mkdir -p $(TOP_FINAL_DIR); \
+	  cp $(call flow_results,tiadc_top)/6_final.def $(TOP_FINAL_DIR)/tiadc_top.def; \
+	  cp $(call flow_results,tiadc_top)/6_final.gds $(TOP_FINAL_DIR)/tiadc_top.gds; \
+	  cp $(call flow_results,tiadc_top)/6_final.v $(TOP_FINAL_DIR)/tiadc_top.v; \
+	fi
+
+.PHONY: picture-top-routed
+picture-top-routed:
+	@mkdir -p $(BUILD)/layout/pictures
+	$(call picture,tiadc_top,$(call views_dir,tiadc_lane)/tiadc_lane.lef $(sram_lef),5000,$(CURDIR)/$(TOP_FINAL_DIR)/tiadc_top.def,routed)
+
 # ----------------------------------------------------------------------------
 # Checks of the placed lane
 # ----------------------------------------------------------------------------
@@ -124,7 +147,11 @@ equiv-lane: $(LANE_PLACED_V)
 
 # Floorplan and scan targets
 targets-lane: $(LANE_PLACED_DEF)
-	python3 checks/floorplan_targets.py tiadc_lane $(LANE_PLACED_DEF) flow/tiadc_lane/config.mk --stage place
+	python3 checks/floorplan_targets.py tiadc_lane $(LANE_PLACED_DEF) flow/tiadc_lane/config.mk --stage place --chains 4
+
+# The same targets on the routed lane
+targets-lane-routed:
+	python3 checks/floorplan_targets.py tiadc_lane $(BUILD)/tiadc_lane/final/tiadc_lane.def flow/tiadc_lane/config.mk --stage route --chains 4
 
 # ----------------------------------------------------------------------------
 # Sign-off runs

@@ -34,6 +34,7 @@ SRAM_COUNT = 12
 SRAM_CELL = "fakeram_256x64"
 LANE_CELL = "tiadc_lane"
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+BUFFER = re.compile(r"(BUF|INV|CKINV|HB)")
 
 LANE_SOUTH = re.compile(r"^(clk_hi|clk_lo|adc_data|adc_index|adc_trim)(\[|$)")
 TOP_SOUTH = re.compile(r"^adc[0-7]_")
@@ -96,14 +97,73 @@ def read_def(path):
             design["pins"][name.group(1).replace("\\", "")] = (
                 float(place.group(1)) / scale, float(place.group(2)) / scale, layer.group(1) if layer else None)
 
-    # Flops clocked straight from a converter clock port, ahead of the test
-    # multiplexer, which scan_clk cannot reach
-    design["port_clocked"] = set()
+    # Connectivity: each net's instance pins, and each instance pin's net
+    cells = {c[0].replace("\\", ""): c[1] for c in design["components"]}
+    net_pins = {}
+    pin_net = {}
     body = section(text, "NETS", required=False)
     for entry in body.split(";"):
-        ports = re.findall(r"\(\s*PIN\s+(\S+)\s*\)", entry)
-        if any(port.replace("\\", "") in inputs and port != "scan_clk" for port in ports):
-            design["port_clocked"].update(re.findall(r"\(\s*(\S+)\s+CLK\s*\)", entry))
+        name = re.search(r"-\s+(\S+)", entry)
+        if not name:
+            continue
+        pins = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)]
+        net_pins[name.group(1)] = pins
+        for pin in pins:
+            pin_net[pin] = name.group(1)
+
+    # Flops clocked from a converter clock port through buffers only, ahead of
+    # the test multiplexer, which scan_clk cannot reach
+    design["port_clocked"] = set()
+    for port in inputs - {"scan_clk"}:
+        pending = [pin_net.get(("PIN", port))]
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in net_pins.get(net, []):
+                cell = cells.get(inst, "")
+                if pin == "CLK" and re.match(r"(DFF|SDF)", cell):
+                    design["port_clocked"].add(inst)
+                elif pin == "A" and BUFFER.match(cell):
+                    pending.append(pin_net.get((inst, "Y")))
+
+    # Scan chains: from each scan input, through buffers and inverters, from
+    # SI to QN of each scan flop, to a scan output. Functional loads of a
+    # flop's output are passed over: the next link is the SI pin or scan
+    # output that the net reaches through the fewest buffers.
+    def next_link(net):
+        level = [net]
+        seen = set()
+        for _ in range(6):
+            following = []
+            for current in level:
+                if current is None or current in seen:
+                    continue
+                seen.add(current)
+                for inst, pin in net_pins.get(current, []):
+                    if inst == "PIN" and pin.startswith("scan_out"):
+                        return "end"
+                    if pin == "SI" and cells.get(inst, "").startswith("SDF"):
+                        return inst
+                for inst, pin in net_pins.get(current, []):
+                    if pin == "A" and BUFFER.match(cells.get(inst, "")):
+                        following.append(pin_net.get((inst, "Y")))
+            level = following
+        return None
+
+    design["chain_lengths"] = []
+    for port in sorted(p for p in inputs if p.startswith("scan_in")):
+        length = 0
+        link = next_link(pin_net.get(("PIN", port)))
+        visited = set()
+        while link not in (None, "end") and link not in visited:
+            visited.add(link)
+            length += 1
+            link = next_link(pin_net.get((link, "QN")))
+        if link == "end" and length:
+            design["chain_lengths"].append(length)
 
     body = section(text, "BLOCKAGES", required=False)
     for entry in body.split(";"):
@@ -117,7 +177,7 @@ def read_def(path):
             design["blockages"].append((kind, box))
 
     chains = section(text, "SCANCHAINS", required=False)
-    design["chains"] = len(re.findall(r"^\s*-\s+\S+", chains, re.M))
+    design["chains"] = len(re.findall(r"^\s*-\s+\S+", chains, re.M)) or len(design["chain_lengths"])
     return design
 
 
@@ -183,13 +243,15 @@ def check_common(report, design, settings, top_layer, chains):
 
     flops = [c for c in design["components"] if re.match(r"(DFF|SDF)", c[1])]
     plain = [c for c in flops if c[1].startswith("DFFH") or c[1].startswith("DFFL")]
-    exempt = [c for c in plain if c[0] in design["port_clocked"]]
-    plain = [c for c in plain if c[0] not in design["port_clocked"]]
+    exempt = [c for c in plain if c[0].replace("\\", "") in design["port_clocked"]]
+    plain = [c for c in plain if c[0].replace("\\", "") not in design["port_clocked"]]
     report.check("scan_flops", bool(flops) and not plain,
                  f"{len(flops) - len(plain) - len(exempt)} scan flops, {len(plain)} plain flops with a scan twin"
                  f" ({len(exempt)} more on a clock port, outside the chains)")
     if chains is not None:
-        report.check("scan_chains", design["chains"] == chains, f"{design['chains']} chains, target {chains}")
+        lengths = ", ".join(str(n) for n in design["chain_lengths"])
+        report.check("scan_chains", design["chains"] == chains,
+                     f"{design['chains']} chains, target {chains}" + (f", lengths {lengths}" if lengths else ""))
 
 
 # ------------------------------------------------------------------------------

@@ -46,3 +46,24 @@ def test_unreadable_layout_fails(tmp_path):
     code, verdicts, output = run_targets(broken)
     assert code == 1, output
     assert verdicts == {"readable": "FAIL"}, output
+
+
+def run_chains(layout, chains):
+    result = subprocess.run(
+        [sys.executable, str(ROOT / "checks" / "floorplan_targets.py"), "tiadc_lane",
+         str(CASES / layout), str(CASES / "config.mk"), "--stage", "place", "--chains", str(chains)],
+        capture_output=True, text=True, cwd=ROOT, timeout=120)
+    verdicts = {name: state for state, name in re.findall(r"^(PASS|FAIL)\s+(\S+)", result.stdout, re.M)}
+    return result.returncode, verdicts, result.stdout
+
+
+def test_chain_traced_through_nets():
+    code, verdicts, output = run_chains("chains.def", 1)
+    assert verdicts.get("scan_chains") == "PASS", output
+    assert "lengths 2" in output, output
+
+
+def test_cut_chain_fails():
+    code, verdicts, output = run_chains("chain_cut.def", 1)
+    assert code == 1, output
+    assert verdicts.get("scan_chains") == "FAIL", output
