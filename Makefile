@@ -163,7 +163,7 @@ signoff_run = mkdir -p $(dir $(3)); signoff run $(1) $(2) -j $(SIGNOFF_CORES) --
               [ $$status -eq 0 ] && tail -n 1 $(3).log | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"
 
 SIGNOFF_CORES     ?= 4
-FUNCTION_CHECKS   := lock,design,bench,mutants
+FUNCTION_CHECKS   := lock,design,bench,coverage,mutants
 FUNCTION_LANE_OUT ?= $(BUILD)/signoff/tiadc_lane.function
 FUNCTION_TOP_OUT  ?= $(BUILD)/signoff/tiadc_top.function
 EARLY_LANE_OUT    ?= $(BUILD)/signoff/tiadc_lane.early
