@@ -1,0 +1,90 @@
+# girder-tiadc
+
+girder-tiadc is the converter back end of an 8-channel direct-RF-sampling
+receiver, built RTL to GDS in ASAP7. Eight hardened calibration lanes sit on
+the south edge of the block, one over each randomized time-interleaved
+converter of 10 sub-ADCs. Each lane picks the idle sub-ADCs of every slot with
+an LFSR, puts the samples into time order, corrects offset and gain, estimates
+offset, gain and timing skew per sub-ADC, and returns a skew trim to its
+converter. The top holds the APB register file, eight alignment FIFOs, the
+768-bit bus to the down-converters and a capture buffer of 12 SRAMs. Lane and
+DSP clocks run at 1.125 GHz or 750 MHz, in the modes `func_hi`, `func_lo` and
+`shift` on one layout.
+
+**The design is not signed off.** The lane passes its whole sign-off run; the
+top is placed but not yet routed or signed off. Open items stand in
+`signoff/pending` and in the table below.
+
+![Placed top: eight lanes on the south edge, the PLL keep-out between lanes 3 and 4, the SRAM row over the FIFO band](doc/pictures/tiadc_top_placed.png)
+
+## Targets and results
+
+The table gives the specification's targets against the latest measured
+figures, each with the run that made it. Runs are recorded in `runs/`
+(`runs/runs.csv` and one record per deciding run).
+
+| target | specification | measured | run |
+|---|---|---|---|
+| lane sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS, 27 checks | lane_r4, `runs/lane-r4-signoff.rst`, commit b809299 |
+| lane setup, SS, routed | no negative slack | +36.0 ps func_hi, +55.0 ps func_lo, +318.6 ps shift | lane_r4 |
+| lane hold, FF, routed | no negative slack | +9.2 ps in all modes | lane_r4 |
+| lane clock insertion / skew, SS | 350 ps / 80 ps | 328 to 334 ps / 5.7 ps | lane_r4, `checks/clock_tree.tcl` |
+| lane IR drop | 1.0% (share of 2.5%) | 0.37% | lane_r4 |
+| lane utilization, aspect | 58%, about 1:2.3 | 59.0%, 63.72 x 147.69 um (1:2.32) | lane_r4, `make targets-lane-routed` |
+| SLVT share | at most 32% of cells | lane 1.5%, none in flops or trees | lane_r4, `checks/vt_share.py` |
+| lane cells (synthesized) | 52,000 limit (26,000 planned) | 29,017 at OBS_SLOTS = 8 | `make synth-lane`, commit 8bf6e9f |
+| top cells without lanes | 38,000 limit | 27,313 | `make synth-top`, commit 6ae8252 |
+| top setup, SS, placed | within 5% of the period (-44 ps) | +113.0 ps func_hi, +106.6 ps func_lo | top-place-10, commit 7fce06e |
+| lane samples per cycle | 8 | 8 | lane bench `workload` |
+| bus samples per DSP cycle | 64 | 64 | top bench `workload` |
+| latency, converter port to lane output | at most 7 cycles, equal across lanes | 6 cycles at both rates; lanes within 28 ps (hi) and 42 ps (lo) of each other | lane and top benches, `checks/latency_report.py` |
+| clock-switch simulation | no pulse under 400 ps, switch within 4 cycles | shortest pulse 444 ps; old clock stops in 3 cycles, new runs in 4 | `make -f tools/checks.mk check-switch`, synthesized lane |
+| mutants caught | 26 of 30, 14 of 20 control | lane 30 and 19; top 27 and 18 | `signoff --only mutants` |
+| coverage | 90% lines and branches | passed at both levels | `signoff --only coverage` |
+| top routing, GDS, sign-off | SIGNOFF PASS | not yet run | |
+
+The gain loop normalises its magnitude error to full scale, so ten matched
+sub-ADCs under a full-scale tone hold a gain ripple of 0.086% rms instead of
+5.4% (`python3 model figures --only noise`). At OBS_SLOTS = 4 the loops need
+2.34 times the samples of OBS_SLOTS = 8, not twice, because each error carries
+a factor (P - 1)/P; OBS_SLOTS is 8.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `tb/` | self-checking testbenches of both levels and their models |
+| `model/` | bit-exact reference model of the lane, FIFO and capture models |
+| `tests/` | model and check tests; `tests/cases/` holds generated vectors and small check inputs |
+| `constraints/` | SDC by level and mode |
+| `flow/` | floorplan, pin, power-grid, scan, clock-tree, routing and view scripts of both levels |
+| `checks/` | the project's own target checks |
+| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `designs/` | design descriptions for the sign-off command |
+| `doc/` | specification, interface, design review, integration notes |
+| `runs/` | run table and records |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
+
+## Tools needed
+
+- The sign-off command `signoff`, which is the project's sign-off; only its
+  SIGNOFF PASS counts.
+- The synthesis, layout, simulation and equivalence tools that `tools/README.rst`
+  lists, with OpenROAD-flow-scripts and its ASAP7 platform (`FLOW_HOME`),
+  OpenROAD, OpenSTA, Yosys, Verilator and KLayout.
+- Python 3.11 with NumPy and pytest.
+
+## Building and testing
+
+`make ci` is the test command. It runs the model and check tests, lock,
+design, bench, coverage and mutants of both levels through the sign-off
+command, synthesis of both levels, the lane's flow through placement with a
+gate on unconstrained endpoints, unmatched constraints, illegal macros and
+unconnected supplies, the equivalence of the placed lane with the RTL, early
+sign-off runs of both levels and the floorplan targets, and ends with one line
+`N passed, M failed`. `.ci/run` installs what it needs and calls it.
+
+`make layout-lane` rebuilds the signed-off lane, `make views-lane
+VIEWS_STAGE=6_final` its views, and `make place-top` and `make layout-top` the
+top. The project's own checks are in `tools/checks.mk` and `checks/`.
