@@ -49,6 +49,12 @@ sub-ADCs under a full-scale tone hold a gain ripple of 0.086% rms instead of
 2.34 times the samples of OBS_SLOTS = 8, not twice, because each error carries
 a factor (P - 1)/P; OBS_SLOTS is 8.
 
+## RTL freeze
+
+The RTL was frozen at the tag `rtl-freeze`, after the lane's whole sign-off
+run passed and the top met placed timing. Every later RTL change cites a
+sign-off report, a review finding or a failing test in its commit message.
+
 ## Layout of the repository
 
 | folder | contents |
