@@ -112,7 +112,7 @@ check that covers it.
        acknowledge is low, no request after a reset before the acknowledge is seen low, responder armed only
        after it has seen the request low.
      - top ``handshake_lane``, ``handshake_dsp`` (reset of either side after odd and even counts and during
-       an access)
+       an access), ``reset_pulse`` (short resets swept through an access), lane ``reset``
    * - R15
      - A lane reset clears FIFO flops asynchronously that feed running DSP logic.
      - serious
@@ -125,7 +125,7 @@ check that covers it.
      - serious
      - Token-passing switch that cannot turn both sources on (specification, 2.3).
      - lane ``switch`` (reversed switches), ``switch_reset``, netlist switch simulation with resets at random
-       times
+       times (``make -f tools/checks.mk check-switch``)
    * - R17
      - One hardened lane is placed eight times, so a seed set by a parameter is the same in every instance.
      - minor
