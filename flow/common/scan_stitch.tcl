@@ -308,3 +308,7 @@ while { [llength $sinks] > $fanout } {
 }
 
 utl::info FLW 936 "scan_en tree: $buffers buffers in $level levels."
+
+# The port buffers and the scan_en tree are new instances: tie their supply
+# pins now, so that the placed database is complete before the next stage
+global_connect
