@@ -1,0 +1,59 @@
+# ----------------------------------------------------------------------------
+# flat_lanes.sdc  Lane constraints inside each lane of the flat top
+# ----------------------------------------------------------------------------
+# Times in ps. Read after the top's mode file, which sets sdc_mode, lanes,
+# rate and crossing_bound.
+
+# ----------------------------------------------------------------------------
+# Clock selection in each lane
+# ----------------------------------------------------------------------------
+# The lane's own constraints hold the idle source's input of its merge gate
+# at 0. The top's views stand for that with disabled arcs, which a flat
+# netlist does not have.
+foreach lane $lanes {
+  set switch u_lane$lane/u_clock_switch
+  switch $sdc_mode {
+    func_hi {
+      set_case_analysis 0 [get_pins $switch.u_merge/B]
+    }
+    func_lo {
+      set_case_analysis 0 [get_pins $switch.u_merge/A]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock switch crossings in each lane
+# ----------------------------------------------------------------------------
+# The same bounds as the lane's own, with the top's names of its clocks
+if {$sdc_mode ne "shift"} {
+  foreach lane $lanes {
+    set switch u_lane$lane/u_clock_switch
+    set hi_clock [get_clocks ADC_HI_$lane]
+    set lo_clock [get_clocks ADC_LO_$lane]
+
+    set_max_delay -ignore_clock_latency $crossing_bound -from $lo_clock -to [get_cells $switch.rel_b_meta_a*]
+    set_false_path -hold -from $lo_clock -to [get_cells $switch.rel_b_meta_a*]
+    set_max_delay -ignore_clock_latency $crossing_bound -from $hi_clock -to [get_cells $switch.rel_a_meta_b*]
+    set_false_path -hold -from $hi_clock -to [get_cells $switch.rel_a_meta_b*]
+
+    set lo_side [get_cells [list $switch.own_b* $switch.sel_b_sync*]]
+    set hi_side [get_cells [list $switch.own_a* $switch.sel_a_sync*]]
+    set_max_delay -ignore_clock_latency $crossing_bound -from $lo_side -to $hi_clock
+    set_false_path -hold -from $lo_side -to $hi_clock
+    set_max_delay -ignore_clock_latency $crossing_bound -from $hi_side -to $lo_clock
+    set_false_path -hold -from $hi_side -to $lo_clock
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Requests and levels into the lanes
+# ----------------------------------------------------------------------------
+# The top bounds these at the lane pins, which end no path in a flat
+# netlist, so they are bounded through the pins here.
+if {$sdc_mode ne "shift"} {
+  set lane_inputs [get_pins {u_lane*/cfg_req u_lane*/cfg_write u_lane*/cfg_addr* u_lane*/cfg_wdata*
+                             u_lane*/rate_lo u_lane*/enable}]
+  set_max_delay -ignore_clock_latency $crossing_bound -through $lane_inputs
+  set_false_path -hold -through $lane_inputs
+}

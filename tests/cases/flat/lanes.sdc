@@ -1,0 +1,1 @@
+# no lane constraints in the small case
