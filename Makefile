@@ -6,6 +6,8 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 BUILD       := build
 
+
+.PHONY: signoff checks check-latency check-vt-final check-switch-final targets-lane-routed
 .PHONY: all synth synth-lane synth-top synth-timing place-lane place-top layout-top \
         gate-lane equiv-lane targets-lane function-lane function-top \
         early-lane early-top model test bench bench-lane bench-top ci clean
@@ -13,6 +15,9 @@ all: synth
 
 include tools/tools.mk
 include flow/layout.mk
+include tools/checks.mk
+include tools/scan.mk
+include tools/flat.mk
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -154,6 +159,31 @@ targets-lane-routed:
 	python3 checks/floorplan_targets.py tiadc_lane $(BUILD)/tiadc_lane/final/tiadc_lane.def flow/tiadc_lane/config.mk --stage route --chains 4
 
 # ----------------------------------------------------------------------------
+# Own checks of the targets that the sign-off command does not measure
+# ----------------------------------------------------------------------------
+# They read the final layouts and the sign-off runs' own outputs (netlists,
+# parasitics, bench logs), so they follow the whole sign-off runs.
+SIGNOFF_LANE_OUT := $(BUILD)/signoff/tiadc_lane
+SIGNOFF_TOP_OUT  := $(BUILD)/signoff/tiadc_top
+
+check-latency:
+	python3 checks/latency_report.py \
+	  --lane "$(SIGNOFF_LANE_OUT)/bench/run.test=workload.log" "$(SIGNOFF_LANE_OUT)/bench/run.test=rate_lo.log" \
+	  --top "$(SIGNOFF_TOP_OUT)/bench/run.test=workload.log" "$(SIGNOFF_TOP_OUT)/bench/run.test=rate.log"
+
+check-vt-final:
+	$(MAKE) check-vt VT_DESIGN=$(BUILD)/tiadc_lane/final/tiadc_lane.def
+	$(MAKE) check-vt VT_DESIGN=$(BUILD)/tiadc_top/final/tiadc_top.def
+
+check-switch-final:
+	$(MAKE) check-switch SWITCH_NETLIST=$(SIGNOFF_LANE_OUT)/layout/final.v
+
+# -k: every check runs and reports, and any failure fails the target
+checks:
+	$(MAKE) -k targets-lane-routed check-switch-final check-xcheck check-xcheck-netlist check-vt-final \
+	  check-clock-tree check-scan check-flat check-latency
+
+# ----------------------------------------------------------------------------
 # Sign-off runs
 # ----------------------------------------------------------------------------
 # signoff_run CONFIG,ARGUMENTS,OUT: passes on SIGNOFF PASS, on OPEN (every
@@ -218,6 +248,23 @@ define bench_run
 	    tail -n 1 $$log | grep -q "^BENCH PASS" || failed=1; \
 	  done; exit $${failed:-0}; }
 endef
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level from a clean checkout
+# ----------------------------------------------------------------------------
+# Each level is built to GDS and judged by a whole sign-off run, the lane
+# first (its views and GDS go into the top), then the project's own checks.
+# A level that fails does not stop the others; the target fails at the end.
+signoff:
+	@failed=0; \
+	$(MAKE) layout-lane && $(MAKE) views-lane VIEWS_STAGE=6_final || failed=1; \
+	signoff run signoff/tiadc_lane.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_LANE_OUT) > $(SIGNOFF_LANE_OUT).log 2>&1; \
+	tail -n 1 $(SIGNOFF_LANE_OUT).log; grep -q "^SIGNOFF PASS" $(SIGNOFF_LANE_OUT).log || failed=1; \
+	$(MAKE) layout-top || failed=1; \
+	signoff run signoff/tiadc_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_TOP_OUT) > $(SIGNOFF_TOP_OUT).log 2>&1; \
+	tail -n 1 $(SIGNOFF_TOP_OUT).log; grep -q "^SIGNOFF PASS" $(SIGNOFF_TOP_OUT).log || failed=1; \
+	$(MAKE) checks || failed=1; \
+	exit $$failed
 
 # ----------------------------------------------------------------------------
 # Continuous integration
