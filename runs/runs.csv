@@ -14,3 +14,6 @@ lane_r3,tiadc_lane,6_final,23.7,0.0,10.0,0,0,,scan_out tie cells removed; not si
 lane_r4,tiadc_lane,6_final,23.7,0.0,10.0,0,0,5467,SIGNOFF PASS; sign-off setup +36.0 hold +9.2; util 59.0%; insertion 334 ps skew 5.7 ps at SS
 top-place-10,tiadc_top,3_place,95.1,0.0,,,,7748,make place-top; responses and synchronisers into PCLK and the reset ports bounded by one PCLK period; func_hi 113.0 func_lo 106.6 shift 95.1
 lane_r5,tiadc_lane,6_final,23.7,0.0,10.0,0,0,5467,repeat of r4 for reproducibility; every stage's DEF identical
+synth-1,tiadc_lane,synth,-129.0,,,,,,first full-size synthesis; 26347 cells at OBS_SLOTS 8 and 23951 at 4; ideal clock at 889 ps; runs/synthesis-first.rst
+synth-1,tiadc_top,synth,,,,,,,first synthesis without lanes; 27559 cells; runs/synthesis-first.rst
+synth-3,tiadc_lane,synth,-4.6,-7.8,,,,,after two rounds of retiming; 29017 cells; project constraints with uncertainty and derates
