@@ -17,3 +17,4 @@ lane_r5,tiadc_lane,6_final,23.7,0.0,10.0,0,0,5467,repeat of r4 for reproducibili
 synth-1,tiadc_lane,synth,-129.0,,,,,,first full-size synthesis; 26347 cells at OBS_SLOTS 8 and 23951 at 4; ideal clock at 889 ps; runs/synthesis-first.rst
 synth-1,tiadc_top,synth,,,,,,,first synthesis without lanes; 27559 cells; runs/synthesis-first.rst
 synth-3,tiadc_lane,synth,-4.6,-7.8,,,,,after two rounds of retiming; 29017 cells; project constraints with uncertainty and derates
+top-route-1,tiadc_top,6_final,-91.6,-33660.0,-234.2,6,0,10099,scan stitched in four chains by clock root with nine lockup latches; LVT trees (DSP 293-359 ps skew 66 at SS); router 0 violations; sign-off misses only on converter ports (output setup and hold at the lane pins) plus port buffers and parasitics of those nets; setup and hold met on every other path in all modes

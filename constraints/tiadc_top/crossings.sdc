@@ -179,8 +179,10 @@ if {$sdc_mode ne "shift"} {
   set scan_inputs  [get_ports scan_in*]
   set scan_outputs [get_ports scan_out*]
 
-  # scan_in: static while scan_en is 0
-  set_max_delay -ignore_clock_latency $crossing_bound -from $scan_inputs
+  # scan_in: static while scan_en is 0; bounded by the scan period, since
+  # the chains of lane 7 and of the top's east end start 600 um from the
+  # west edge
+  set_max_delay -ignore_clock_latency $scan_period -from $scan_inputs
   # scan_in: read only while shifting
   set_false_path -hold -from $scan_inputs
 
@@ -212,4 +214,20 @@ if {$sdc_mode ne "shift"} {
   set_max_delay -ignore_clock_latency $crossing_bound -from $hi_side -to [get_clocks DSP_LO]
   # own_a, sel_a_sync: no hold check across sources
   set_false_path -hold -from $hi_side -to [get_clocks DSP_LO]
+}
+
+# ----------------------------------------------------------------------------
+# Scan links between clock roots
+# ----------------------------------------------------------------------------
+# Where a top chain passes from one clock root to the next, a lockup latch on
+# the earlier root's clock drives the scan input of the next root's first
+# flop. In the functional modes that input is not selected, so the link is
+# bounded by the scan period, as the scan ports are. The synthesized netlist
+# has no chains yet.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {$sdc_mode ne "shift" && [llength $lockup_latches] > 0} {
+  # lockup latch to the next root: read only while shifting
+  set_max_delay -ignore_clock_latency $scan_period -from $lockup_latches
+  # lockup latch to the next root: no functional hold check
+  set_false_path -hold -from $lockup_latches
 }

@@ -132,11 +132,12 @@ export HOLD_SLACK_MARGIN  = 10
 # tree after it is built.
 export CTS_BUF_LIST        = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CLOCK_ROOTS         = u_dsp_clock.u_test_mux.u_mux dsp_clock u_pclk_mux.u_mux apb_clock
-export DSP_CLOCK_NET       = dsp_clock
+export DSP_CLOCK_MERGE     = u_dsp_clock.u_merge
 export CLOCK_SOURCE_PORTS  = dsp_clk_hi dsp_clk_lo
 export CLOCK_SOURCE_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_INPUT_PORTS   = scan_clk pclk dsp_clk_hi dsp_clk_lo adc*_clk_hi adc*_clk_lo
 export SRAM_CLOCK_PIN      = clk
+export CONVERTER_CLOCK_PORTS = ^adc[0-7]_clk_(hi|lo)$$
 export CTS_ARGS = -max_skew 40 -buf_list {$(CTS_BUF_LIST)} -root_buf BUFx12f_ASAP7_75t_L \
                   -sink_clustering_buffer BUFx4_ASAP7_75t_L
 
@@ -150,6 +151,8 @@ export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 # The lanes leave only M7 free above them, and the keep-out is blocked on
 # every layer (floorplan.tcl).
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_grt.tcl
+export PORT_BUFFER           = BUFx4_ASAP7_75t_R
+export CONVERTER_PORTS       = ^adc[0-7]_(data|index|trim|clk_hi|clk_lo)\[?
 export POST_DETAIL_ROUTE_TCL = $(COMMON_FLOW_DIR)/save_route.tcl
 export SKIP_REPORT_METRICS   = 1
 

@@ -3,26 +3,85 @@
 # ------------------------------------------------------------------------------
 
 # Each SRAM's clock pin joins the leaf net of the DSP register nearest to it,
-# so the SRAM is clocked with the capture registers that write it. The
-# common repair of every mode then follows.
+# so the SRAM is clocked with the capture registers that write it.
 set block [ord::get_db_block]
 
+# ------------------------------------------------------------------------------
+# Converter clocks
+# ------------------------------------------------------------------------------
+# Each converter clock port meets its lane's clock pin at the die edge, under
+# the lane, where there are no rows. The tree builder still puts a buffer on
+# that net, which it can place only beside the lane (up to 300 um away for
+# lanes 3 and 4), so every buffer between the port and the lane is taken out
+# again, with the tree's wide rule, which leaves the port pin no access point.
+proc tree_cells_below { net } {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
+      lappend cells $inst
+      lappend cells {*}[tree_cells_below [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $cells
+}
+
+set removed 0
+foreach bterm [$block getBTerms] {
+  if { ![regexp $::env(CONVERTER_CLOCK_PORTS) [$bterm getName]] } {
+    continue
+  }
+  set port_net [$bterm getNet]
+  set cells [tree_cells_below $port_net]
+  set sinks {}
+  foreach inst $cells {
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if { [$iterm isInputSignal] && [lsearch -exact $cells [$iterm getInst]] < 0 } {
+        lappend sinks $iterm
+      }
+    }
+  }
+  foreach inst $cells {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  foreach iterm $sinks {
+    $iterm connect $port_net
+  }
+  $port_net setNonDefaultRule NULL
+}
+utl::info FLW 982 "$removed tree cells removed from the converter clock nets."
+
+# ------------------------------------------------------------------------------
+# SRAM clocks
+# ------------------------------------------------------------------------------
+# The tree is walked down from the DSP switch's merge gate through every
+# combinational cell, since the tree builder may copy the test multiplexer
+# behind it.
 proc dsp_tree_nets { net } {
   set nets [list $net]
   foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] } {
+    set inst [$iterm getInst]
+    if { ![$iterm isInputSignal] || [$inst findITerm CLK] != "NULL" || [[$inst getMaster] isBlock] } {
       continue
     }
-    set inst [$iterm getInst]
-    if { [regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
-      lappend nets {*}[dsp_tree_nets [[$inst findITerm Y] getNet]]
+    foreach output [$inst getITerms] {
+      if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+        lappend nets {*}[dsp_tree_nets [$output getNet]]
+      }
     }
   }
   return $nets
 }
 
+set merge [$block findInst $::env(DSP_CLOCK_MERGE)]
+if { $merge == "NULL" } {
+  utl::error FLW 983 "DSP clock merge gate $::env(DSP_CLOCK_MERGE) not found."
+}
 set leaf_pins {}
-foreach net [dsp_tree_nets [$block findNet $::env(DSP_CLOCK_NET)]] {
+foreach net [dsp_tree_nets [[$merge findITerm Y] getNet]] {
   foreach iterm [$net getITerms] {
     if { [$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]] } {
       set box [$iterm getBBox]
@@ -31,7 +90,7 @@ foreach net [dsp_tree_nets [$block findNet $::env(DSP_CLOCK_NET)]] {
   }
 }
 if { [llength $leaf_pins] == 0 } {
-  utl::error FLW 980 "No register on the DSP tree $::env(DSP_CLOCK_NET)."
+  utl::error FLW 980 "No register on the DSP tree below $::env(DSP_CLOCK_MERGE)."
 }
 
 foreach entry $::sram_clock_pins {
@@ -53,5 +112,26 @@ foreach entry $::sram_clock_pins {
     [format %.1f [ord::dbu_to_microns $best]] um from its nearest register."
 }
 
-source $::env(COMMON_FLOW_DIR)/post_cts.tcl
+# ------------------------------------------------------------------------------
+# Repair of every mode
+# ------------------------------------------------------------------------------
+# As the common step, with the top's scenes (modes.tcl). Port budgets follow
+# the tree, so the constraints are read again with the tree built.
+source $::env(COMMON_FLOW_DIR)/dont_use.tcl
+set ::clock_tree_built 1
+source $::env(TOP_FLOW_DIR)/modes.tcl
+estimate_parasitics -placement
+
+repair_timing_helper -setup
+repair_timing_helper -hold
 source $::env(TOP_FLOW_DIR)/clock_lvt.tcl
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+source $::env(COMMON_FLOW_DIR)/report_modes.tcl
+report_clock_skew
+report_clock_latency
+
+write_def $::env(RESULTS_DIR)/4_cts.def

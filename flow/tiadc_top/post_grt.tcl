@@ -2,15 +2,15 @@
 # post_grt.tcl  Top repair of every mode on the global routes
 # ------------------------------------------------------------------------------
 
-# As the common step, but without its port buffers: the converter ports meet
-# the lanes' pins at the die edge, where the rows under the lanes leave no
-# room for a buffer.
+# As the common step, with the top's scenes (modes.tcl) and the top's own
+# port buffers (port_buffers.tcl), which leave out the converter ports.
 source $::env(COMMON_FLOW_DIR)/dont_use.tcl
 set ::clock_tree_built 1
-source $::env(COMMON_FLOW_DIR)/modes.tcl
+source $::env(TOP_FLOW_DIR)/modes.tcl
 estimate_parasitics -global_routing
 
 global_route -start_incremental
+source $::env(TOP_FLOW_DIR)/port_buffers.tcl
 repair_timing_helper -setup
 repair_timing_helper -hold
 source $::env(TOP_FLOW_DIR)/clock_lvt.tcl

@@ -11,11 +11,13 @@ converter. The top holds the APB register file, eight alignment FIFOs, the
 DSP clocks run at 1.125 GHz or 750 MHz, in the modes `func_hi`, `func_lo` and
 `shift` on one layout.
 
-**The design is not signed off.** The lane passes its whole sign-off run; the
-top is placed but not yet routed or signed off. Open items stand in
+**The design is not signed off.** The lane passes its whole sign-off run. The
+top is routed to GDS with its lanes merged, and its first whole sign-off run
+fails on the converter ports, where the lanes meet the die edge, on port
+buffers and on the DSP clock's insertion. Open items stand in
 `signoff/pending` and in the table below.
 
-![Placed top: eight lanes on the south edge, the PLL keep-out between lanes 3 and 4, the SRAM row over the FIFO band](doc/pictures/tiadc_top_placed.png)
+![Routed top: eight lanes on the south edge, the PLL keep-out between lanes 3 and 4, the FIFO band above the lanes, the SRAM row and the output stage at the north edge](doc/pictures/tiadc_top_routed.png)
 
 ## Targets and results
 
@@ -35,13 +37,16 @@ figures, each with the run that made it. Runs are recorded in `runs/`
 | lane cells (synthesized) | 52,000 limit (26,000 planned) | 29,017 at OBS_SLOTS = 8 | `make synth-lane`, commit 8bf6e9f |
 | top cells without lanes | 38,000 limit | 27,313 | `make synth-top`, commit 6ae8252 |
 | top setup, SS, placed | within 5% of the period (-44 ps) | +113.0 ps func_hi, +106.6 ps func_lo | top-place-10, commit 7fce06e |
+| top routing | no violation, no overflow | 0 router violations, 724 mm of wire; 6 global-route edges over with free tracks | top-route-1, `runs/top-route-1.rst` |
+| top sign-off | SIGNOFF PASS in every mode | open: every path meets setup and hold except at the converter ports (-91.6 ps output setup at SS, -234.2 ps hold at the lane data pins), 1,871 ports without a buffer, 1,872 port nets without parasitics | top-route-1 |
+| DSP clock insertion / skew, SS | 350 ps / 80 ps | 292.6 to 358.5 ps (func_hi, routed) / 57 ps (global route); over by 8.5 ps at an SRAM clock pin | top-route-1 |
+| lane clocks at the FIFOs, SS | 595 ps / 100 ps | 521 to 537 ps / 4 to 19 ps (global route) | top-route-1 |
 | lane samples per cycle | 8 | 8 | lane bench `workload` |
 | bus samples per DSP cycle | 64 | 64 | top bench `workload` |
 | latency, converter port to lane output | at most 7 cycles, equal across lanes | 6 cycles at both rates; lanes within 28 ps (hi) and 42 ps (lo) of each other | lane and top benches, `checks/latency_report.py` |
 | clock-switch simulation | no pulse under 400 ps, switch within 4 cycles | shortest pulse 444 ps; old clock stops in 3 cycles, new runs in 4 | `make -f tools/checks.mk check-switch`, synthesized lane |
 | mutants caught | 26 of 30, 14 of 20 control | lane 30 and 19; top 27 and 18 | `signoff --only mutants` |
 | coverage | 90% lines and branches | passed at both levels | `signoff --only coverage` |
-| top routing, GDS, sign-off | SIGNOFF PASS | not yet run | |
 
 The gain loop normalises its magnitude error to full scale, so ten matched
 sub-ADCs under a full-scale tone hold a gain ripple of 0.086% rms instead of
