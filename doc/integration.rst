@@ -143,7 +143,12 @@ The block has 36 scan chains on ``scan_in[35:0]`` and ``scan_out[35:0]``. Lane i
 lane on bits ``[4i+3:4i]``, and the top's own four chains are on bits 35 to 32, so no chain crosses a clock
 root. In the shift mode ``test_mode`` = 1 selects ``scan_clk`` at every clock root and ``scan_en`` = 1 shifts,
 at up to 100 MHz. The scan outputs are tied to 0 in the RTL and are connected when the chains are stitched in
-the layout flow. The chain lengths are given with the hand-off views.
+the layout flow. The lane's chains hold 1,838 to 1,840 flops each and the top's own chains 3,689 to 3,841, with a
+lockup latch where a top chain passes from one clock root to the next.
+
+The chip must stop the converter, DSP and APB clocks while it shifts, and hold ``scan_clk`` low outside the
+shift mode. The clock switches' own flops run on the raw sources ahead of the test multiplexer, so they are not
+on any chain, and the constraints time the functional modes with ``scan_clk`` held at 0.
 
 8 Hand-off views
 ================
