@@ -39,8 +39,9 @@ figures, each with the run that made it. Runs are recorded in `runs/`
 | top setup, SS, placed | within 5% of the period (-44 ps) | +113.0 ps func_hi, +106.6 ps func_lo | top-place-10, commit 7fce06e |
 | top routing | no violation, no overflow | 0 router violations, 724 mm of wire; 6 global-route edges over with free tracks | top-route-1, `runs/top-route-1.rst` |
 | top sign-off | SIGNOFF PASS in every mode | open: every path meets setup and hold except at the converter ports (-91.6 ps output setup at SS, -234.2 ps hold at the lane data pins), 1,871 ports without a buffer, 1,872 port nets without parasitics | top-route-1 |
-| DSP clock insertion / skew, SS | 350 ps / 80 ps | 292.6 to 358.5 ps (func_hi, routed) / 57 ps (global route); over by 8.5 ps at an SRAM clock pin | top-route-1 |
-| lane clocks at the FIFOs, SS | 595 ps / 100 ps | 521 to 537 ps / 4 to 19 ps (global route) | top-route-1 |
+| DSP clock insertion / skew, SS | 350 ps / 80 ps | 292.6 to 358.5 ps (func_hi, routed) / 65.9 ps; over by 8.5 ps at an SRAM clock pin | top-route-1 |
+| lane clocks at the FIFOs, SS | 595 ps / 100 ps | 511 to 533 ps / up to 18.7 ps in the functional modes; 642 to 946 ps for lanes 3 to 7 in shift | top-route-1, `make check-clock-tree` |
+| top IR drop | 1.5% (share of 2.5%) | VDD 1.01%, VSS 0.85% | top-route-1 sign-off run |
 | lane samples per cycle | 8 | 8 | lane bench `workload` |
 | bus samples per DSP cycle | 64 | 64 | top bench `workload` |
 | latency, converter port to lane output | at most 7 cycles, equal across lanes | 6 cycles at both rates; lanes within 28 ps (hi) and 42 ps (lo) of each other | lane and top benches, `checks/latency_report.py` |
