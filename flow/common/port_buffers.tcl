@@ -13,6 +13,13 @@ proc is_buffer { inst } {
   return [string match BUF* [[$inst getMaster] getName]]
 }
 
+# A bus bit's new net takes the bit as a suffix (cfg_addr[3] gives
+# cfg_addr_3_buffered): a bracket inside a net name is read as a bus index by
+# netlist and parasitics readers, which then miss the net.
+proc plain_name { name } {
+  return [string map {[ _ ] {}} $name]
+}
+
 set added 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -43,7 +50,7 @@ foreach bterm [$block getBTerms] {
     if { [llength $bare] == 0 } {
       continue
     }
-    set inner [odb::dbNet_create $block "[$bterm getName]_buffered"]
+    set inner [odb::dbNet_create $block "[plain_name [$bterm getName]]_buffered"]
     foreach iterm $loads {
       $iterm disconnect
       $iterm connect $inner
@@ -55,7 +62,7 @@ foreach bterm [$block getBTerms] {
     if { $driver == "NULL" || ([is_buffer [$driver getInst]] && [llength $loads] == 0) } {
       continue
     }
-    set inner [odb::dbNet_create $block "[$bterm getName]_unbuffered"]
+    set inner [odb::dbNet_create $block "[plain_name [$bterm getName]]_unbuffered"]
     foreach iterm [$net getITerms] {
       $iterm disconnect
       $iterm connect $inner

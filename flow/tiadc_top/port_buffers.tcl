@@ -12,7 +12,10 @@ set master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
 
 set added 0
 foreach bterm [$block getBTerms] {
+  # A bus bit's new net takes the bit as a suffix (paddr[11] gives
+  # paddr_11_buffered), since a bracket in a net name reads as a bus index.
   set name [$bterm getName]
+  set plain [string map {[ _ ] {}} $name]
   set net [$bterm getNet]
   if { $net == "NULL" || [$net getSigType] in {POWER GROUND} || [regexp $::env(CONVERTER_PORTS) $name] } {
     continue
@@ -40,7 +43,7 @@ foreach bterm [$block getBTerms] {
     if { [llength $loads] == 1 && [regexp {^(BUF|INV)} [[[[lindex $loads 0] getInst] getMaster] getName]] } {
       continue
     }
-    set inner [odb::dbNet_create $block "${name}_buffered"]
+    set inner [odb::dbNet_create $block "${plain}_buffered"]
     foreach iterm $loads {
       $iterm disconnect
       $iterm connect $inner
@@ -52,7 +55,7 @@ foreach bterm [$block getBTerms] {
     if { $driver == "NULL" || ([regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]] && [llength $loads] == 0) } {
       continue
     }
-    set inner [odb::dbNet_create $block "${name}_unbuffered"]
+    set inner [odb::dbNet_create $block "${plain}_unbuffered"]
     foreach iterm [$net getITerms] {
       $iterm disconnect
       $iterm connect $inner
