@@ -128,8 +128,8 @@ export HOLD_SLACK_MARGIN  = 10
 # ------------------------------------------------------------------------------
 # LVT only: SLVT never enters a clock tree. Roots: the DSP clock switch at
 # the die's centre, the PCLK test multiplexer and each lane's out_clk, which
-# feeds its FIFO's write side. The SRAMs' clock pins join the DSP register
-# tree after it is built.
+# feeds its FIFO's write side. After the tree, each SRAM gets a buffer of its
+# own beside the leaf buffer of its nearest DSP register.
 export CTS_BUF_LIST        = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CLOCK_ROOTS         = u_dsp_clock.u_test_mux.u_mux dsp_clock u_pclk_mux.u_mux apb_clock
 export DSP_CLOCK_MERGE     = u_dsp_clock.u_merge
@@ -137,6 +137,15 @@ export CLOCK_SOURCE_PORTS  = dsp_clk_hi dsp_clk_lo
 export CLOCK_SOURCE_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_INPUT_PORTS   = scan_clk pclk dsp_clk_hi dsp_clk_lo adc*_clk_hi adc*_clk_lo
 export SRAM_CLOCK_PIN      = clk
+export SRAM_CLOCK_BUFFER   = BUFx12f_ASAP7_75t_L
+
+# scan_clk: a tree of equal branches to the lanes' test inputs and to the DSP
+# and PCLK roots, built after the tree (scan_clock.tcl)
+export SCAN_CLOCK_PORT          = scan_clk
+export SCAN_CLOCK_ROOT_BUFFER   = BUFx12f_ASAP7_75t_L
+export SCAN_CLOCK_BRANCH_BUFFER = BUFx8_ASAP7_75t_L
+export SCAN_CLOCK_LEAF_BUFFER   = BUFx6f_ASAP7_75t_L
+export SCAN_CLOCK_TRUNK_STEP    = 100
 export CONVERTER_CLOCK_PORTS = ^adc[0-7]_clk_(hi|lo)$$
 export CTS_ARGS = -max_skew 40 -buf_list {$(CTS_BUF_LIST)} -root_buf BUFx12f_ASAP7_75t_L \
                   -sink_clustering_buffer BUFx4_ASAP7_75t_L

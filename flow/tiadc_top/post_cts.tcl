@@ -1,10 +1,12 @@
 # ------------------------------------------------------------------------------
-# post_cts.tcl  SRAM clocks on the register tree, then repair of every mode
+# post_cts.tcl  SRAM and scan clocks, then repair of every mode
 # ------------------------------------------------------------------------------
 
-# Each SRAM's clock pin joins the leaf net of the DSP register nearest to it,
-# so the SRAM is clocked with the capture registers that write it.
+# Each SRAM's clock comes from a buffer beside the leaf buffer of the DSP
+# register nearest to it, so the SRAM is clocked with the capture registers
+# that write it. scan_clk gets its own tree (scan_clock.tcl).
 set block [ord::get_db_block]
+set db [ord::get_db]
 
 # ------------------------------------------------------------------------------
 # Converter clocks
@@ -93,6 +95,16 @@ if { [llength $leaf_pins] == 0 } {
   utl::error FLW 980 "No register on the DSP tree below $::env(DSP_CLOCK_MERGE)."
 }
 
+# Each SRAM gets a buffer of its own, driven from the net that feeds the
+# leaf buffer of its nearest register, so that its clock passes as many
+# stages as the registers beside it. Hung on the leaf net itself, its 25 fF
+# pin slowed that leaf and became the latest DSP sink (358.5 ps at SS against
+# the 350 ps limit, in the first routed top).
+set sram_buffer_master [$db findMaster $::env(SRAM_CLOCK_BUFFER)]
+if { $sram_buffer_master == "NULL" } {
+  utl::error FLW 984 "SRAM clock buffer $::env(SRAM_CLOCK_BUFFER) not found."
+}
+set index 0
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name old_net
   set iterm [[$block findInst $inst_name] findITerm $::env(SRAM_CLOCK_PIN)]
@@ -107,10 +119,32 @@ foreach entry $::sram_clock_pins {
       set best_net $net
     }
   }
-  $iterm connect $best_net
-  utl::info FLW 981 "$inst_name clocked from [$best_net getName],\
-    [format %.1f [ord::dbu_to_microns $best]] um from its nearest register."
+  set leaf_driver "NULL"
+  foreach leaf_iterm [$best_net getITerms] {
+    if { [$leaf_iterm isOutputSignal] } {
+      set leaf_driver [$leaf_iterm getInst]
+    }
+  }
+  if { $leaf_driver == "NULL" || ![string match BUF* [[$leaf_driver getMaster] getName]] } {
+    utl::error FLW 985 "The leaf net [$best_net getName] of $inst_name has no buffer as driver."
+  }
+  set feed_net [[$leaf_driver findITerm A] getNet]
+  set sram_net [odb::dbNet_create $block sram_clock_$index]
+  $sram_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$index]
+  [$buffer findITerm A] connect $feed_net
+  [$buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
+  # Beside the leaf buffer that it copies; legalised with the repair below
+  lassign [$leaf_driver getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 981 "$inst_name clocked by [$buffer getName] from [$feed_net getName],\
+    beside [$leaf_driver getName], [format %.1f [ord::dbu_to_microns $best]] um from its nearest register."
+  incr index
 }
+
+source $::env(TOP_FLOW_DIR)/scan_clock.tcl
 
 # ------------------------------------------------------------------------------
 # Repair of every mode
