@@ -7,17 +7,18 @@ SHELL       := /bin/bash
 BUILD       := build
 
 
-.PHONY: signoff checks check-latency check-vt-final check-switch-final targets-lane-routed
+.PHONY: signoff checks check-latency check-vt-final check-switch-final targets-lane-routed \
+        check-clock-tree-final
 .PHONY: all synth synth-lane synth-top synth-timing place-lane place-top layout-top \
         gate-lane equiv-lane targets-lane function-lane function-top \
         early-lane early-top model test bench bench-lane bench-top ci clean
 all: synth
 
 include tools/tools.mk
-include flow/layout.mk
 include tools/checks.mk
 include tools/scan.mk
 include tools/flat.mk
+include checks/converter_ports.mk
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -52,6 +53,11 @@ TOP_NETLIST    := $(TOP_SYNTH_DIR)/tiadc_top.v
 
 $(eval $(call synth_level,tiadc_lane,tiadc_lane,$(LANE_FILES),$(LANE_SDC),$(LANE_PARAMS),,$(SYNTH_CELL_LIBS),$(LANE_SYNTH_DIR)))
 $(eval $(call synth_level,tiadc_top,tiadc_top,$(TOP_FILES),$(TOP_SDC),,tiadc_lane,$(SYNTH_CELL_LIBS) $(SYNTH_MACROS),$(TOP_SYNTH_DIR)))
+
+# The layout rules name the netlists as prerequisites, so they are read once
+# the netlists are known.
+include flow/layout.mk
+include flow/handoff.mk
 
 synth: synth-lane synth-top
 synth-lane: $(LANE_NETLIST)
@@ -175,13 +181,19 @@ check-vt-final:
 	$(MAKE) check-vt VT_DESIGN=$(BUILD)/tiadc_lane/final/tiadc_lane.def
 	$(MAKE) check-vt VT_DESIGN=$(BUILD)/tiadc_top/final/tiadc_top.def
 
+# Both levels' trees, the top's with the lane's view of each corner
+check-clock-tree-final:
+	$(MAKE) check-clock-tree CLOCK_TREE_LEVEL=tiadc_lane
+	$(MAKE) check-clock-tree CLOCK_TREE_LEVEL=tiadc_top \
+	  CLOCK_TREE_LIBS='$(LANE_VIEWS)/tiadc_lane_CORNER.lib $(sram_lib)'
+
 check-switch-final:
 	$(MAKE) check-switch SWITCH_NETLIST=$(SIGNOFF_LANE_OUT)/layout/final.v
 
 # -k: every check runs and reports, and any failure fails the target
 checks:
 	$(MAKE) -k targets-lane-routed check-switch-final check-xcheck check-xcheck-netlist check-vt-final \
-	  check-clock-tree check-scan check-flat check-latency
+	  check-clock-tree-final check-scan check-flat check-latency check-converter-ports
 
 # ----------------------------------------------------------------------------
 # Sign-off runs
