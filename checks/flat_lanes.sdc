@@ -50,10 +50,25 @@ if {$sdc_mode ne "shift"} {
 # Requests and levels into the lanes
 # ----------------------------------------------------------------------------
 # The top bounds these at the lane pins, which end no path in a flat
-# netlist, so they are bounded through the pins here.
+# netlist, so they are bounded through the pins here, from the top's register
+# to the lane's.
+#
+# The requester loads write, address and data at the start of an access and
+# raises the request at least one PCLK period later; the lane reads the
+# fields only after its synchronised request. A field may therefore take up
+# to one PCLK period longer than the request, and is bounded by that period,
+# as the read data on the way back is. The request and the levels keep the
+# fast-clock bound.
 if {$sdc_mode ne "shift"} {
-  set lane_inputs [get_pins {u_lane*/cfg_req u_lane*/cfg_write u_lane*/cfg_addr* u_lane*/cfg_wdata*
-                             u_lane*/rate_lo u_lane*/enable}]
-  set_max_delay -ignore_clock_latency $crossing_bound -through $lane_inputs
-  set_false_path -hold -through $lane_inputs
+  set lane_levels [get_pins {u_lane*/cfg_req u_lane*/rate_lo u_lane*/enable}]
+  # request level, rate_lo, enable: synchronised in the lanes
+  set_max_delay -ignore_clock_latency $crossing_bound -through $lane_levels
+  # request level, rate_lo, enable: no hold check into a synchroniser
+  set_false_path -hold -through $lane_levels
+
+  set lane_fields [get_pins {u_lane*/cfg_write u_lane*/cfg_addr* u_lane*/cfg_wdata*}]
+  # request fields: loaded a PCLK period before the request rises
+  set_max_delay -ignore_clock_latency $response_bound -through $lane_fields
+  # request fields: qualified by the synchronised request
+  set_false_path -hold -through $lane_fields
 }

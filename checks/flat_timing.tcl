@@ -143,6 +143,29 @@ dict for {fault scopes} $spef_faults {
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [split [sta::redirect_string_end] "\n"]
+# A converter port meets its lane's pin at the die edge with no wire of the
+# top (checks/converter_ports.py shows it for every port), so the lane's
+# parasitics of that net end at the pin where the top port lies, and the
+# reader finds the port, or the lane's driver of an output, not joined by a
+# resistor.
+proc converter_abutment { pin_name } {
+  if { [regexp {^adc([0-7])_(data\[\d+\]|clk_hi|clk_lo)$} $pin_name -> lane port] } {
+    set lane_pin [get_pins -quiet u_lane$lane/[string map {data adc_data} $port]]
+    set net [get_nets -quiet -of_objects [get_ports -quiet $pin_name]]
+    if { [llength $lane_pin] != 1 || [llength $net] != 1 } {
+      return 0
+    }
+    set net_pins [lmap pin [get_pins -quiet -of_objects $net] { get_full_name $pin }]
+    return [expr { [lsearch -glob $net_pins "u_lane$lane/*"] >= 0 }]
+  }
+  if { [regexp {^(u_lane[0-7])/} $pin_name -> lane] && $lane in $::env(FLAT_LANES) } {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+    return [expr { [llength $net] == 1 && [regexp "^$lane/adc_(index|trim)\\\[\\d+\\\]\$" [get_full_name $net]] }]
+  }
+  return 0
+}
+
+set abutments 0
 set unannotated {}
 set partial {}
 set top_drivers 0
@@ -161,7 +184,11 @@ foreach line $annotation {
     set region $instance
   }
   if { $section eq "partial" } {
-    dict lappend partial $region $pin_name
+    if { [converter_abutment $pin_name] } {
+      incr abutments
+    } else {
+      dict lappend partial $region $pin_name
+    }
     continue
   }
   if { $region eq "top" && $top_spef eq "none" } {
@@ -210,6 +237,9 @@ foreach region [concat $::env(FLAT_LANES) top] {
 dict for {fault regions} $lane_faults {
   fail "[join $regions {, }]: $fault"
 }
+if { $abutments > 0 } {
+  puts "NOTE  flat timing: $abutments converter port pins meet their lane pin with no wire of the top between"
+}
 if { $top_spef eq "none" } {
   puts "NOTE  flat timing: the top's own nets have no parasitics, so no wire joins the lanes' port nets to their loads"
 }
@@ -237,8 +267,11 @@ proc set_disable_timing { args } {
   uplevel 1 [list sdc_set_disable_timing {*}$args]
 }
 
+# Port budgets count from the mean clock arrival at the registers, which the
+# constraints find only once they are told that the trees are built.
 set lane_disables 0
 set sdc_mode $::env(FLAT_MODE)
+set ::clock_tree_built [expr { $::env(FLAT_CLOCKS) eq "propagated" }]
 read_sdc $::env(FLAT_SDC)
 if { $lane_disables > 0 } {
   puts "NOTE  flat timing: $lane_disables set_disable_timing lines on lane instances passed over"

@@ -40,6 +40,10 @@ foreach bterm [$block getBTerms] {
     }
   }
   if { [$bterm getIoType] == "INPUT" } {
+    # An unread input (paddr[1:0], byte address bits) needs no buffer
+    if { [llength $loads] == 0 } {
+      continue
+    }
     if { [llength $loads] == 1 && [regexp {^(BUF|INV)} [[[[lindex $loads 0] getInst] getMaster] getName]] } {
       continue
     }

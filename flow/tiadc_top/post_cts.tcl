@@ -57,6 +57,31 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 982 "$removed tree cells removed from the converter clock nets."
 
 # ------------------------------------------------------------------------------
+# DSP switch gates
+# ------------------------------------------------------------------------------
+# The tree builder puts a root buffer on each synthesizer clock port, ahead of
+# the switch's clock gate as well as the buffers of the switch's own flops.
+# Each gate goes back onto the port net, which saves that buffer's delay in
+# the DSP domain (its latest register read 355.0 ps at SS in func_lo, against
+# the 350 ps limit, in the second routed top).
+foreach name $::env(CLOCK_SOURCE_PORTS) {
+  set port_net [[$block findBTerm $name] getNet]
+  foreach iterm [$port_net getITerms] {
+    set root [$iterm getInst]
+    if { ![$iterm isInputSignal] || ![string match BUF* [[$root getMaster] getName]] } {
+      continue
+    }
+    foreach load [[[$root findITerm Y] getNet] getITerms] {
+      if { [$load isInputSignal] && [string match ICG* [[[$load getInst] getMaster] getName]] } {
+        $load disconnect
+        $load connect $port_net
+        utl::info FLW 986 "[[$load getInst] getName] clocked from $name, ahead of [$root getName]."
+      }
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
 # SRAM clocks
 # ------------------------------------------------------------------------------
 # The tree is walked down from the DSP switch's merge gate through every
