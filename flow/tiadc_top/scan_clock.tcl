@@ -151,9 +151,15 @@ foreach side [list $west $east] {
   }
 }
 
-# The DSP and PCLK roots: a branch at the root, then a leaf buffer beside
-# each of them
-set core_net [scan_buffer SCAN_CLOCK_BRANCH_BUFFER $root_x $band_y $root_net]
+# The DSP and PCLK roots: a branch out to the west half's branch point and
+# back, then a leaf buffer beside each root. A lane's registers sit its own
+# tree's latency behind its pin, about as far as the DSP registers behind the
+# DSP multiplexer, so these roots must see scan_clk no earlier than the lane
+# pins. A branch at the root reached them 82 ps earlier at FF (third routed
+# top), and the converter ports' shift budgets, which count from the top
+# registers' mean, then missed hold in every lane. With the detour, whose
+# wire follows the lane branches across corners, they see it 36 ps later.
+set core_net [scan_buffer SCAN_CLOCK_BRANCH_BUFFER [mean_x $west] $band_y $root_net]
 foreach entry $core {
   lassign $entry x y iterm
   $iterm connect [scan_buffer SCAN_CLOCK_LEAF_BUFFER $x $y $core_net]
