@@ -146,6 +146,7 @@ foreach clock [lsort [names [all_clocks]]] {
 
   set tree_arrivals   {}
   set root_arrivals   {}
+  set lane_arrivals   {}
   set unknown         0
   set shared          0
   set earliest_pin    ""
@@ -166,6 +167,12 @@ foreach clock [lsort [names [all_clocks]]] {
       continue
     }
     set name [get_full_name $pin]
+    # A lane's clock pin is no register: the lane's own tree follows it,
+    # and the lane's check judges that tree.
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "tiadc_lane"} {
+      lappend lane_arrivals $arrival
+      continue
+    }
     set in_root 0
     foreach pattern $root_cells {
       if {[string match $pattern $name]} {
@@ -194,6 +201,10 @@ foreach clock [lsort [names [all_clocks]]] {
   if {[llength $root_arrivals] > 0} {
     puts [format "  %s: %d registers inside the clock switch, %.1f to %.1f ps (not judged)" $clock \
           [llength $root_arrivals] [tcl::mathfunc::min {*}$root_arrivals] [tcl::mathfunc::max {*}$root_arrivals]]
+  }
+  if {[llength $lane_arrivals] > 0} {
+    puts [format "  %s: %d lane clock pins, %.1f to %.1f ps (the lanes' trees follow; not judged)" $clock \
+          [llength $lane_arrivals] [tcl::mathfunc::min {*}$lane_arrivals] [tcl::mathfunc::max {*}$lane_arrivals]]
   }
   if {[llength $tree_arrivals] == 0} {
     puts [format "%-18s %7d %9s %9s %9s %9s %9s  %s" $clock 0 - - - - - "no register in this mode"]
