@@ -146,6 +146,9 @@ at up to 100 MHz. The scan outputs are tied to 0 in the RTL and are connected wh
 the layout flow. The lane's chains hold 1,838 to 1,840 flops each and the top's own chains 3,689 to 3,841, with a
 lockup latch where a top chain passes from one clock root to the next.
 
+Inside the top, ``scan_clk`` reaches the eight lanes and the DSP and PCLK roots through a tree of equal branches,
+so the lanes' registers and the top's see it within about 40 ps of each other at SS and FF (run top-route-4).
+
 The chip must stop the converter, DSP and APB clocks while it shifts, and hold ``scan_clk`` low outside the
 shift mode. The clock switches' own flops run on the raw sources ahead of the test multiplexer, so they are not
 on any chain, and the constraints time the functional modes with ``scan_clk`` held at 0.
@@ -153,8 +156,9 @@ on any chain, and the constraints time the functional modes with ``scan_clk`` he
 8 Hand-off views
 ================
 
-Each level (``tiadc_lane`` and ``tiadc_top``) is handed over with the views below, built by the Makefile from the
-repository.
+Each level (``tiadc_lane`` and ``tiadc_top``) is handed over with the views below. ``make handoff`` builds them
+from the final layouts into ``build/handoff/<level>``, reads each one back, and writes a manifest with a hash of
+every file.
 
 ==================  ======================================================================
 view                contents
@@ -163,8 +167,9 @@ GDS                 layout with the lanes merged into the top
 LEF                 outline, pins and obstructions, supply pins on M6 (lane) and M7 (top)
 Liberty             timing views at SS, TT and FF, written from the routed layout
 netlist             routed netlist with scan stitched
-SPEF                parasitics at each corner
-SDC                 constraints of ``func_hi``, ``func_lo`` and ``shift``
+SPEF                parasitics, one file, since the kit has one set of extraction rules
+SDC                 constraints of ``func_hi``, ``func_lo`` and ``shift``, with the port budgets'
+                    reference pins resolved
 ==================  ======================================================================
 
 The static IR limit of 2.5% per rail is shared as 1.0% inside the lane and 1.5% in the top, measured from the
@@ -174,10 +179,9 @@ counted at 3 mW.
 9 Status
 ========
 
-No level has been through the full sign-off yet, so the timing, area and power figures in these notes and in
-the specification are design budgets, not sign-off results. The following are open:
-
-* sign-off of the lane and the top in all three modes, with the flat timing across the hierarchy,
-* the netlist switch simulation of 50 switches each way with resets during switching,
-* the scan shift simulation through every chain,
-* the hand-off views, which are not yet built.
+The lane passes its whole sign-off run. The top is routed to GDS and its whole sign-off run fails only at the
+converter ports, where each port meets its lane's pin at the die edge. The sign-off command counts the top's
+port budgets from the top's own registers, and the converter ports have none behind them, so those misses are
+listed as limits of the command; flat timing across both levels, which counts from the lanes' registers,
+meets them in both functional modes. The figures, the runs that made them and the open items are in the
+README and ``signoff/pending``. Until the top passes, the timing figures of these notes are design budgets.

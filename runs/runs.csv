@@ -18,3 +18,7 @@ synth-1,tiadc_lane,synth,-129.0,,,,,,first full-size synthesis; 26347 cells at O
 synth-1,tiadc_top,synth,,,,,,,first synthesis without lanes; 27559 cells; runs/synthesis-first.rst
 synth-3,tiadc_lane,synth,-4.6,-7.8,,,,,after two rounds of retiming; 29017 cells; project constraints with uncertainty and derates
 top-route-1,tiadc_top,6_final,-91.6,-33660.0,-234.2,6,0,10099,scan stitched in four chains by clock root with nine lockup latches; LVT trees (DSP 293-359 ps skew 66 at SS); router 0 violations; sign-off misses only on converter ports (output setup and hold at the lane pins) plus port buffers and parasitics of those nets; setup and hold met on every other path in all modes
+lane_r6,tiadc_lane,6_final,35.9,0.0,9.4,0,0,5467,make layout-lane from an empty build; port-buffer nets named without brackets; sign-off figures: SIGNOFF PASS (27 checks) with --record for the new bench latency figures; setup +35.9/+54.6/+325.0 ps hold +9.4 ps
+top-route-2,tiadc_top,6_final,-88.9,-32820.0,-238.8,,0,,make layout-top from an empty build; SRAM clock buffers and a scan clock tree; sign-off figures (run stopped after 20 checks): misses only at the converter ports; shift input hold -78.3 ps at SS; DSP insertion 355.0 ps at SS; runs/top-route-2.rst
+top-route-3,tiadc_top,6_final,-88.9,-32820.0,-238.8,14,0,,switch clock gates ahead of the root buffers: DSP insertion 342.1 ps at SS; flat timing fixed and run (shift hold -57.9 ps at FF); runs/top-route-3.rst
+top-route-4,tiadc_top,6_final,-88.9,-32820.0,-238.8,15,0,10217,scan clock branch to the DSP and PCLK roots out and back along the lane row; whole sign-off: 26 checks pass (drc and levels among them); slack fails only at the converter ports (tool rows); no shift miss; flat timing meets both functional modes and misses shift hold by 9.9 ps at FF; runs/top-route-4.rst

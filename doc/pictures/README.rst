@@ -6,12 +6,12 @@ Layout pictures
 ===============
 
 The pictures in this folder are generated. Each is drawn from a level's DEF by
-``flow/common/picture.tcl`` (``make picture-lane-routed`` and the top's routed
-picture of its flow, into ``build/layout/pictures/``) and then scaled down for
-the repository with ImageMagick::
+``flow/common/picture.tcl`` (``make picture-lane-routed`` and
+``make picture-top-routed``, into ``build/layout/pictures/``) and then scaled
+down for the repository with ImageMagick::
 
     convert build/layout/pictures/tiadc_top_routed.png -resize 1200x doc/pictures/tiadc_top_routed.png
     convert build/layout/pictures/tiadc_lane_routed.png -resize x700 doc/pictures/tiadc_lane_routed.png
 
-``tiadc_top_routed.png`` shows the routed top of run top-route-1, and
+``tiadc_top_routed.png`` shows the routed top of run top-route-4, and
 ``tiadc_lane_routed.png`` the signed-off lane of run lane_r4.

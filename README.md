@@ -12,9 +12,18 @@ DSP clocks run at 1.125 GHz or 750 MHz, in the modes `func_hi`, `func_lo` and
 `shift` on one layout.
 
 **The design is not signed off.** The lane passes its whole sign-off run. The
-top is routed to GDS with its lanes merged, and its first whole sign-off run
-fails on the converter ports, where the lanes meet the die edge, on port
-buffers and on the DSP clock's insertion. Open items stand in
+top is routed to GDS with its lanes merged, and its whole sign-off run fails
+only at the converter ports, where each port meets its lane's pin at the die
+edge (run top-route-4). The sign-off command counts the top's port budgets
+from the top's own registers and reads the lanes as macros, so it finds no
+register behind these ports, no buffer at them and no wire on their nets.
+Those items stand in `signoff/pending` as limits of the command (rows marked
+`tool:`), and two checks of the project stand in for them:
+`make check-flat`, which times both levels flat and counts the converter
+budgets from the lanes' registers, and `make check-converter-ports`, which
+shows every converter port abutting its lane's buffered pin with no wire of
+the top. Flat timing meets every functional-mode path; in shift it misses
+hold by 9.9 ps at three lanes' converter inputs. Open items stand in
 `signoff/pending` and in the table below.
 
 ![Routed top: eight lanes on the south edge, the PLL keep-out between lanes 3 and 4, the FIFO band above the lanes, the SRAM row and the output stage at the north edge](doc/pictures/tiadc_top_routed.png)
@@ -27,21 +36,23 @@ figures, each with the run that made it. Runs are recorded in `runs/`
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lane sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS, 27 checks | lane_r4, `runs/lane-r4-signoff.rst`, commit b809299 |
-| lane setup, SS, routed | no negative slack | +36.0 ps func_hi, +55.0 ps func_lo, +318.6 ps shift | lane_r4 |
-| lane hold, FF, routed | no negative slack | +9.2 ps in all modes | lane_r4 |
-| lane clock insertion / skew, SS | 350 ps / 80 ps | 328 to 334 ps / 5.7 ps | lane_r4, `checks/clock_tree.tcl` |
-| lane IR drop | 1.0% (share of 2.5%) | 0.37% | lane_r4 |
-| lane utilization, aspect | 58%, about 1:2.3 | 59.0%, 63.72 x 147.69 um (1:2.32) | lane_r4, `make targets-lane-routed` |
-| SLVT share | at most 32% of cells | lane 1.5%, none in flops or trees | lane_r4, `checks/vt_share.py` |
+| lane sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS, 27 checks | lane_r6, `make layout-lane` at commit b477dfb |
+| lane setup, SS, routed | no negative slack | +35.9 ps func_hi, +54.6 ps func_lo, +325.0 ps shift | lane_r6 |
+| lane hold, FF, routed | no negative slack | +9.4 ps in all modes | lane_r6 |
+| lane clock insertion / skew, SS | 350 ps / 80 ps | 326.7 to 333.0 ps / 6.2 ps | lane_r6, `make check-clock-tree-final` |
+| lane IR drop | 1.0% (share of 2.5%) | 0.37% | lane_r6 |
+| lane utilization, aspect | 58%, about 1:2.3 | 59.0%, 63.72 x 147.69 um (1:2.32) | lane_r6 |
+| SLVT share | at most 32% of cells | lane 2.35%, top 2.61%; none in flops or clock trees | `make check-vt-final` |
 | lane cells (synthesized) | 52,000 limit (26,000 planned) | 29,017 at OBS_SLOTS = 8 | `make synth-lane`, commit 8bf6e9f |
 | top cells without lanes | 38,000 limit | 27,313 | `make synth-top`, commit 6ae8252 |
-| top setup, SS, placed | within 5% of the period (-44 ps) | +113.0 ps func_hi, +106.6 ps func_lo | top-place-10, commit 7fce06e |
-| top routing | no violation, no overflow | 0 router violations, 724 mm of wire; 6 global-route edges over with free tracks | top-route-1, `runs/top-route-1.rst` |
-| top sign-off | SIGNOFF PASS in every mode | open: every path meets setup and hold except at the converter ports (-91.6 ps output setup at SS, -234.2 ps hold at the lane data pins), 1,871 ports without a buffer, 1,872 port nets without parasitics | top-route-1 |
-| DSP clock insertion / skew, SS | 350 ps / 80 ps | 292.6 to 358.5 ps (func_hi, routed) / 65.9 ps; over by 8.5 ps at an SRAM clock pin | top-route-1 |
-| lane clocks at the FIFOs, SS | 595 ps / 100 ps | 511 to 533 ps / up to 18.7 ps in the functional modes; 642 to 946 ps for lanes 3 to 7 in shift | top-route-1, `make check-clock-tree` |
-| top IR drop | 1.5% (share of 2.5%) | VDD 1.01%, VSS 0.85% | top-route-1 sign-off run |
+| top routing | no violation, no overflow | 0 router violations; 15 global-route edges over, with free tracks | top-route-4, `runs/top-route-4.rst` |
+| top sign-off | SIGNOFF PASS in every mode | open: 26 checks pass, drc and levels among them; slack fails only at the converter ports (-88.9 ps output setup at SS, -238.8 ps hold at the lane data pins), 1,856 converter ports without a buffer and 1,872 converter nets without parasitics, all listed as `tool:` rows | top-route-4, `runs/top-route-4.rst` |
+| flat timing, both levels | no negative slack | setup +35.9 ps (SS), hold +7.1 ps (FF) in both functional modes; shift hold -9.9 ps at FF at lanes 4 to 6 | top-route-4, `make check-flat` |
+| converter ports | each abuts its lane's buffered pin | 1,872 ports, no wire, 232 lane pins on one buffer each | top-route-4, `make check-converter-ports` |
+| DSP clock insertion / skew, SS | 350 ps / 80 ps | 307.0 to 341.3 ps (func_lo) / 34.3 ps | top-route-4, `make check-clock-tree-final` |
+| lane clocks at the FIFOs, SS | 595 ps / 100 ps | 505 to 539 ps / at most 18.3 ps in the functional modes; 742 to 777 ps in shift | top-route-4 |
+| top IR drop | 1.5% (share of 2.5%) | VDD 0.71%, VSS 0.76% | top-route-4 sign-off run |
+| scan shift simulation | a pattern through every chain | 36 chains at the top (32 lane chains and 4 of the top's own, 1,838 to 3,841 flops) | top-route-4, `make check-scan-top` |
 | lane samples per cycle | 8 | 8 | lane bench `workload` |
 | bus samples per DSP cycle | 64 | 64 | top bench `workload` |
 | latency, converter port to lane output | at most 7 cycles, equal across lanes | 6 cycles at both rates; lanes within 28 ps (hi) and 42 ps (lo) of each other | lane and top benches, `checks/latency_report.py` |
@@ -99,4 +110,13 @@ sign-off runs of both levels and the floorplan targets, and ends with one line
 
 `make layout-lane` rebuilds the signed-off lane, `make views-lane
 VIEWS_STAGE=6_final` its views, and `make place-top` and `make layout-top` the
-top. The project's own checks are in `tools/checks.mk` and `checks/`.
+top; from an empty build folder both levels take about half an hour at four
+threads. `make signoff` does all of that, runs the sign-off command whole on
+each level and then `make checks`, the project's own checks on the final
+layouts: routed lane targets, the netlist clock-switch simulation, the
+four-state simulations, the SLVT share, both levels' clock trees, the scan
+shift simulation of every chain, flat timing, latency across lanes and the
+converter port abutment. `make handoff` writes each level's hand-off views
+(GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode) into
+`build/handoff/`. The checks are in `checks/`, their command lines in
+`tools/checks.mk`, `tools/scan.mk` and `tools/flat.mk`.
