@@ -66,9 +66,10 @@ registers into lane 4, whose hold the lane view does not carry.
 4. Sign-off
 -----------
 
-``signoff run signoff/tiadc_top.toml -j 8`` on this layout, beside a whole
-lane run with ``--record`` (SIGNOFF PASS, 27 checks): parasitics and
-electrical stay open on the converter ports, and slack fails on the
-converter ports only, as in top-route-2, with shift input hold at -71.0 ps
-(SS), -79.9 ps (TT) and -81.6 ps (FF). The run was not kept as the final
-one; top-route-4 moved the scan clock's DSP and PCLK branch.
+``signoff run signoff/tiadc_top.toml -j 8`` ran on this layout beside a whole
+lane run with ``--record`` (SIGNOFF PASS, 27 checks), and was stopped after 19
+checks had reported, once top-route-4 had moved the scan clock's DSP and PCLK
+branch. Parasitics and electrical stayed open on the converter ports, and
+slack failed on the converter ports only, as in top-route-2, with shift input
+hold at -71.0 ps (SS), -79.9 ps (TT) and -81.6 ps (FF). Every other check that
+reported passed.

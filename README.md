@@ -45,8 +45,8 @@ figures, each with the run that made it. Runs are recorded in `runs/`
 | SLVT share | at most 32% of cells | lane 2.35%, top 2.61%; none in flops or clock trees | `make check-vt-final` |
 | lane cells (synthesized) | 52,000 limit (26,000 planned) | 29,017 at OBS_SLOTS = 8 | `make synth-lane`, commit 8bf6e9f |
 | top cells without lanes | 38,000 limit | 27,313 | `make synth-top`, commit 6ae8252 |
-| top routing | no violation, no overflow | 0 router violations; 15 global-route edges over, with free tracks | top-route-4, `runs/top-route-4.rst` |
-| top sign-off | SIGNOFF PASS in every mode | open: 26 checks pass, drc and levels among them; slack fails only at the converter ports (-88.9 ps output setup at SS, -238.8 ps hold at the lane data pins), 1,856 converter ports without a buffer and 1,872 converter nets without parasitics, all listed as `tool:` rows | top-route-4, `runs/top-route-4.rst` |
+| top routing | no violation, no overflow | 0 router violations; 15 global-route edges over, with free tracks | top-route-4, commit c2ccd98, `runs/top-route-4.rst` |
+| top sign-off | SIGNOFF PASS in every mode | open: 26 checks pass, drc and levels among them; slack fails only at the converter ports (-88.9 ps output setup at SS, -238.8 ps hold at the lane data pins), 1,856 converter ports without a buffer and 1,872 converter nets without parasitics, all listed as `tool:` rows | top-route-4, commit c2ccd98, `runs/top-route-4.rst` |
 | flat timing, both levels | no negative slack | setup +35.9 ps (SS), hold +7.1 ps (FF) in both functional modes; shift hold -9.9 ps at FF at lanes 4 to 6 | top-route-4, `make check-flat` |
 | converter ports | each abuts its lane's buffered pin | 1,872 ports, no wire, 232 lane pins on one buffer each | top-route-4, `make check-converter-ports` |
 | DSP clock insertion / skew, SS | 350 ps / 80 ps | 307.0 to 341.3 ps (func_lo) / 34.3 ps | top-route-4, `make check-clock-tree-final` |
