@@ -23,7 +23,8 @@ Those items stand in `signoff/pending` as limits of the command (rows marked
 budgets from the lanes' registers, and `make check-converter-ports`, which
 shows every converter port abutting its lane's buffered pin with no wire of
 the top. Flat timing meets every functional-mode path; in shift it misses
-hold by 9.9 ps at three lanes' converter inputs. Open items stand in
+hold at FF by up to 9.9 ps at three lanes' converter inputs and by 5.8 ps at
+one scan input. Open items stand in
 `signoff/pending` and in the table below.
 
 ![Routed top: eight lanes on the south edge, the PLL keep-out between lanes 3 and 4, the FIFO band above the lanes, the SRAM row and the output stage at the north edge](doc/pictures/tiadc_top_routed.png)
