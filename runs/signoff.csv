@@ -16,3 +16,37 @@ tiadc_lane,setup_slack_ns,0.035932
 tiadc_lane,synth_cells,29017
 tiadc_lane,timed_endpoints,45614
 tiadc_lane,wire_length_um,188550
+tiadc_top,bench_cycles,12804
+tiadc_top,bench_latency_ps,17712
+tiadc_top,bench_latency_ps_lane0_hi,17712
+tiadc_top,bench_latency_ps_lane0_lo,26707
+tiadc_top,bench_latency_ps_lane1_hi,17708
+tiadc_top,bench_latency_ps_lane1_lo,26701
+tiadc_top,bench_latency_ps_lane2_hi,17704
+tiadc_top,bench_latency_ps_lane2_lo,26695
+tiadc_top,bench_latency_ps_lane3_hi,17700
+tiadc_top,bench_latency_ps_lane3_lo,26689
+tiadc_top,bench_latency_ps_lane4_hi,17696
+tiadc_top,bench_latency_ps_lane4_lo,26683
+tiadc_top,bench_latency_ps_lane5_hi,17692
+tiadc_top,bench_latency_ps_lane5_lo,26677
+tiadc_top,bench_latency_ps_lane6_hi,17688
+tiadc_top,bench_latency_ps_lane6_lo,26671
+tiadc_top,bench_latency_ps_lane7_hi,17716
+tiadc_top,bench_latency_ps_lane7_lo,26713
+tiadc_top,bench_samples_per_cycle,64
+tiadc_top,bench_steady_end_ns,1218
+tiadc_top,bench_steady_start_ns,309
+tiadc_top,cell_area_um2,10216.8
+tiadc_top,core_area_um2,125618
+tiadc_top,die_area_um2,155915
+tiadc_top,excepted_endpoints,5968
+tiadc_top,exceptions,44
+tiadc_top,hold_slack_ns,-0.238827
+tiadc_top,max_delays_ns,10.8889
+tiadc_top,period_ns,0.88889
+tiadc_top,power_mw,310.102
+tiadc_top,setup_slack_ns,-0.088909
+tiadc_top,synth_cells,27351
+tiadc_top,timed_endpoints,101920
+tiadc_top,wire_length_um,711823

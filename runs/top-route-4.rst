@@ -95,8 +95,11 @@ reference pin on them, where the DSP bus has one)::
    set_output_delay 0.444000 -clock [get_clocks {DSP_HI}] -max -add_delay -reference_pin [get_pins {u_dsp_out.dsp_data[600]$_DFF_P_/CLK}] [get_ports {dsp_data[0]}]
 
 These items stand in ``signoff/pending`` as rows marked ``tool:``, with flat
-timing and the converter port check standing in. A second whole run with
-``--record`` writes the top's figures into runs/signoff.csv.
+timing and the converter port check standing in. A second whole run on the
+same layout, with ``--record`` and the pending list so amended, wrote the
+top's figures into runs/signoff.csv and ended::
+
+   SIGNOFF OPEN tiadc_top (not signed off): 26 passed; open: parasitics, slack, electrical
 
 5. Flat timing
 --------------

@@ -14,7 +14,7 @@ DSP clocks run at 1.125 GHz or 750 MHz, in the modes `func_hi`, `func_lo` and
 **The design is not signed off.** The lane passes its whole sign-off run. The
 top is routed to GDS with its lanes merged, and its whole sign-off run fails
 only at the converter ports, where each port meets its lane's pin at the die
-edge (run top-route-4). The sign-off command counts the top's port budgets
+edge (run top-route-4, which ends SIGNOFF OPEN). The sign-off command counts the top's port budgets
 from the top's own registers and reads the lanes as macros, so it finds no
 register behind these ports, no buffer at them and no wire on their nets.
 Those items stand in `signoff/pending` as limits of the command (rows marked
@@ -47,7 +47,7 @@ figures, each with the run that made it. Runs are recorded in `runs/`
 | lane cells (synthesized) | 52,000 limit (26,000 planned) | 29,017 at OBS_SLOTS = 8 | `make synth-lane`, commit 8bf6e9f |
 | top cells without lanes | 38,000 limit | 27,313 | `make synth-top`, commit 6ae8252 |
 | top routing | no violation, no overflow | 0 router violations; 15 global-route edges over, with free tracks | top-route-4, commit c2ccd98, `runs/top-route-4.rst` |
-| top sign-off | SIGNOFF PASS in every mode | open: 26 checks pass, drc and levels among them; slack fails only at the converter ports (-88.9 ps output setup at SS, -238.8 ps hold at the lane data pins), 1,856 converter ports without a buffer and 1,872 converter nets without parasitics, all listed as `tool:` rows | top-route-4, commit c2ccd98, `runs/top-route-4.rst` |
+| top sign-off | SIGNOFF PASS in every mode | SIGNOFF OPEN: 26 checks pass, drc and levels among them; slack fails only at the converter ports (-88.9 ps output setup at SS, -238.8 ps hold at the lane data pins), 1,856 converter ports without a buffer and 1,872 converter nets without parasitics, all listed as `tool:` rows | top-route-4, commit c2ccd98, `runs/top-route-4.rst` |
 | flat timing, both levels | no negative slack | setup +35.9 ps (SS), hold +7.1 ps (FF) in both functional modes; shift hold -9.9 ps at FF at lanes 4 to 6 | top-route-4, `make check-flat` |
 | converter ports | each abuts its lane's buffered pin | 1,872 ports, no wire, 232 lane pins on one buffer each | top-route-4, `make check-converter-ports` |
 | DSP clock insertion / skew, SS | 350 ps / 80 ps | 307.0 to 341.3 ps (func_lo) / 34.3 ps | top-route-4, `make check-clock-tree-final` |
@@ -58,8 +58,8 @@ figures, each with the run that made it. Runs are recorded in `runs/`
 | bus samples per DSP cycle | 64 | 64 | top bench `workload` |
 | latency, converter port to lane output | at most 7 cycles, equal across lanes | 6 cycles at both rates; lanes within 28 ps (hi) and 42 ps (lo) of each other | lane and top benches, `checks/latency_report.py` |
 | clock-switch simulation | no pulse under 400 ps, switch within 4 cycles | shortest pulse 444 ps; old clock stops in 3 cycles, new runs in 4 | `make -f tools/checks.mk check-switch`, synthesized lane |
-| mutants caught | 26 of 30, 14 of 20 control | lane 30 and 19; top 27 and 18 | `signoff --only mutants` |
-| coverage | 90% lines and branches | passed at both levels | `signoff --only coverage` |
+| mutants caught | 26 of 30, 14 of 20 control | lane 30 and 19; top 27 and 18 | lane_r6 and top-route-4 sign-off runs |
+| coverage | 90% lines and branches | passed at both levels | lane_r6 and top-route-4 sign-off runs |
 
 The gain loop normalises its magnitude error to full scale, so ten matched
 sub-ADCs under a full-scale tone hold a gain ripple of 0.086% rms instead of
