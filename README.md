@@ -14,18 +14,17 @@ DSP clocks run at 1.125 GHz or 750 MHz, in the modes `func_hi`, `func_lo` and
 **The design is not signed off.** The lane passes its whole sign-off run. The
 top is routed to GDS with its lanes merged, and its whole sign-off run fails
 only at the converter ports, where each port meets its lane's pin at the die
-edge (run top-route-4, which ends SIGNOFF OPEN). The sign-off command counts the top's port budgets
-from the top's own registers and reads the lanes as macros, so it finds no
-register behind these ports, no buffer at them and no wire on their nets.
-Those items stand in `signoff/pending` as limits of the command (rows marked
-`tool:`), and two checks of the project stand in for them:
-`make check-flat`, which times both levels flat and counts the converter
+edge (run top-route-4, which ends SIGNOFF OPEN). The sign-off command counts
+the top's port budgets from the top's own registers and reads the lanes as
+macros, so it finds no register behind these ports, no buffer at them and no
+wire on their nets. Those items stand in `signoff/pending` as limits of the
+command (rows marked `tool:`), and two checks of the project stand in for
+them: `make check-flat`, which times both levels flat and counts the converter
 budgets from the lanes' registers, and `make check-converter-ports`, which
 shows every converter port abutting its lane's buffered pin with no wire of
-the top. Flat timing meets every functional-mode path; in shift it misses
-hold at FF by up to 9.9 ps at three lanes' converter inputs and by 5.8 ps at
-one scan input. Open items stand in
-`signoff/pending` and in the table below.
+the top. Flat timing meets every functional-mode path; in shift it misses hold
+at FF by up to 9.9 ps at three lanes' converter inputs and by 5.8 ps at one
+scan input. Open items stand in `signoff/pending` and in the table below.
 
 ![Routed top: eight lanes on the south edge, the PLL keep-out between lanes 3 and 4, the FIFO band above the lanes, the SRAM row and the output stage at the north edge](doc/pictures/tiadc_top_routed.png)
 
