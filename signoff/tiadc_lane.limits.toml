@@ -71,3 +71,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 8
+
+# outline at the specification's 58% utilization of the frozen netlist's cell area
+[[goal]]
+figure = "die_area_um2"
+max = 9500

@@ -113,3 +113,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 64
+
+# outline set by the lane row, the keep-out and 12 um channels at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 156000
