@@ -166,7 +166,15 @@ module top_dsp_regs (
     end
   end
 
-  assign error_any = |error_sticky;
+  // The OR is registered here, so the PCLK synchroniser never samples a
+  // combinational glitch between eight flops.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_any <= 1'b0;
+    end else begin
+      error_any <= |error_sticky;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Read data and acknowledge

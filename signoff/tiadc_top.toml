@@ -60,10 +60,10 @@ from   = ["g_align[*].u_fifo.write_gray", "u_capture.done", "u_dsp_clock.rel_a",
 reason = "Gray-coded FIFO write pointers, the capture done level, the DSP switch's token toggles and the handshake acknowledges and hold level, each taken by a two-flop synchroniser in the receiving domain"
 
 [[crossing]]
-scheme = "other"
-from   = ["u_dsp_regs.error_sticky"]
+scheme = "synchroniser"
+from   = ["u_dsp_regs.error_any"]
 to     = ["u_apb.u_status_sync.meta"]
-reason = "the eight sticky FIFO error bits are ORed in the DSP domain ahead of one PCLK synchroniser; each bit is set by its lane's fill error and cleared by writing a one, so the OR can glitch only at an edge where one bit clears as another sets, and the synchroniser then takes either level for one PCLK cycle"
+reason = "the OR of the eight sticky FIFO error bits, registered in the DSP domain and taken by a two-flop PCLK synchroniser"
 
 [[crossing]]
 scheme   = "synchroniser"
