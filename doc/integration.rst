@@ -41,12 +41,25 @@ while its domain is out of reset leaves an APB transfer to that domain waiting w
 ------------------
 
 Each lane clock must be frequency-locked to the DSP clock of the same rate, for example by deriving the
-converter clocks and the DSP clocks from one reference. Only the phase may differ, and it may drift slowly. A
-lane cannot be stalled and its FIFO absorbs phase only, so any frequency offset slips one FIFO entry every
-1/(offset x 1.125 GHz), 0.89 ms at 1 ppm. The block detects each slip before a word is lost, sets the lane's
-sticky error bit, raises the interrupt if enabled and realigns the lane, but the words of the realignment are
-lost (``dsp_valid`` low). The phase between a lane and the DSP clock may move by one cycle each way from where
-the alignment found it without any flag.
+converter clocks and the DSP clocks from one reference. A lane cannot be stalled and its alignment FIFO absorbs
+phase only. The conditions below follow from the FIFO's fill window (specification, section 4.2).
+
+=======================================  ===================  ===================  ===================================
+quantity                                 func_hi              func_lo              reason
+=======================================  ===================  ===================  ===================================
+frequency offset, lane to DSP clock      0                    0                    a lane cannot be stalled
+phase drift after an alignment, no flag  1 DSP cycle either   1 DSP cycle either   seen fill window of 3 to 7 entries
+                                         way (889 ps)         way (1,333 ps)       covers a start phase in (-1, 3]
+time to drift one cycle at 1 ppm         0.89 ms              1.33 ms              1 / (offset x frequency)
+drift from a flag to a lost word         at least 4 entries   at least 4 entries   window centred in (-7, 9)
+``dsp_valid[i]`` low at a realignment    at least 19 DSP      at least 19 DSP      STOP_CYCLES + READ_START
+                                         cycles               cycles
+=======================================  ===================  ===================  ===================================
+
+A lane whose seen fill leaves the window sets its bit of STATUS[7:0], raises the interrupt if IRQ_EN[0] is set
+and is realigned alone. The words of the realignment are lost. The block detects each slip before a word is
+lost or read twice, so a small offset costs data at every slip but never corrupts it. The chip's clock plan must
+keep the phase between each lane clock and the DSP clock within one cycle of where the last alignment found it.
 
 2.3 Modes
 ---------
@@ -65,12 +78,93 @@ The lane clocks reach the top's FIFO registers through the lane's ``out_clk`` pi
 lane clock. The lane's Liberty view carries the arcs from ``clk_hi``, ``clk_lo`` and ``scan_clk`` to ``out_clk``
 at every corner.
 
-3 Resets
+3 Converter interface
+=====================
+
+3.1 Protocol
+------------
+
+The converter must follow the timing of the specification, section 3.1. It reads ``adc_index`` at each rising
+edge of its current clock, samples with word W(n) in the cycle after edge n+1, and drives each result on its
+port after edge n+3 (CONV_LATENCY = 2). It applies the trim that is on ``adc_trim`` with the same word. Code 15
+means no sample. A higher trim code must delay the sampling instant of the sub-ADC, with 128 as the nominal
+setting. The lane captures ``adc_data`` at edge n+4, so every converter output is launched at one edge and
+captured at the next.
+
+3.2 Data window at the lane pins
+--------------------------------
+
+The converter ports of the top abut the pins of their lane with no wire and no cell of the top between
+(``make check-converter-ports``), so the converter sees the lane's own pins. The tables below give the window at
+these pins, counted from the rising edge of the lane clock at the lane's own clock pin (``clk_hi`` in func_hi,
+``clk_lo`` in func_lo). They are generated from the lane's timing views at SS, TT and FF, which hold the lane's
+clock tree, port buffers and parasitics as routed.
+
+For ``adc_data`` the view's setup and hold times set the interval in which data launched at one edge must reach
+the pin. It must not arrive before the hold time after that edge, and must be settled one period plus the
+setup time after it (the setup times are negative). For ``adc_index`` and ``adc_trim`` the view's clock-to-output
+times give when each word changes at the pin. The converter then has the period less the latest time for its
+setup, and the earliest time for its hold.
+
+The specification's budgets (section 8.2) count from the mean arrival of the lane clock at the lane's registers,
+not from the pin. To compare the two, that arrival is added to the budget. The lane's sign-off run lane_r6
+measured it at 320 ps (SS), 235 ps (TT) and 188 ps (FF) in func_hi, so at SS the specification places the
+converter data at the pin 320 to 676 ps after the edge, inside that run's window of 234 to 939 ps. The setup
+times from ``clk_hi`` and ``clk_lo`` differ by about 2 ps, where the two clocks' setup uncertainties differ by
+13 ps, so the views appear to hold no clock uncertainty and the chip adds its own.
+
+The tables are written again from rebuilt views with the command below, where RUN names the run that the views
+come from. The command fails, and leaves the table as it was, when a view, pin, arc or table is missing or
+cannot be read.
+
+.. code-block:: text
+
+   python3 checks/converter_window.py --run RUN build/tiadc_lane/abstract doc/generated/converter_window.rst
+
+.. include:: generated/converter_window.rst
+
+4 Resets
 ========
 
+4.1 Reset of one domain
+-----------------------
+
 The block has three resets, each asserted asynchronously and released inside the block through a synchroniser
-on its own clock. Any of them may be asserted alone at any time. The specification, section 5.2, gives what
-each does alone.
+on its own clock. Any of them may be asserted alone at any time, also in mid-traffic. The effect of each alone
+is given below (specification, section 5.2). The port values while a reset is low are in the interface
+document, section 3.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 22 34
+
+   * - reset
+     - while low
+     - not affected
+     - after the release
+   * - ``adc_rst_n[i]``
+     - Lane i stops its clock and clears all its state, calibration states, trims (128) and registers included.
+       ``adc_index`` is all 15 and ``dsp_valid[i]`` is 0. Lane i's registers answer with PSLVERR.
+     - other lanes, DSP domain, APB side
+     - The lane clock starts on the source that ``rate_lo`` selects, the lane sends real words once it sees
+       ``enable``, and lane i is realigned alone. Calibration restarts from reset values unless software
+       restores them.
+   * - ``dsp_rst_n``
+     - The DSP clock stops, ``dsp_valid`` falls, and the rate and lane enables return to 0 at once, so every
+       lane sends all 15 and a lane on the low source switches to the high one. DSP registers answer with
+       PSLVERR.
+     - lane calibration states and registers, capture SRAM contents
+     - The DSP clock runs on the high source, the capture is stopped with done cleared, and every lane stays
+       disabled until CTRL is written. Each lane is realigned when it is enabled.
+   * - ``presetn``
+     - IRQ_EN and CAP_ADDR return to reset values, and an access in flight is abandoned (a write already
+       performed stays done).
+     - the whole data path, with its rate and enables
+     - Lane and DSP accesses whose access phase starts within four PCLK edges end with PSLVERR, and later ones
+       complete normally.
+
+4.2 Order at power-up
+---------------------
 
 At power-up all resets must be low while the clocks start. They may then be released in any order. The order
 below brings the block up with the fewest error responses:
@@ -81,12 +175,16 @@ below brings the block up with the fewest error responses:
 4. program the lane registers (calibration settings, and states if they are restored),
 5. write CTRL with the rate and the lane enables.
 
-An APB transfer to a domain that is still in reset ends with PSLVERR, so software can poll a harmless read
-(such as lane INFO) until it completes without error. ``dsp_rst_n`` alone disables every lane and returns the
-rate to high, so CTRL must be written again after it. ``presetn`` alone leaves the data path running.
+A domain leaves reset two edges of its own clock after its synchroniser has taken the release, and the APB side
+sees it up 2 to 3 PCLK cycles later. Until then an APB transfer to that domain ends with PSLVERR, so software can
+poll a harmless read (such as lane INFO) until it completes without error. ``dsp_rst_n`` alone disables every
+lane and returns the rate to high, so CTRL must be written again after it.
 
-4 Rate switch
+5 Rate switch
 =============
+
+5.1 Procedure
+-------------
 
 A write to CTRL that changes bit 8 switches every lane clock and the DSP clock. Each lane sends all-15 index
 words from the cycle in which it sees the change until its new clock runs, so its converter takes no sample in
@@ -104,7 +202,9 @@ The procedure below is safe for any converter:
 5. write CTRL with the lane enables.
 
 Steps 2 and 3 may be exchanged. The lanes are realigned after the switch and again as each is enabled, and
-``dsp_valid`` returns once each realignment completes.
+``dsp_valid`` returns once each realignment completes. The calibration sees the switch only as a gap in its
+words, which discards the block in progress. The offset and gain states, the trims and the skew sums hold, so
+calibration need not restart after a switch (specification, section 3.8).
 
 A converter that can change its rate within the all-15 period of the lane may be switched with the lanes
 enabled. The lane then sends real words on the new clock at once after its switch. Such a converter must
@@ -114,21 +214,66 @@ clock, and the lane's first edge on the new clock comes at least three new perio
 waits for a second all-15 word has no margin on a switch from the low to the high rate, because two low periods
 equal three high periods.
 
-5 Converter interface
-=====================
+5.2 Timing
+----------
 
-The converter must follow the timing of the specification, section 3.1. It reads ``adc_index`` at each rising
-edge of its current clock, samples with word W(n) in the cycle after edge n+1, and drives each result on its
-port after edge n+3 (CONV_LATENCY = 2). It applies the trim that is on ``adc_trim`` with the same word. Code 15
-means no sample. A higher trim code must delay the sampling instant of the sub-ADC, with 128 as the nominal
-setting.
+Each clock switch hands over through synchronisers on both sources (specification, section 2.3). Its timing, and
+that of the register side, is given below, with T_old and T_new the periods of the two sources.
 
-The port budgets at the block's edge are the specification's. The converter data must arrive no later than 356 ps
-(533 ps at the low rate) after the clock edge at the block's port, and the block's ``adc_index`` and ``adc_trim``
-leave enough of the cycle for 400 ps (600 ps) outside the block, with a load of 5 fF. These times count from
-the mean arrival of the lane clock at the port registers, which the lane's timing view gives.
+=====================================================  ====================================  ==================
+interval                                               bound                                 source
+=====================================================  ====================================  ==================
+change of ``rate_lo`` to the last old edge of a lane   at most 3 T_old, plus the resolution   specification 2.3
+                                                       time of the first synchroniser flop
+last old falling edge to the first new edge            at most 4 T_new                       specification 2.3
+lane clock low between the two                         at least 3 T_new - T_old / 2, which   specification 2.3
+                                                       is 2.0 ns to high and 3.6 ns to low
+change of ``rate_lo`` to the first new edge            at most 3.5 T_old + 4 T_new, about    the two bounds
+                                                       8.4 ns to low and 8.2 ns to high      above
+lane accesses that end with PSLVERR                    from the CTRL write until the DSP     interface 6
+                                                       clock has run 16 cycles on its new
+                                                       source, then 2 to 3 PCLK cycles
+``dsp_valid[i]`` low after the switch                  at least 19 DSP cycles                interface 6
+=====================================================  ====================================  ==================
 
-6 Tie-offs and static inputs
+The netlist simulation of the routed lane of lane_r6 (``make check-switch-final``) made 52 switches to the low
+rate and 50 to the high rate at random phase, with 12 resets and 12 reversals of the select during a switch. Its
+shortest pulse was 444 ps, and the old clock stopped within 3 of its cycles and the new one ran within 4. After
+a reversal or a reset release the selected source ran alone again within 7.95 ns.
+
+6 Capture buffer
+================
+
+The capture buffer holds 1,024 words of 192 bits in 12 SRAMs. Each word is ``{lane B word, lane A word}``, one
+DSP cycle of two chosen lanes, so a full buffer holds 8,192 samples of each. A word is written in each DSP cycle
+in which both chosen lanes have a valid word, and the capture reads the stream one cycle before the output
+register, so it sees the same words as the bus (specification, section 4.4). The registers are in the interface
+document, section 5.
+
+A capture runs as follows:
+
+1. write CAP_CTRL with lane A in [2:0], lane B in [6:4], [8] at 0 for one-shot or 1 for continuous, and [16] at
+   1 to arm,
+2. in one-shot mode, wait for CAP_STATUS[1] (done), or for ``irq`` with IRQ_EN[1] set,
+3. in continuous mode, write CAP_CTRL[17] at 1 to trigger, which keeps the word of its own cycle and stops,
+4. write CAP_ADDR with the first word to read and part 0 (word 0 after a one-shot capture, and
+   CAP_STATUS[25:16], the oldest word, after a continuous one),
+5. read CAP_DATA six times a word. Each read returns 32 bits and steps to the next part, and after part 5 to
+   part 0 of the next word.
+
+Parts 0 to 2 of a word hold lane A's eight samples and parts 3 to 5 lane B's, slot s in bits 12s+11:12s of the
+lane's 96 bits. A one-shot capture fills the buffer in 1,024 DSP cycles with both lanes valid, 0.91 us at the
+high rate and 1.37 us at the low rate. Every CAP_DATA read is a handshake transfer to the DSP domain of about
+8 PCLK cycles (the handshake itself ends about 6 PCLK cycles after the request rises), so reading the whole buffer
+takes roughly 0.5 ms at 100 MHz. That figure is estimated from the handshake, not measured.
+
+Note the following cases. A CAP_DATA read while the capture runs ends with PSLVERR and leaves CAP_ADDR as it
+was. A realignment of a chosen lane skips cycles, so the words are not contiguous in time across it, and a
+chosen lane that is disabled stops the capture from advancing. ``dsp_rst_n`` stops a capture and clears done but
+keeps the SRAM contents. The SRAMs' timing and power views are typical only, so every capture figure that rests
+on them is an estimate.
+
+7 Tie-offs and static inputs
 ============================
 
 Inside the top, ``lane_id`` of instance ``u_lane<i>`` is tied to i, which gives every lane its own LFSR seed.
@@ -136,25 +281,91 @@ A design that instantiates ``tiadc_lane`` on its own must tie ``lane_id`` to a d
 instance, or the lanes choose their sub-ADCs in the same sequence. ``test_mode`` and ``scan_en`` must be 0 in
 functional operation.
 
-7 Scan
+8 Scan
 ======
 
-The block has 36 scan chains on ``scan_in[35:0]`` and ``scan_out[35:0]``. Lane i's four chains stay inside the
-lane on bits ``[4i+3:4i]``, and the top's own four chains are on bits 35 to 32, so no chain crosses a clock
-root. In the shift mode ``test_mode`` = 1 selects ``scan_clk`` at every clock root and ``scan_en`` = 1 shifts,
-at up to 100 MHz. The scan outputs are tied to 0 in the RTL and are connected when the chains are stitched in
-the layout flow. The lane's chains hold 1,838 to 1,840 flops each and the top's own chains 3,689 to 3,841, with a
-lockup latch where a top chain passes from one clock root to the next.
+The scan chains are given in the table below, which is the one place for their count, ports and lengths. The
+top's ports ``scan_in`` and ``scan_out`` are as wide as the block's total. Each lane's chains stay inside the
+lane on the lane's bits. The top's own chains are stitched by clock root, with a lockup latch where a chain
+passes from one root to the next.
 
-Inside the top, ``scan_clk`` reaches the eight lanes and the DSP and PCLK roots through a tree of equal branches,
-so the lanes' registers and the top's see it within about 40 ps of each other at SS and FF (run top-route-4).
+==============  =======================  ===========  ====================  ==========================================
+chains          ``scan_in``,             count        flops a chain         clock root in shift
+                ``scan_out`` bits
+==============  =======================  ===========  ====================  ==========================================
+lane i          ``[4i+3:4i]``            4 a lane     1,838 to 1,840        lane i's clock switch
+top             ``[35:32]``              4            3,689 to 3,841        PCLK multiplexer, DSP clock switch and the
+                                                                            lanes' ``out_clk`` pins, 9 lockup latches
+block           ``[35:0]``               36           longest 3,841         one load takes 38.4 us at 100 MHz
+==============  =======================  ===========  ====================  ==========================================
+
+In the shift mode ``test_mode`` = 1 selects ``scan_clk`` at every clock root and ``scan_en`` = 1 shifts, at up to
+100 MHz. The scan outputs are tied to 0 in the RTL and are connected when the chains are stitched in the layout
+flow. Inside the top, ``scan_clk`` reaches the eight lanes and the DSP and PCLK roots through a tree of equal
+branches, so the lanes' registers and the top's see it within about 40 ps of each other at SS and FF (run
+top-route-4).
 
 The chip must stop the converter, DSP and APB clocks while it shifts, and hold ``scan_clk`` low outside the
 shift mode. The clock switches' own flops run on the raw sources ahead of the test multiplexer, so they are not
 on any chain, and the constraints time the functional modes with ``scan_clk`` held at 0.
 
-8 Hand-off views
-================
+The scan shift simulation (``make check-scan-top``, run on top-route-4) passed a pattern through every chain
+with every functional clock at 0 and every reset held low. Shifting with the resets released was not simulated.
+Only shift is timed and simulated. No capture pattern was generated and the capture cycle (``test_mode`` = 1,
+``scan_en`` = 0) is not timed, so the block's fault coverage is not known.
+
+9 Power and IR drop
+===================
+
+9.1 Power
+---------
+
+The power of each level comes from its whole sign-off run, on the routed netlist with extracted parasitics at
+TT (0.7 V), with the activity of the testbench's ``workload`` run at the high rate. That run is simulated
+without cell delays, so glitch power is left out. The figures are given below.
+
+=============================  ==========  ==============================================  ===============
+item                           power (mW)  content                                         run
+=============================  ==========  ==============================================  ===============
+lane, each                     25.69       internal 17.06, switching 8.60, leakage 0.03,   lane_r6
+                                           clock network 4.26, over 8,478 ns of workload
+top's own cells                30.75       clock network 4.21, sequential 9.83,            top-route-4
+                                           combinational 16.70
+12 capture SRAMs (estimate)    73.79       37.79 from the SRAM's typical-only view, and    top-route-4
+                                           36.00 added as 3 mW a macro by the limits
+8 lanes in the top (estimate)  205.56      8 x 25.69, each lane at its own run's figure    top-route-4
+                                                                                           with lane_r6
+block (estimate)               310.10      top's own cells, SRAMs and 8 lanes, 3,526 nJ    top-route-4
+                                           over 11,371 ns of workload
+=============================  ==========  ==============================================  ===============
+
+The top's run reads each lane as a block at the 25.69 mW of the lane's own workload, not at the activity of the
+top's workload, and counts each SRAM at its Liberty power plus the 3 mW of the limits file. Both rest on
+abstract or typical-only views, so the top's figure is an estimate. The top-route-4 figures are those of its
+second whole run, with ``--record``, which also wrote them to ``runs/signoff.csv``.
+
+9.2 IR drop
+-----------
+
+The drops of the two levels add, so the specification's static limit of 2.5% per rail is shared out as 1.0% for
+the lane and 1.5% for the top, in the limits files of the two levels. The top's analysis feeds its grid at its
+M7 supply pins and counts each lane and SRAM at its power above, and the lane's analysis feeds the lane's grid at
+its M6 pins. The drop of the chip's own grid up to the top's pins is not part of either. The shares and the
+measured static drops, at the power above with ideal supplies, are given below.
+
+=========  =================  =================  =================  ===============================
+level      share of 2.5%      VDD                VSS                run
+=========  =================  =================  =================  ===============================
+lane       1.0% (7.0 mV)      0.37% (2.61 mV)    0.32% (2.21 mV)    lane_r6
+top        1.5% (10.5 mV)     0.71% (4.96 mV)    0.76% (5.29 mV)    top-route-4, estimate
+sum        2.5% (17.5 mV)     1.08% (7.57 mV)    1.07% (7.50 mV)
+=========  =================  =================  =================  ===============================
+
+Only static drop at TT was analysed. Dynamic drop, drop at SS and FF, and electromigration limits were not
+checked.
+
+10 Hand-off views
+=================
 
 Each level (``tiadc_lane`` and ``tiadc_top``) is handed over with the views below. ``make handoff`` builds them
 from the final layouts into ``build/handoff/<level>``, reads each one back, and writes a manifest with a hash of
@@ -172,16 +383,18 @@ SDC                 constraints of ``func_hi``, ``func_lo`` and ``shift``, with 
                     reference pins resolved
 ==================  ======================================================================
 
-The static IR limit of 2.5% per rail is shared as 1.0% inside the lane and 1.5% in the top, measured from the
-top's M7 supply pins. The drop of the chip's own grid up to those pins is not part of it. Each capture SRAM is
-counted at 3 mW.
+The converter window of section 3.2 comes from the lane views in ``build/tiadc_lane/abstract``. For lane_r6 the
+hand-off views in ``build/handoff/tiadc_lane`` give the same table within 0.1 ps.
 
-9 Status
-========
+11 Status
+=========
 
-The lane passes its whole sign-off run. The top is routed to GDS and its whole sign-off run fails only at the
-converter ports, where each port meets its lane's pin at the die edge. The sign-off command counts the top's
-port budgets from the top's own registers, and the converter ports have none behind them, so those misses are
-listed as limits of the command; flat timing across both levels, which counts from the lanes' registers,
-meets them in both functional modes. The figures, the runs that made them and the open items are in the
-README and ``signoff/pending``. Until the top passes, the timing figures of these notes are design budgets.
+The lane passes its whole sign-off run (lane_r6). The top's whole sign-off run on top-route-4 ends SIGNOFF OPEN
+and fails only at the converter ports, where the sign-off command counts the port budgets from the top's own
+registers and finds none behind these ports. Flat timing across both levels, which counts from the lanes'
+registers, meets those budgets in both functional modes and misses shift-mode hold at FF by up to 9.9 ps. The
+figures and open items are in the README and ``signoff/pending``.
+
+For these notes the converter window generator was run on the lane views of lane_r6 and, for comparison, on the
+hand-off views. Every other figure is read from the reports and logs of the run named beside it, and no timing,
+power, IR or simulation run was made for these notes.
