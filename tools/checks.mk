@@ -17,7 +17,7 @@ CHECK_SIM_RTL     = timeout $(CHECK_TIMEOUT) $(POPPY) sim --threads $(CHECK_THRE
 check_rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
 
 .PHONY: check-switch check-xcheck check-xcheck-lane check-xcheck-top check-xcheck-netlist \
-        check-vt check-clock-tree
+        check-vt check-clock-tree check-hold-buffers
 
 # ----------------------------------------------------------------------------
 # Clock switch simulation on a lane netlist
@@ -121,3 +121,14 @@ check-clock-tree:
 	done; \
 	grep -h "^FIGURE" $(CLOCK_TREE_DIR)/*.log; \
 	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Hold buffers of the routed top by interface
+# ----------------------------------------------------------------------------
+# A DEF is read with the kit's LEFs and with those that the environment's
+# HOLD_BUFFERS_LEFS lists (the lane's view and the SRAM).
+HOLD_BUFFERS_DB ?= $(BUILD)/tiadc_top/flow/results/asap7/tiadc_top/base/6_final.odb
+
+check-hold-buffers:
+	@HOLD_BUFFERS_DB=$(HOLD_BUFFERS_DB) timeout $(CHECK_TIMEOUT) $(LAYPNR) -no_init -threads $(CHECK_THREADS) \
+	  -exit checks/hold_buffers.tcl
