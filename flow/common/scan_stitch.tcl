@@ -1,13 +1,13 @@
 # ------------------------------------------------------------------------------
-# scan_stitch.tcl  Scan chains by location and the scan_en tree
+# scan_stitch.tcl  Scan chains by clock root and location
 # ------------------------------------------------------------------------------
 
-# Sourced after global placement. Every scan flop on the switched clock goes
-# into one of SCAN_CHAINS chains from scan_in[i] to scan_out[i]. The chains
-# split the flops into vertical strips of equal count, and each runs down the
-# west half of its strip and back up the east half, so that both ends lie
-# near the scan pins on the north edge. All chain flops hang on one clock
-# tree, so no lockup latch is needed.
+# Sourced after global placement, at both levels. Every scan flop is traced to
+# its clock root, and SCAN_CHAIN_ROOTS names the roots of each chain on the
+# last SCAN_CHAINS scan ports: a root named by several chains is split among
+# them by x, and roots joined by '+' follow each other in one chain, through a
+# lockup latch. The hook is sourced inside a proc, so every variable that a
+# proc shares with this file is global (::).
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -29,145 +29,289 @@ proc place_at { inst x y } {
 }
 
 # ------------------------------------------------------------------------------
-# Chain members
+# Clock roots
 # ------------------------------------------------------------------------------
-# The switched clock is the net driven by the clock switch's test multiplexer.
-set switch_mux [$block findInst u_clock_switch.u_test_mux.u_mux]
-if { $switch_mux == "NULL" } {
-  utl::error FLW 930 "Clock switch multiplexer u_clock_switch.u_test_mux.u_mux not found."
+# SCAN_ROOTS pairs a root instance (a test multiplexer) with a name.
+# SCAN_BLOCK_ROOT_PIN names a clock output of hardened blocks: each block
+# instance that drives it is a root of that instance's name.
+set ::scan_roots [dict create {*}$::env(SCAN_ROOTS)]
+foreach root [dict keys $::scan_roots] {
+  if { [$block findInst $root] == "NULL" } {
+    utl::error FLW 930 "Clock root $root not found."
+  }
 }
-set switched_clock [[$switch_mux findITerm Y] getNet]
+set ::scan_block_pin ""
+if { [info exists ::env(SCAN_BLOCK_ROOT_PIN)] } {
+  set ::scan_block_pin $::env(SCAN_BLOCK_ROOT_PIN)
+}
 
-set members {}
-set others 0
+# A flop's clock net is walked up through buffers, inverters and clock gates
+proc clock_root { net } {
+  for { set depth 0 } { $depth < 64 && $net != "NULL" } { incr depth } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if { [$master isBlock] } {
+      if { [[$driver getMTerm] getName] == $::scan_block_pin } {
+        return [$inst getName]
+      }
+      return ""
+    }
+    if { [dict exists $::scan_roots [$inst getName]] } {
+      return [dict get $::scan_roots [$inst getName]]
+    }
+    set master_name [$master getName]
+    if { [string match ICG* $master_name] } {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif { [regexp {^(BUF|INV|HB|CKINV)} $master_name] } {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+set members [dict create]
 foreach inst [$block getInsts] {
   if { ![string match SDFH* [[$inst getMaster] getName]] } {
     continue
   }
-  if { [[$inst findITerm CLK] getNet] != $switched_clock } {
-    incr others
-    continue
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  if { $root == "" } {
+    utl::error FLW 931 "Scan flop [$inst getName] has no known clock root."
   }
-  lappend members $inst
+  dict lappend members $root $inst
 }
-if { $others > 0 } {
-  utl::error FLW 931 "$others scan flops are not on the switched clock [$switched_clock getName]."
-}
-if { [llength $members] < $chain_count } {
-  utl::error FLW 932 "Only [llength $members] scan flops for $chain_count chains."
+dict for { root insts } $members {
+  utl::info FLW 960 "Clock root $root: [llength $insts] scan flops."
 }
 
-# A synchroniser's first stage is always followed by its own second stage,
-# so that its output feeds nothing else and no chain ends on it.
-set second_stage {}
-foreach inst $members {
-  set name [$inst getName]
-  if { [regexp {^(.*)\.meta(\[[0-9]+\])?\$} $name -> prefix bit] } {
-    set pattern [string map {[ \\[ ] \\]} "${prefix}.q${bit}\$*"]
-    set follower {}
-    foreach candidate $members {
-      if { [string match $pattern [$candidate getName]] } {
-        lappend follower $candidate
-      }
-    }
-    if { [llength $follower] != 1 } {
-      utl::error FLW 933 "No single second stage for synchroniser flop $name."
-    }
-    dict set second_stage $name [lindex $follower 0]
+# ------------------------------------------------------------------------------
+# Chain plan
+# ------------------------------------------------------------------------------
+set plan $::env(SCAN_CHAIN_ROOTS)
+if { [llength $plan] != $chain_count } {
+  utl::error FLW 932 "SCAN_CHAIN_ROOTS names [llength $plan] chains, SCAN_CHAINS is $chain_count."
+}
+set shares [dict create]
+foreach entry $plan {
+  foreach root [split $entry +] {
+    dict incr shares $root
   }
 }
-set followers [dict values $second_stage]
-set placed_members {}
-foreach inst $members {
-  if { [lsearch -exact $followers $inst] < 0 } {
-    lassign [$inst getLocation] x y
-    lappend placed_members [list $inst $x $y]
+foreach root [dict keys $shares] {
+  if { ![dict exists $members $root] } {
+    utl::error FLW 932 "Clock root $root of SCAN_CHAIN_ROOTS has no scan flops."
+  }
+}
+foreach root [dict keys $members] {
+  if { ![dict exists $shares $root] } {
+    utl::error FLW 932 "Clock root $root is on no chain of SCAN_CHAIN_ROOTS."
+  }
+}
+set lockup_master "NULL"
+if { [info exists ::env(SCAN_LOCKUP_LATCH)] } {
+  set lockup_master [$db findMaster $::env(SCAN_LOCKUP_LATCH)]
+}
+
+# ------------------------------------------------------------------------------
+# Synchronisers
+# ------------------------------------------------------------------------------
+# A synchroniser's first stage (meta) is followed in its chain by its own
+# second stage (q), so that it feeds nothing else and no chain ends on it.
+set by_base [dict create]
+dict for { root insts } $members {
+  foreach inst $insts {
+    regsub {\$.*$} [$inst getName] {} base
+    dict lappend by_base $base [list $inst $root]
+  }
+}
+set ::second_stage [dict create]
+set followers [dict create]
+dict for { root insts } $members {
+  foreach inst $insts {
+    regsub {\$.*$} [$inst getName] {} base
+    if { ![regexp {^(.*)\.meta(.*)$} $base -> prefix bit] } {
+      continue
+    }
+    set candidates {}
+    if { [dict exists $by_base $prefix.q$bit] } {
+      set candidates [dict get $by_base $prefix.q$bit]
+    }
+    if { [llength $candidates] != 1 || [lindex $candidates 0 1] != $root } {
+      utl::error FLW 933 "No single second stage on root $root for synchroniser flop [$inst getName]."
+    }
+    set follower [lindex $candidates 0 0]
+    dict set ::second_stage $inst $follower
+    dict set followers $follower 1
   }
 }
 
 # ------------------------------------------------------------------------------
 # Order
 # ------------------------------------------------------------------------------
-# Bands two rows high, serpentine in x, down the west half and up the east
+# A segment is cut by count into an even number of columns about
+# SCAN_COLUMN_WIDTH wide, serpentine from west to east, starting at the north.
+# Inside a column, bands two rows high serpentine in x.
+set column_width [ord::microns_to_dbu $::env(SCAN_COLUMN_WIDTH)]
 set band [expr { 2 * [[[lindex [$block getRows] 0] getSite] getHeight] }]
 
-proc band_order { entries band descending } {
-  set keyed {}
-  foreach entry $entries {
-    lassign $entry inst x y
-    set row [expr { $y / $band }]
-    if { $descending } {
-      set row [expr { -$row }]
-    }
-    set along [expr { ($row % 2) ? -$x : $x }]
-    lappend keyed [list $row $along $inst]
-  }
-  set ordered {}
-  foreach entry [lsort -integer -index 1 $keyed] {
-    lappend ordered $entry
-  }
-  set result {}
-  foreach entry [lsort -integer -index 0 $ordered] {
-    lappend result [lindex $entry 2]
-  }
-  return $result
-}
-
-set by_x [lsort -integer -index 1 $placed_members]
-set total [llength $by_x]
-set chains {}
-for { set chain 0 } { $chain < $chain_count } { incr chain } {
-  set first [expr { $chain * $total / $chain_count }]
-  set last [expr { ($chain + 1) * $total / $chain_count - 1 }]
-  set strip [lrange $by_x $first $last]
-  set half [expr { [llength $strip] / 2 }]
-  set west [band_order [lrange $strip 0 [expr { $half - 1 }]] $band 1]
-  set east [band_order [lrange $strip $half end] $band 0]
+proc segment_order { entries column_width band } {
+  set entries [lsort -integer -index 1 $entries]
+  set span [expr { [lindex $entries end 1] - [lindex $entries 0 1] }]
+  set columns [expr { max(1, round(double($span) / $column_width)) }]
+  set columns [expr { $columns + $columns % 2 }]
+  set total [llength $entries]
 
   set order {}
-  foreach inst [concat $west $east] {
-    lappend order $inst
-    if { [dict exists $second_stage [$inst getName]] } {
-      lappend order [dict get $second_stage [$inst getName]]
+  for { set column 0 } { $column < $columns } { incr column } {
+    set first [expr { $column * $total / $columns }]
+    set last [expr { ($column + 1) * $total / $columns - 1 }]
+    set keyed {}
+    foreach entry [lrange $entries $first $last] {
+      lassign $entry inst x y
+      set row [expr { $y / $band }]
+      if { $column % 2 == 0 } {
+        set row [expr { -$row }]
+      }
+      set along [expr { ($row % 2) ? -$x : $x }]
+      lappend keyed [list $row $along $inst]
+    }
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+      set inst [lindex $entry 2]
+      lappend order $inst
+      while { [dict exists $::second_stage $inst] } {
+        set inst [dict get $::second_stage $inst]
+        lappend order $inst
+      }
     }
   }
-  lappend chains $order
+  return $order
+}
+
+# Each root's flops without the second stages, west to east, cut into shares
+set parts [dict create]
+dict for { root insts } $members {
+  set located {}
+  foreach inst $insts {
+    if { ![dict exists $followers $inst] } {
+      lassign [$inst getLocation] x y
+      lappend located [list $inst $x $y]
+    }
+  }
+  set located [lsort -integer -index 1 $located]
+  set count [dict get $shares $root]
+  if { [llength $located] < $count } {
+    utl::error FLW 963 "Only [llength $located] scan flops on root $root for $count chains."
+  }
+  set total [llength $located]
+  for { set share 0 } { $share < $count } { incr share } {
+    set first [expr { $share * $total / $count }]
+    set last [expr { ($share + 1) * $total / $count - 1 }]
+    dict lappend parts $root [lrange $located $first $last]
+  }
+}
+
+set chains {}
+set taken [dict create]
+foreach entry $plan {
+  set segments {}
+  foreach root [split $entry +] {
+    dict incr taken $root
+    set part [lindex [dict get $parts $root] [expr { [dict get $taken $root] - 1 }]]
+    lappend segments [segment_order $part $column_width $band]
+  }
+  lappend chains $segments
+}
+
+# every flop in exactly one chain
+set stitched 0
+foreach segments $chains {
+  foreach segment $segments {
+    incr stitched [llength $segment]
+  }
+}
+set total 0
+dict for { root insts } $members {
+  incr total [llength $insts]
+}
+if { $stitched != $total } {
+  utl::error FLW 962 "$stitched of $total scan flops placed in chains."
 }
 
 # ------------------------------------------------------------------------------
 # Stitch
 # ------------------------------------------------------------------------------
 # SDFH has only QN, so each link inverts; the shift test accounts for it.
-# Each scan port gets a buffer of its own.
+# Each scan port gets a buffer of its own. Between two roots the link passes
+# a latch that is open while the clock of the flop before it is low, so the
+# next root's flops take the bit half a period later, whatever the two trees'
+# insertion.
+set scan_ports 0
+foreach bterm [$block getBTerms] {
+  if { [string match {scan_in\[*} [$bterm getName]] } {
+    incr scan_ports
+  }
+}
+set port_base [expr { $scan_ports - $chain_count }]
 set chain 0
-foreach order $chains {
-  set in_port [$block findBTerm "scan_in\[$chain\]"]
-  set out_port [$block findBTerm "scan_out\[$chain\]"]
+set latches 0
+set old_inputs [dict create]
+foreach segments $chains {
+  set port_index [expr { $port_base + $chain }]
+  set in_port [$block findBTerm "scan_in\[$port_index\]"]
+  set out_port [$block findBTerm "scan_out\[$port_index\]"]
   if { $in_port == "NULL" || $out_port == "NULL" } {
-    utl::error FLW 934 "Scan ports of chain $chain not found."
+    utl::error FLW 934 "Scan ports of chain $port_index not found."
   }
 
   set in_net [$in_port getNet]
   if { $in_net == "NULL" } {
-    set in_net [scan_net $block "scan_in\[$chain\]"]
+    set in_net [scan_net $block "scan_in\[$port_index\]"]
     $in_port connect $in_net
   }
-  set in_buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
+  set in_buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$port_index"]
   [$in_buffer findITerm A] connect $in_net
-  set link [scan_net $block "scan_chain_${chain}_in"]
+  set link [scan_net $block "scan_chain_${port_index}_in"]
   [$in_buffer findITerm Y] connect $link
-  lassign [[lindex $order 0] getLocation] x y
+  lassign [[lindex $segments 0 0] getLocation] x y
   place_at $in_buffer $x $y
 
-  foreach inst $order {
-    set scan_in [$inst findITerm SI]
-    $scan_in disconnect
-    $scan_in connect $link
-    set output [$inst findITerm QN]
-    set link [$output getNet]
-    if { $link == "NULL" } {
-      set link [scan_net $block "[$inst getName]_scan_out"]
-      $output connect $link
+  set length 0
+  set previous "NULL"
+  foreach segment $segments {
+    if { $previous != "NULL" } {
+      if { $lockup_master == "NULL" } {
+        utl::error FLW 939 "Chain $port_index changes clock root, but SCAN_LOCKUP_LATCH names no cell."
+      }
+      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${port_index}_$latches"]
+      [$latch findITerm D] connect $link
+      [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+      set link [scan_net $block "scan_lockup_${port_index}_${latches}_q"]
+      [$latch findITerm Q] connect $link
+      lassign [$previous getLocation] x y
+      place_at $latch $x $y
+      incr latches
+    }
+    foreach inst $segment {
+      set scan_in [$inst findITerm SI]
+      if { [$scan_in getNet] != "NULL" } {
+        dict set old_inputs [[$scan_in getNet] getName] 1
+      }
+      $scan_in disconnect
+      $scan_in connect $link
+      set output [$inst findITerm QN]
+      set link [$output getNet]
+      if { $link == "NULL" } {
+        set link [scan_net $block "[$inst getName]_scan_out"]
+        $output connect $link
+      }
+      set previous $inst
+      incr length
     }
   }
 
@@ -191,30 +335,62 @@ foreach order $chains {
       odb::dbNet_destroy $old_net
     }
   }
-  set out_net [scan_net $block "scan_out\[$chain\]"]
+  set out_net [scan_net $block "scan_out\[$port_index\]"]
   if { [llength [$out_net getITerms]] > 0 } {
-    set out_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    set out_net [odb::dbNet_create $block "scan_out_port_$port_index"]
   }
   $out_port connect $out_net
-  set out_buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+  set out_buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$port_index"]
   [$out_buffer findITerm A] connect $link
   [$out_buffer findITerm Y] connect $out_net
-  lassign [[lindex $order end] getLocation] x y
+  lassign [$previous getLocation] x y
   place_at $out_buffer $x $y
 
-  utl::info FLW 935 "Scan chain $chain: [llength $order] flops."
+  utl::info FLW 935 "Scan chain $port_index: $length flops in [llength $segments] roots."
   incr chain
 }
+utl::info FLW 961 "$latches lockup latches."
+
+# Until now each scan input took its flop's D net. Repeaters that placement
+# put on such a net for the scan input alone drive nothing now.
+proc drop_unloaded { block name } {
+  set net [$block findNet $name]
+  if { $net == "NULL" || [llength [$net getBTerms]] > 0 } {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      return 0
+    }
+  }
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]] } {
+    return 0
+  }
+  set inst [$driver getInst]
+  set input [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  if { $input == "NULL" } {
+    return 1
+  }
+  return [expr { 1 + [drop_unloaded $block [$input getName]] }]
+}
+
+set dropped 0
+foreach name [dict keys $old_inputs] {
+  incr dropped [drop_unloaded $block $name]
+}
+utl::info FLW 964 "$dropped repeaters left without load by the stitching removed."
 
 # ------------------------------------------------------------------------------
 # scan_en tree
 # ------------------------------------------------------------------------------
 # scan_en is held by case analysis in every mode, so no repair buffers it:
-# its fanout is split here by recursive bisection into groups of at most
+# repeaters that earlier repairs put on the net are taken out, and the
+# fanout is split by recursive bisection into groups of at most
 # SCAN_ENABLE_FANOUT, a buffer at the centre of each, level by level up to
-# the port.
-# Buffers and inverters that earlier repairs put on the net are taken out
-# first, so that every enable pin hangs on the port net again.
+# the port. A hardened block's scan_en pin counts as a sink at the pin.
 set enable_net [[$block findBTerm scan_en] getNet]
 
 proc enable_sinks { net inverted } {
@@ -225,7 +401,7 @@ proc enable_sinks { net inverted } {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if { [regexp {^(BUF|INV|HB)} $master] && ![string match SDFH* $master] } {
+    if { [regexp {^(BUF|INV|HB)} $master] } {
       set output [[$inst findITerm Y] getNet]
       set stage_inverted [expr { $inverted ^ [string match INV* $master] }]
       lappend sinks {*}[enable_sinks $output $stage_inverted]
@@ -239,12 +415,12 @@ proc enable_sinks { net inverted } {
   return $sinks
 }
 
-set enable_repeaters {}
+set ::enable_repeaters [dict create]
 set enable_pins [enable_sinks $enable_net 0]
-dict for {inst net} $enable_repeaters {
+dict for { inst net } $::enable_repeaters {
   odb::dbInst_destroy $inst
 }
-dict for {inst net} $enable_repeaters {
+dict for { inst net } $::enable_repeaters {
   foreach iterm [$net getITerms] {
     $iterm disconnect
     $iterm connect $enable_net
@@ -254,10 +430,11 @@ dict for {inst net} $enable_repeaters {
 
 set sinks {}
 foreach iterm $enable_pins {
-  lassign [[$iterm getInst] getLocation] x y
-  lappend sinks [list $iterm $x $y]
+  set box [$iterm getBBox]
+  lappend sinks [list $iterm [expr { ([$box xMin] + [$box xMax]) / 2 }] \
+                             [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
-utl::info FLW 938 "scan_en: [llength $sinks] pins, [dict size $enable_repeaters] earlier repeaters removed."
+utl::info FLW 938 "scan_en: [llength $sinks] pins, [dict size $::enable_repeaters] earlier repeaters removed."
 
 proc bisect { entries groups } {
   if { $groups <= 1 } {
@@ -309,6 +486,7 @@ while { [llength $sinks] > $fanout } {
 
 utl::info FLW 936 "scan_en tree: $buffers buffers in $level levels."
 
-# The port buffers and the scan_en tree are new instances: tie their supply
-# pins now, so that the placed database is complete before the next stage
+# The port buffers, lockup latches and the scan_en tree are new instances:
+# tie their supply pins now, so that the placed database is complete before
+# the next stage
 global_connect

@@ -70,9 +70,14 @@ export POST_DETAIL_PLACE_TCL  = $(COMMON_FLOW_DIR)/place_repair.tcl
 # Scan
 # ------------------------------------------------------------------------------
 # Flops are swapped after the floorplan (floorplan.tcl) and stitched by
-# location after global placement.
+# location after global placement. Every scan flop hangs on the clock switch,
+# so the four chains split that one root into strips and need no lockup latch.
+# Two columns a strip bring both ends of each chain back to the north edge.
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS           = 4
+export SCAN_ROOTS            = u_clock_switch.u_test_mux.u_mux lane
+export SCAN_CHAIN_ROOTS      = lane lane lane lane
+export SCAN_COLUMN_WIDTH     = 8
 export SCAN_PORT_BUFFER      = BUFx2_ASAP7_75t_R
 export SCAN_ENABLE_BUFFER    = BUFx4_ASAP7_75t_R
 export SCAN_ENABLE_FANOUT    = 24
