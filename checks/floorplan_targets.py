@@ -5,6 +5,7 @@
 """Hold a placed or routed DEF and its flow settings to the floorplan targets.
 
 Usage: floorplan_targets.py LEVEL DEF CONFIG_MK [--stage place|route] [--chains N]
+                            [--longest N]
 
 LEVEL is tiadc_lane or tiadc_top. Every target prints one line, PASS or FAIL,
 and the script exits 1 if any target fails or cannot be evaluated.
@@ -35,6 +36,7 @@ SRAM_CELL = "fakeram_256x64"
 LANE_CELL = "tiadc_lane"
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 BUFFER = re.compile(r"(BUF|INV|CKINV|HB)")
+LATCH = re.compile(r"(DLL|DHL)")
 
 LANE_SOUTH = re.compile(r"^(clk_hi|clk_lo|adc_data|adc_index|adc_trim)(\[|$)")
 TOP_SOUTH = re.compile(r"^adc[0-7]_")
@@ -129,14 +131,15 @@ def read_def(path):
                 elif pin == "A" and BUFFER.match(cell):
                     pending.append(pin_net.get((inst, "Y")))
 
-    # Scan chains: from each scan input, through buffers and inverters, from
-    # SI to QN of each scan flop, to a scan output. Functional loads of a
-    # flop's output are passed over: the next link is the SI pin or scan
-    # output that the net reaches through the fewest buffers.
+    # Scan chains: from each scan input, through buffers, inverters and lockup
+    # latches, from SI to QN of each scan flop, to a scan output. Functional
+    # loads of a flop's output are passed over: the next link is the SI pin
+    # or scan output that the net reaches through the fewest buffers. Repair
+    # puts a link that crosses the top die behind ten buffers or more.
     def next_link(net):
         level = [net]
         seen = set()
-        for _ in range(6):
+        for _ in range(64):
             following = []
             for current in level:
                 if current is None or current in seen:
@@ -150,6 +153,8 @@ def read_def(path):
                 for inst, pin in net_pins.get(current, []):
                     if pin == "A" and BUFFER.match(cells.get(inst, "")):
                         following.append(pin_net.get((inst, "Y")))
+                    elif pin == "D" and LATCH.match(cells.get(inst, "")):
+                        following.append(pin_net.get((inst, "Q")))
             level = following
         return None
 
@@ -229,7 +234,7 @@ def overlaps(a, b):
 # ------------------------------------------------------------------------------
 # Targets shared by both levels
 # ------------------------------------------------------------------------------
-def check_common(report, design, settings, top_layer, chains):
+def check_common(report, design, settings, top_layer, chains, longest):
     layer = settings.get("MAX_ROUTING_LAYER")
     report.check("routing_top_layer", layer == top_layer, f"MAX_ROUTING_LAYER = {layer}, target {top_layer}")
 
@@ -252,6 +257,11 @@ def check_common(report, design, settings, top_layer, chains):
         lengths = ", ".join(str(n) for n in design["chain_lengths"])
         report.check("scan_chains", design["chains"] == chains,
                      f"{design['chains']} chains, target {chains}" + (f", lengths {lengths}" if lengths else ""))
+    # Shift time is set by the longest chain of the whole hierarchy
+    if longest is not None:
+        found = max(design["chain_lengths"], default=0)
+        report.check("scan_chain_longest", 0 < found <= longest,
+                     f"longest chain {found} flops, limit {longest}" if found else "no chain traced")
 
 
 # ------------------------------------------------------------------------------
@@ -385,6 +395,7 @@ def main():
     parser.add_argument("config_mk")
     parser.add_argument("--stage", choices=["place", "route"], default="place")
     parser.add_argument("--chains", type=int, default=None, help="scan chains expected in the DEF")
+    parser.add_argument("--longest", type=int, default=None, help="flops allowed in the longest chain")
     args = parser.parse_args()
 
     report = Report()
@@ -393,12 +404,12 @@ def main():
         settings = read_settings(args.config_mk)
         sizes = read_sizes()
         if args.level == "tiadc_lane":
-            check_common(report, design, settings, LANE_TOP_LAYER, args.chains)
+            check_common(report, design, settings, LANE_TOP_LAYER, args.chains, args.longest)
             check_lane(report, design, settings, args.stage, sizes)
         else:
             for path in glob.glob("build/tiadc_lane/abstract/*.lef"):
                 sizes.update(read_macro_sizes(path))
-            check_common(report, design, settings, TOP_TOP_LAYER, args.chains)
+            check_common(report, design, settings, TOP_TOP_LAYER, args.chains, args.longest)
             check_top(report, design, settings, sizes)
     except (OSError, ValueError, IndexError) as error:
         report.check("readable", False, str(error))

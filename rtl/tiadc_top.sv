@@ -77,8 +77,8 @@ module tiadc_top (
   input  logic         scan_clk,
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [35:0]  scan_in,
-  output logic [35:0]  scan_out
+  input  logic [41:0]  scan_in,
+  output logic [41:0]  scan_out
 );
 
   logic                pclk_root;
@@ -382,7 +382,7 @@ module tiadc_top (
   );
 
   // top-level chains are stitched after synthesis
-  assign scan_out[35:32] = '0;
+  assign scan_out[41:32] = '0;
 
   // ---------------------------------------------------------------------------
   // APB side

@@ -161,13 +161,15 @@ lib  = { slow = "build/tiadc_lane/abstract/tiadc_lane_SS.lib", typical = "build/
 # ------------------------------------------------------------------------------
 # The lanes' chains pass through scan_in[31:0] and scan_out[31:0], wired in
 # the RTL. The top's own flops are swapped for scan flops after the floorplan
-# and stitched after global placement into the chains of the last four ports.
+# and stitched after global placement into the chains of the last ten ports.
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in[32]", "scan_in[33]", "scan_in[34]", "scan_in[35]",
-          "scan_out[32]", "scan_out[33]", "scan_out[34]", "scan_out[35]"]
+ports  = ["scan_in[32]", "scan_in[33]", "scan_in[34]", "scan_in[35]", "scan_in[36]",
+          "scan_in[37]", "scan_in[38]", "scan_in[39]", "scan_in[40]", "scan_in[41]",
+          "scan_out[32]", "scan_out[33]", "scan_out[34]", "scan_out[35]", "scan_out[36]",
+          "scan_out[37]", "scan_out[38]", "scan_out[39]", "scan_out[40]", "scan_out[41]"]
 stage  = "layout"
-reason = "the top's scan flops are swapped in after the floorplan and stitched into four chains after global placement, so the synthesized netlist has neither; scan_en is held low for the functional comparison"
+reason = "the top's scan flops are swapped in after the floorplan and stitched into ten chains after global placement, so the synthesized netlist has neither; scan_en is held low for the functional comparison"
 
 # ------------------------------------------------------------------------------
 # Structure

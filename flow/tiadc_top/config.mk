@@ -100,11 +100,18 @@ export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/place_repair.tcl
 # ------------------------------------------------------------------------------
 # Flops are swapped after the floorplan (placement.tcl). After global
 # placement the top's own flops are stitched into the last SCAN_CHAINS scan
-# ports by clock root, with a lockup latch where a chain changes root.
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
-export SCAN_CHAINS           = 4
+# ports by clock root. Each lane's FIFO write side (1,564 flops on its
+# out_clk) is a chain of its own, and the DSP root (2,246) is split in two,
+# the west half followed by the PCLK root (152) through a lockup latch. No
+# chain is then longer than a lane's own (1,840).
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS           = 10
 export SCAN_PCLK_ROOT        = u_pclk_mux.u_mux
 export SCAN_DSP_ROOT         = u_dsp_clock.u_test_mux.u_mux
+export SCAN_ROOTS            = $(SCAN_DSP_ROOT) dsp $(SCAN_PCLK_ROOT) pclk
+export SCAN_BLOCK_ROOT_PIN   = out_clk
+export SCAN_CHAIN_ROOTS      = $(foreach lane,0 1 2 3 4 5 6 7,u_lane$(lane)) dsp+pclk dsp
+export SCAN_COLUMN_WIDTH     = 10
 export SCAN_LOCKUP_LATCH     = DLLx1_ASAP7_75t_L
 export SCAN_PORT_BUFFER      = BUFx2_ASAP7_75t_R
 export SCAN_ENABLE_BUFFER    = BUFx4_ASAP7_75t_R
@@ -141,11 +148,13 @@ export SRAM_CLOCK_BUFFER   = BUFx12f_ASAP7_75t_L
 
 # scan_clk: a tree of equal branches to the lanes' test inputs and to the DSP
 # and PCLK roots, built after the tree (scan_clock.tcl)
-export SCAN_CLOCK_PORT          = scan_clk
-export SCAN_CLOCK_ROOT_BUFFER   = BUFx12f_ASAP7_75t_L
-export SCAN_CLOCK_BRANCH_BUFFER = BUFx8_ASAP7_75t_L
-export SCAN_CLOCK_LEAF_BUFFER   = BUFx6f_ASAP7_75t_L
-export SCAN_CLOCK_TRUNK_STEP    = 100
+export SCAN_CLOCK_PORT              = scan_clk
+export SCAN_CLOCK_ROOT_BUFFER       = BUFx12f_ASAP7_75t_L
+export SCAN_CLOCK_BRANCH_BUFFER     = BUFx8_ASAP7_75t_L
+export SCAN_CLOCK_LEAF_BUFFER       = BUFx6f_ASAP7_75t_L
+export SCAN_CLOCK_TRUNK_STEP        = 100
+export SCAN_CLOCK_DELAY_BUFFER      = BUFx2_ASAP7_75t_L
+export SCAN_CLOCK_PCLK_DELAY_STAGES = 6
 export CONVERTER_CLOCK_PORTS = ^adc[0-7]_clk_(hi|lo)$$
 export CTS_ARGS = -max_skew 40 -buf_list {$(CTS_BUF_LIST)} -root_buf BUFx12f_ASAP7_75t_L \
                   -sink_clustering_buffer BUFx4_ASAP7_75t_L

@@ -21,7 +21,7 @@ if { $scan_port == "NULL" } {
   utl::error FLW 990 "Scan clock port $::env(SCAN_CLOCK_PORT) not found."
 }
 set scan_port_net [$scan_port getNet]
-foreach name {SCAN_CLOCK_ROOT_BUFFER SCAN_CLOCK_BRANCH_BUFFER SCAN_CLOCK_LEAF_BUFFER} {
+foreach name {SCAN_CLOCK_ROOT_BUFFER SCAN_CLOCK_BRANCH_BUFFER SCAN_CLOCK_LEAF_BUFFER SCAN_CLOCK_DELAY_BUFFER} {
   set ::scan_masters($name) [$db findMaster $::env($name)]
   if { $::scan_masters($name) == "NULL" } {
     utl::error FLW 991 "$name $::env($name) not found."
@@ -159,10 +159,23 @@ foreach side [list $west $east] {
 # top), and the converter ports' shift budgets, which count from the top
 # registers' mean, then missed hold in every lane. With the detour, whose
 # wire follows the lane branches across corners, they see it 36 ps later.
+#
+# The PCLK tree is about two stages shallower than the DSP tree, so in shift
+# the PCLK registers saw scan_clk 105 ps (SS) and 65 ps (FF) before the DSP
+# registers (top-route-4), against the 80 ps skew limit of the top's own
+# SCAN_CLK registers. Its leaf buffer therefore follows a string of
+# SCAN_CLOCK_PCLK_DELAY_STAGES small buffers, whose delay scales across
+# corners as the missing tree stages do.
 set core_net [scan_buffer SCAN_CLOCK_BRANCH_BUFFER [mean_x $west] $band_y $root_net]
 foreach entry $core {
   lassign $entry x y iterm
-  $iterm connect [scan_buffer SCAN_CLOCK_LEAF_BUFFER $x $y $core_net]
+  set net $core_net
+  if { [[$iterm getInst] getName] == $::env(SCAN_PCLK_ROOT) } {
+    for { set stage 0 } { $stage < $::env(SCAN_CLOCK_PCLK_DELAY_STAGES) } { incr stage } {
+      set net [scan_buffer SCAN_CLOCK_DELAY_BUFFER $x $y $net]
+    }
+  }
+  $iterm connect [scan_buffer SCAN_CLOCK_LEAF_BUFFER $x $y $net]
 }
 foreach entry [concat $west $east $core] {
   utl::info FLW 995 "Scan clock to [[[lindex $entry 2] getInst] getName]/[[[lindex $entry 2] getMTerm] getName]\

@@ -84,7 +84,7 @@ module xcheck_top_tb;
   logic         pready;
   logic         pslverr;
   logic         irq;
-  logic [35:0]  scan_out;
+  logic [41:0]  scan_out;
 
   tiadc_top dut (
     .adc0_clk_hi (adc_clk_hi[0]),
@@ -147,7 +147,7 @@ module xcheck_top_tb;
     .scan_clk     (1'b0),
     .test_mode    (1'b0),
     .scan_en      (1'b0),
-    .scan_in      (36'h0),
+    .scan_in      (42'h0),
     .scan_out     (scan_out)
   );
 
