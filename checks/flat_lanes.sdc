@@ -72,3 +72,15 @@ if {$sdc_mode ne "shift"} {
   # request fields: qualified by the synchronised request
   set_false_path -hold -through $lane_fields
 }
+
+# ----------------------------------------------------------------------------
+# Converter inputs in shift
+# ----------------------------------------------------------------------------
+# scan_en is held at 1 in shift, so the scan multiplexer inside each lane's
+# input register passes SI, and the converter data at D is never captured.
+# The cell's hold check at D carries no condition on SE, hence the false
+# path. The scan shift simulation drives fresh random converter data at every
+# shift cycle and compares the output of every chain, which shows it.
+if {$sdc_mode eq "shift"} {
+  set_false_path -hold -from [get_ports adc*_data*] -to [get_pins u_lane*/u_input.port_data*/D]
+}

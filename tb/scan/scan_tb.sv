@@ -20,15 +20,21 @@ module scan_tb;
   logic [SCAN_IN_BITS-1:0]  scan_in   = '0;
   logic [SCAN_OUT_BITS-1:0] scan_out;
 
+  // Every input but the clocks and the scan controls, random in every cycle.
+  // The scan flops do not select their D inputs while scan_en is 1, so no
+  // bit of this bus may reach a chain.
+  logic [FUNCTIONAL_BITS-1:0] functional = '0;
+
   bit   sent     [CHAINS][CYCLES];
   logic received [CHAINS][CYCLES];
 
   scan_dut u_dut (
-    .scan_clk  (scan_clk),
-    .test_mode (test_mode),
-    .scan_en   (scan_en),
-    .scan_in   (scan_in),
-    .scan_out  (scan_out)
+    .scan_clk   (scan_clk),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .functional (functional),
+    .scan_out   (scan_out)
   );
 
   always #HALF_CLOCK scan_clk = ~scan_clk;
@@ -48,8 +54,10 @@ module scan_tb;
   // Inputs change and outputs are sampled on the falling edge, so the value
   // sampled at cycle k is the chain's last stage after k rising edges.
   initial begin
-    automatic logic [15:0] lfsr [CHAINS];
-    automatic int          failed = 0;
+    automatic logic [15:0]                lfsr [CHAINS];
+    automatic int                         failed  = 0;
+    automatic longint                     changes = 0;
+    automatic logic [FUNCTIONAL_BITS-1:0] previous;
 
     foreach (lfsr[chain]) lfsr[chain] = 16'hace1 ^ 16'(chain * 977);
 
@@ -60,7 +68,14 @@ module scan_tb;
         sent[chain][cycle]      = pattern(chain, cycle, lfsr[chain]);
         scan_in[CHAIN_IN[chain]] = sent[chain][cycle];
       end
+
+      previous = functional;
+      for (int index = 0; index < RANDOM_BITS; index++) begin
+        functional[index] = 1'($urandom);
+      end
+      changes += $countones(functional ^ previous);
     end
+    $display("SHIFT INPUTS random %0d bits changes %0d cycles %0d", RANDOM_BITS, changes, CYCLES);
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       automatic int length   = LENGTH[chain];

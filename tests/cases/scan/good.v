@@ -3,13 +3,17 @@ module tiadc_lane (scan_clk,
     scan_en,
     scan_in,
     scan_out,
-    clk_hi);
+    clk_hi,
+    clk_lo,
+    adc_data);
  input scan_clk;
  input test_mode;
  input scan_en;
  input [1:0] scan_in;
  output [1:0] scan_out;
  input clk_hi;
+ input clk_lo;
+ input [1:0] adc_data;
 
  wire clk;
  wire chain_in;
@@ -45,7 +49,7 @@ module tiadc_lane (scan_clk,
  BUFx2_ASAP7_75t_R out_buffer (.A(q2),
     .Y(scan_out[0]));
  SDFHx1_ASAP7_75t_R f3 (.CLK(clk),
-    .D(q0),
+    .D(adc_data[0]),
     .QN(q3),
     .SE(scan_en),
     .SI(scan_in[1]));
@@ -53,7 +57,7 @@ module tiadc_lane (scan_clk,
     .D(q3),
     .Q(lockup));
  SDFHx1_ASAP7_75t_R f4 (.CLK(clk),
-    .D(q3),
+    .D(adc_data[1]),
     .QN(scan_out[1]),
     .SE(scan_en),
     .SI(lockup));
