@@ -30,14 +30,16 @@ SCAN_DIR          ?= $(BUILD)/checks/scan
 #
 # The netlists are copied first, so that a sign-off run that empties its
 # folder meanwhile changes nothing. Netlists run from X with the kit's cell
-# models and no specify paths.
+# models and no specify paths. The clock inputs of the level's design
+# description are held low, and every other input changes at random in every
+# shift cycle.
 define scan_run
 	@rm -rf $(SCAN_DIR)/$(1) && mkdir -p $(SCAN_DIR)/$(1)
 	@for netlist in $(2); do \
 	  test -f $$netlist || { echo "FAIL  scan $(1): netlist $$netlist not found"; exit 1; }; done
 	@index=0; for netlist in $(2); do cp $$netlist $(SCAN_DIR)/$(1)/netlist_$$index.v; index=$$((index + 1)); done
 	@python3 checks/cell_models.py --out $(SCAN_DIR)/$(1)/cells.v $(SCAN_DIR)/$(1)/netlist_*.v
-	@python3 checks/scan_chains.py trace --top $(1) --chains $(SCAN_DIR)/$(1)/chains.json \
+	@python3 checks/scan_chains.py trace --top $(1) --design designs/$(1).json --chains $(SCAN_DIR)/$(1)/chains.json \
 	  --harness $(SCAN_DIR)/$(1)/harness.sv $(if $(4),--expect $(4)) $(if $(5),--only $(5)) $(SCAN_DIR)/$(1)/netlist_*.v
 	@timeout $(CHECK_TIMEOUT) $(POPPY) sim -nospecify --threads $(CHECK_THREADS) --top scan_tb \
 	  $(SCAN_DIR)/$(1)/cells.v $(3) $(SCAN_DIR)/$(1)/netlist_*.v $(SCAN_DIR)/$(1)/harness.sv tb/scan/scan_tb.sv \
