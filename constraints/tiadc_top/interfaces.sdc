@@ -84,10 +84,16 @@ set_output_delay {*}$registers -min 0.0    $apb_outputs
 # test
 # In shift the chains run on scan_clk at half its period. The functional modes
 # bound them as asynchronous ports in crossings.sdc.
+#
+# The scan inputs take 20 ps more hold than the budget asks. Flat timing
+# counts them from the mean of every SCAN_CLK register, the lanes' included,
+# which lies up to 10 ps later at FF than the mean of the top's own, from
+# which the flow repairs them.
 if {$sdc_mode eq "shift"} {
   set registers [registers_of SCAN_CLK]
+  set scan_hold_margin 20.0
   set_input_delay  {*}$registers -max 5000.0 [get_ports scan_in*]
-  set_input_delay  {*}$registers -min 0.0    [get_ports scan_in*]
+  set_input_delay  {*}$registers -min [expr {-$scan_hold_margin}] [get_ports scan_in*]
   set_output_delay {*}$registers -max 5000.0 [get_ports scan_out*]
   set_output_delay {*}$registers -min 0.0    [get_ports scan_out*]
 }
