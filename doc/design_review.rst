@@ -131,3 +131,12 @@ check that covers it.
      - minor
      - 3-bit ``lane_id`` input tied per instance at the top, LFSR seed derived from it.
      - top ``registers`` (INFO of each instance), lane ``vectors`` (lane_id 0, 3 and 5)
+   * - F3
+     - The ten skew trims of a lane have no anchor. Their dead-band steps do not cancel, so the mean of the
+       trims wanders with nothing to pull it back. At STEP 8 the model's mean ranged from 113.7 to 128.1
+       over 15.4 M samples (1.7 ms). Once it has wandered far enough, part of the array sits at a trim rail
+       and can no longer be corrected.
+     - serious
+     - The rounded mean of the ten decided trims is removed at each skew decision, with the trims saturated at
+       0 and 255, which holds their sum within 1275 to 1284 (specification, 3.4 and 3.7).
+     - ``python3 model figures --only anchor``, lane bench: skew trim mean assertion

@@ -118,6 +118,35 @@ The switch has two status outputs. ``switching`` is 1 from the edge at which the
 the select until the new source runs, and is synchronous to the running source. ``active_b`` is 1 while the low
 source owns the output.
 
+2.4 Scan chains
+---------------
+
+Every flop that ``scan_clk`` reaches is a scan flop (SDFHx1) on a chain. Each lane has four chains on one root,
+its clock switch, and the top passes them through on ports of their own. The top's own chains follow its clock
+roots: the DSP clock switch, the PCLK multiplexer and the ``out_clk`` of each lane, which clocks the write side
+of that lane's FIFO. A chain that passes from one root to the next does so through a lockup latch on the clock of
+the flop before it.
+
+Shift time is set by the longest chain, so no chain of the top is longer than the longest lane chain (1,840
+flops). The top's own 14,910 scan flops would need at least nine such chains, but nine would cut across lane
+roots. Ten chains follow the roots instead: one for each FIFO write side, and two for the DSP root, split by
+location, with the PCLK flops behind the west half through the only lockup latch. The chains of the placed
+layouts are listed below, with ``scan_out`` on the same bit as ``scan_in``.
+
+=======================  ==================  ==============================  ================
+chains                   ``scan_in`` bits    clock root                      flops
+=======================  ==================  ==============================  ================
+lane i, four chains      4i + 3 to 4i        clock switch of lane i          1,838 to 1,840
+FIFO write side, lane i  32 + i              ``out_clk`` of lane i           1,564
+DSP west and PCLK        40                  DSP switch, then PCLK           1,274
+DSP east                 41                  DSP switch                      1,124
+=======================  ==================  ==============================  ================
+
+While ``scan_en`` is 1 the scan flops do not select their D inputs, so no functional input reaches a chain.
+Flat timing of the shift mode can therefore drop hold checks from the converter data ports into the lanes' input
+registers. The scan shift simulation is the proof: it drives every input except the clocks and the scan controls
+with new random values in every shift cycle, and each chain must return its pattern bit for bit.
+
 3 Lane
 ======
 
@@ -291,6 +320,12 @@ dead band SKEW_DB, and then cleared:
 * ``D_j < -SKEW_DB`` gives ``trim_j = min(trim_j + 1, 255)``,
 * otherwise the trim holds.
 
+The decided trims are then anchored to mid-code (review finding F3). With ``T`` the sum of the ten decided trims,
+the engine forms their mean rounded half up, ``m = floor((T + 5) / 10)``, and sets every trim to
+``trim_j = min(max(trim_j - (m - 128), 0), 255)``. The +/-1 step of every trim therefore comes before the mean is
+taken, and a trim that the shift would take past a rail is held at that rail. A pass without a decision leaves the
+trims as they are, so the anchor acts only with the skew loop on. Section 3.7 gives the bound that follows.
+
 A higher trim code delays the sampling instant of the sub-ADC. A sub-ADC that samples late sees a larger step
 before its sample than after it, so a positive ``D_j`` advances it. Over the longest interval (255 blocks)
 ``|D_j|`` stays below 255 x 131,040 = 33,415,200, within the 26-bit range, so the saturation is never reached
@@ -341,9 +376,9 @@ and it settles without overshoot for g up to 0.25. Both loops therefore converge
 a time constant of about 1/g blocks.
 
 The reference model measures these figures with ``python3 model figures``, run from the repository root
-(``--only convergence``, ``drift``, ``stability``, ``noise`` or ``sign`` runs one part). Its input is a sine at
-0.1234567 of the sample rate with 0.5 LSB of noise. The loop gain per block, fitted to the error response of the
-offset and gain errors of ten sub-ADCs, is given below against the expression above.
+(``--only convergence``, ``drift``, ``stability``, ``noise``, ``sign`` or ``anchor`` runs one part). Its input is
+a sine at 0.1234567 of the sample rate with 0.5 LSB of noise. The loop gain per block, fitted to the error
+response of the offset and gain errors of ten sub-ADCs, is given below against the expression above.
 
 ====================  ==  ====  =========  ===========  ===========  ===========  ===========
 input                 P   STEP  E|y| LSB   offset fit   offset       gain fit     gain
@@ -403,6 +438,45 @@ exactly zero over its observed slots, so the ten updates of a block sum to zero 
 states does not move. Only a saturation at the state limits can change the sum, and the mean removal
 ``X_j - floor(sum/10)`` then brings the sum of the ten states back into [0, 9] state LSBs, that is within
 9 x 2^-19 LSB (offset) or 9 x 2^-30 (gain) of zero. No state can drift with the others.
+
+The skew trims have no such balance. Each trim moves by a dead-band decision on its own ``D_j``, and the steps of
+the ten trims do not cancel, so without an anchor their mean wanders and nothing pulls it back. A common shift of
+all ten trims delays every sub-ADC by the same time and leaves the interleaving error unchanged. The engine
+therefore removes the rounded mean at every skew decision (section 3.4), and the differences between the trims
+are kept exactly unless a trim meets a rail.
+
+``T + 5 - 10 m`` lies in [0, 9]. Without saturation the sum of the ten trims after the shift is
+``T - 10 (m - 128)``, which lies in [1275, 1284], so their mean lies in [127.5, 128.4]. The shift moves all trims
+the same way, so a trim held at 0 can only raise the sum and a trim held at 255 can only lower it. With ``S`` the
+sum of the ten trims on ``adc_trim`` after a decision is committed:
+
+* ``S >= 1275`` unless a trim is 255,
+* ``S <= 1284`` unless a trim is 0.
+
+``S`` is 1280 after reset and changes only at a committed decision or a TRIM_j write, so a testbench can check
+both bounds at every edge, except from a TRIM_j write to the next committed decision. A written set of trims is
+moved back to a mean of 128 at that decision, with its differences kept.
+
+The reference model shows the mean held with ``python3 model figures --only anchor``, run from the repository
+root. It uses the errors of section 3.6 with P = 8, STEP 8, SKEW_BLOCKS 16 and SKEW_DB 0x1000, and is given
+below with the anchor and, for comparison, without it. The range is taken over the state after every committed
+pass, and the skew residual is the rms about the array mean over the second half of the run.
+
+=======  =======  ==========  ========  ===============  ==============  ===========  ==============
+anchor   blocks   samples     time at   mean of the      sum of the      passes with  skew residual
+                              9 GS/s    ten trims        ten trims       a trim at a  (Ts rms)
+                                                                         rail
+=======  =======  ==========  ========  ===============  ==============  ===========  ==============
+on       60,000   15,360,000  1.71 ms   127.5 to 128.4   1275 to 1284    0            0.00324
+off      60,000   15,360,000  1.71 ms   113.7 to 128.1   1137 to 1281    0            0.00323
+on       240,000  61,440,000  6.83 ms   127.5 to 128.4   1275 to 1284    0            0.00323
+off      240,000  61,440,000  6.83 ms   111.5 to 128.1   1115 to 1281    0            0.00322
+=======  =======  ==========  ========  ===============  ==============  ===========  ==============
+
+With the anchor the sum stays within [1275, 1284] after every pass of both runs, and the skew residual does not
+change. Without it the mean falls to 113.7 within 1.7 ms and lies between 111.5 and 128.1 over 6.8 ms, moving both
+ways with nothing to pull it back. No trim reaches a rail in these runs, so the rail cases rest on the rule above
+and on the model's unit tests.
 
 3.8 Enable, disable and rate switch
 -----------------------------------

@@ -36,24 +36,33 @@ module lane_engine #(
   // ---------------------------------------------------------------------------
   // Schedule, in edges after the block's last accumulation
   // ---------------------------------------------------------------------------
-  // Pass 2 ends on the commit edge, which writes its last two elements straight
-  // into the states. The offset and gain states are written at edge 24, the
-  // trims at edge 25. The applied coefficients and adc_trim follow one edge
-  // later, which puts the new set at edge 30 after the block's last word on
-  // out_data.
-  localparam logic [4:0] SCALE_FIRST  = 5'd1;
-  localparam logic [4:0] SCALE_LAST   = 5'd10;
-  localparam logic [4:0] PASS1_FIRST  = 5'd2;
-  localparam logic [4:0] PASS1_LAST   = 5'd11;
-  localparam logic [4:0] SUM_FIRST    = 5'd3;
-  localparam logic [4:0] SUM_LAST     = 5'd12;
-  localparam logic [4:0] DIVIDE_FIRST = 5'd13;
-  localparam logic [4:0] DIVIDE_LAST  = 5'd19;
-  localparam logic [4:0] PASS2_FIRST  = 5'd20;
-  localparam logic [4:0] COMMIT       = 5'd24;
+  // The skew decision runs while the offset and gain means are divided, so
+  // that the mean of the decided trims is known by pass 2 as well. Pass 2 ends
+  // on the commit edge, which writes its last two elements straight into the
+  // states. The offset and gain states are written at edge 24, the trims at
+  // edge 25. The applied coefficients and adc_trim follow one edge later,
+  // which puts the new set at edge 30 after the block's last word on out_data.
+  localparam logic [4:0] SCALE_FIRST       = 5'd1;
+  localparam logic [4:0] SCALE_LAST        = 5'd10;
+  localparam logic [4:0] PASS1_FIRST       = 5'd2;
+  localparam logic [4:0] PASS1_LAST        = 5'd11;
+  localparam logic [4:0] SUM_FIRST         = 5'd3;
+  localparam logic [4:0] SUM_LAST          = 5'd12;
+  localparam logic [4:0] DIVIDE_FIRST      = 5'd13;
+  localparam logic [4:0] DIVIDE_LAST       = 5'd19;
+  localparam logic [4:0] DECIDE_FIRST      = 5'd12;
+  localparam logic [4:0] DECIDE_LAST       = 5'd16;
+  localparam logic [4:0] TRIM_SUM_FIRST    = 5'd13;
+  localparam logic [4:0] TRIM_SUM_LAST     = 5'd17;
+  localparam logic [4:0] TRIM_DIVIDE_FIRST = 5'd18;
+  localparam logic [4:0] PASS2_FIRST       = 5'd20;
+  localparam logic [4:0] COMMIT            = 5'd24;
 
   // sum of ten 28-bit states offset by 10 * 2^27, so the dividend is never negative
   localparam logic [31:0] SUM_BIAS   = 32'h5000_0000;
+
+  // half of ten, so that the trim mean is rounded half up
+  localparam logic [11:0] TRIM_ROUND = 12'd5;
 
   logic signed [27:0] offset [N];
   logic signed [27:0] gain   [N];
@@ -102,12 +111,22 @@ module lane_engine #(
   logic signed [27:0] offset_mean;
   logic signed [27:0] gain_mean;
 
+  logic               pass1_ending;
+  logic signed [25:0] decide_head [2];
+  logic signed [25:0] skew_decided [2];
+  logic [7:0]         trim_decided [2];
+  logic [7:0]         trim_sum;
+  logic [3:0]         trim_remainder;
+  logic [7:0]         trim_digit;
+  logic [3:0]         trim_quotient;
+  logic signed [7:0]  trim_mean;
+  logic signed [9:0]  trim_shifted [2];
+
   logic signed [27:0] offset_first;
   logic signed [27:0] gain_first;
   logic signed [25:0] skew_first;
   logic signed [27:0] offset_second [2];
   logic signed [27:0] gain_second   [2];
-  logic signed [25:0] skew_second   [2];
   logic [7:0]         trim_second   [2];
   logic signed [27:0] offset_rotated [N];
   logic signed [27:0] gain_rotated   [N];
@@ -257,36 +276,101 @@ module lane_engine #(
   end
 
   // ---------------------------------------------------------------------------
-  // Pass 2: remove the mean, skew decision
+  // Skew decision
   // ---------------------------------------------------------------------------
-  // Two elements an edge, so that the pass fits in the five edges left after
-  // the division. The dead-band compares are registered one edge ahead, from
-  // the two elements that will be at the head after the edge.
+  // Two elements an edge, from edge 12. The dead-band compares are registered
+  // one edge ahead, from the two elements that will be at the head after the
+  // edge. Pass 1 rotates by one element and the decision by two. The select
+  // between the two is itself registered, to keep the cycle decode off the
+  // compare path.
+  always_ff @(posedge clk) begin
+    pass1_ending <= running && (cycle == PASS1_LAST - 5'd1);
+  end
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      if (pass1_ending) begin
+        decide_head[e] = work_skew[e+1];
+      end else begin
+        decide_head[e] = work_skew[e+2];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
-      if (running && cycle >= PASS2_FIRST && cycle <= COMMIT) begin
-        skew_late[e]  <= 27'(work_skew[e+2]) > 27'(signed'({1'b0, pass_deadband}));
-        skew_early[e] <= 27'(work_skew[e+2]) < -27'(signed'({1'b0, pass_deadband}));
-      end else begin
-        skew_late[e]  <= 27'(work_skew[e]) > 27'(signed'({1'b0, pass_deadband}));
-        skew_early[e] <= 27'(work_skew[e]) < -27'(signed'({1'b0, pass_deadband}));
-      end
+      skew_late[e]  <= 27'(decide_head[e]) > 27'(signed'({1'b0, pass_deadband}));
+      skew_early[e] <= 27'(decide_head[e]) < -27'(signed'({1'b0, pass_deadband}));
     end
   end
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
+      skew_decided[e] = work_skew[e];
+      trim_decided[e] = work_trim[e];
+      if (pass_decide) begin
+        skew_decided[e] = '0;
+        if (skew_late[e]) begin
+          trim_decided[e] = (work_trim[e] == 8'd0) ? 8'd0 : work_trim[e] - 8'd1;
+        end else if (skew_early[e]) begin
+          trim_decided[e] = (work_trim[e] == 8'd255) ? 8'd255 : work_trim[e] + 8'd1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Rounded mean of the ten decided trims
+  // ---------------------------------------------------------------------------
+  // Each edge adds the two trims that the decision put at the tail one edge
+  // before. The rounded sum is below 2560, so its top four bits are already
+  // the first remainder, and two digits of the long division above give the
+  // quotient. Less 128 it is the common shift of the trims, registered with
+  // the last digit, and zero on a pass without a decision.
+  assign trim_digit = {trim_remainder, trim_sum[7:4]};
+
+  always_comb begin
+    trim_quotient = '0;
+    for (int k = 1; k < 16; k++) begin
+      if (trim_digit >= 8'(10 * k)) begin
+        trim_quotient = 4'(k);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (running && cycle == DECIDE_FIRST) begin
+      {trim_remainder, trim_sum} <= TRIM_ROUND;
+    end else if (running && cycle >= TRIM_SUM_FIRST && cycle <= TRIM_SUM_LAST) begin
+      {trim_remainder, trim_sum} <= {trim_remainder, trim_sum} + 12'(work_trim[N-2]) + 12'(work_trim[N-1]);
+    end else if (cycle >= TRIM_DIVIDE_FIRST && cycle <= DIVIDE_LAST) begin
+      trim_sum       <= {trim_sum[3:0], trim_quotient};
+      trim_remainder <= trim_sum[7:4] + 4'(6 * trim_quotient);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cycle == DIVIDE_LAST) begin
+      trim_mean <= pass_decide ? {~trim_sum[3], trim_sum[2:0], trim_quotient} : 8'sd0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pass 2: remove the means
+  // ---------------------------------------------------------------------------
+  // Two elements an edge, so that the pass fits in the five edges left after
+  // the division. A trim shifted past a rail is held at the rail.
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
       offset_second[e] = saturate28(32'(work_offset[e]) - 32'(offset_mean));
       gain_second[e]   = saturate28(32'(work_gain[e]) - 32'(gain_mean));
-      skew_second[e]   = work_skew[e];
-      trim_second[e]   = work_trim[e];
-      if (pass_decide) begin
-        skew_second[e] = '0;
-        if (skew_late[e]) begin
-          trim_second[e] = (work_trim[e] == 8'd0) ? 8'd0 : work_trim[e] - 8'd1;
-        end else if (skew_early[e]) begin
-          trim_second[e] = (work_trim[e] == 8'd255) ? 8'd255 : work_trim[e] + 8'd1;
-        end
+      trim_shifted[e]  = signed'({2'b00, work_trim[e]}) - 10'(trim_mean);
+      if (trim_shifted[e] < 10'sd0) begin
+        trim_second[e] = 8'd0;
+      end else if (trim_shifted[e] > 10'sd255) begin
+        trim_second[e] = 8'd255;
+      end else begin
+        trim_second[e] = trim_shifted[e][7:0];
       end
     end
   end
@@ -301,7 +385,7 @@ module lane_engine #(
     for (int e = 0; e < 2; e++) begin
       offset_rotated[N-2+e] = offset_second[e];
       gain_rotated[N-2+e]   = gain_second[e];
-      skew_rotated[N-2+e]   = skew_second[e];
+      skew_rotated[N-2+e]   = work_skew[e];
       trim_rotated[N-2+e]   = trim_second[e];
     end
   end
@@ -350,6 +434,15 @@ module lane_engine #(
       work_gain[N-1]   <= gain_first;
       work_skew[N-1]   <= skew_first;
       work_trim[N-1]   <= work_trim[0];
+    end else if (running && cycle >= DECIDE_FIRST && cycle <= DECIDE_LAST) begin
+      for (int j = 0; j < N - 2; j++) begin
+        work_skew[j] <= work_skew[j+2];
+        work_trim[j] <= work_trim[j+2];
+      end
+      for (int e = 0; e < 2; e++) begin
+        work_skew[N-2+e] <= skew_decided[e];
+        work_trim[N-2+e] <= trim_decided[e];
+      end
     end else if (running && cycle >= PASS2_FIRST && cycle <= COMMIT) begin
       work_offset <= offset_rotated;
       work_gain   <= gain_rotated;

@@ -169,6 +169,35 @@ def test_engine_skew_decision_and_dead_band():
     assert state.skew_sum == [0] * 10
 
 
+def test_skew_trims_anchored_to_mid_code():
+    held = engine.Accumulators(error=[0] * 10, magnitude=[0] * 10, before=[0] * 10, after=[0] * 10)
+    late_9 = engine.Accumulators(error=[0] * 10, magnitude=[0] * 10, before=[0] * 9 + [300], after=[0] * 10)
+
+    def decide(trims, acc=held):
+        state = engine.CalState(trim=list(trims))
+        return engine.engine_pass(state, acc, 16, 8, skew_blocks=1, skew_dead_band=250).trim
+
+    # common shift with the differences kept, rounding half up
+    assert decide([200, 190, 210, 205, 195] + [200] * 5) == [128, 118, 138, 133, 123] + [128] * 5
+    assert decide([128] * 5 + [129] * 5) == [127] * 5 + [128] * 5
+
+    # the mean is taken after the +/-1 step: 1284 stays where it is
+    assert decide([128] * 5 + [129] * 5, late_9) == [128] * 5 + [129] * 4 + [128]
+
+    # trims shifted past a rail stay on it, and the sum misses only on that rail's side
+    assert decide([0, 3, 255, 250] + [200] * 6) == [0, 0, 212, 207] + [157] * 6
+    assert decide([255, 250] + [60] * 8) == [255, 255] + [89] * 8
+
+
+def test_skew_trim_sum_held_after_every_decision():
+    record = fast.run(Converter(**SKEWED), fast.RunSettings(lane_id=3, step=8, skew_blocks=2,
+                                                            skew_dead_band=0x400), 1500)
+    totals = record.trim.sum(axis=1)
+    assert totals.min() >= 1275 and totals.max() <= 1284
+    assert record.trim.min() > 0 and record.trim.max() < 255
+    assert record.trim[-1].max() - record.trim[-1].min() >= 20
+
+
 def test_coefficient_application():
     assert engine.applied_offset((1 << 18) - 1) == 0
     assert engine.applied_offset(1 << 18) == 1

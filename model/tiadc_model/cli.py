@@ -18,7 +18,7 @@ def main(argv=None):
 
     figures = commands.add_parser("figures", help="print the calibration loop figures")
     figures.add_argument("--only", action="append",
-                         choices=["convergence", "drift", "stability", "noise", "sign"])
+                         choices=["convergence", "drift", "stability", "noise", "sign", "anchor"])
     figures.add_argument("--quick", action="store_true", help="shorter runs")
 
     arguments = parser.parse_args(argv)

@@ -11,6 +11,7 @@ D_COMMIT      = 30
 STATE_BITS    = 28
 SKEW_BITS     = 26
 TRIM_NOMINAL  = 128
+TRIM_MAX      = 255
 STEP_MIN      = 8
 STEP_MAX      = 16
 
@@ -136,12 +137,20 @@ def remove_mean(values):
     return [saturate(v - mean, STATE_BITS) for v in values]
 
 
+def anchor_trims(trims):
+    """Shift the trims by their rounded mean less mid-code, saturating at the rails."""
+    mean = (sum(trims) + len(trims) // 2) // len(trims)
+    shift = mean - TRIM_NOMINAL
+    return [min(max(t - shift, 0), TRIM_MAX) for t in trims]
+
+
 def engine_pass(state, acc, step, observed, offset_on=True, gain_on=True, skew_on=True,
-                skew_blocks=16, skew_dead_band=0x1000, gain_extra_shift=0):
+                skew_blocks=16, skew_dead_band=0x1000, gain_extra_shift=0, trim_anchor=True):
     """New calibration state from one block's snapshot.
 
-    gain_extra_shift is for loop studies only: 11 reproduces the gain update
-    without the full-scale normalisation.
+    gain_extra_shift and trim_anchor are for loop studies only: 11 reproduces
+    the gain update without the full-scale normalisation, and False leaves the
+    trims free to drift together.
     """
     new = state.copy()
     shift = 19 - step - log2(observed)
@@ -166,7 +175,9 @@ def engine_pass(state, acc, step, observed, offset_on=True, gain_on=True, skew_o
                 if new.skew_sum[j] > skew_dead_band:
                     new.trim[j] = max(new.trim[j] - 1, 0)
                 elif new.skew_sum[j] < -skew_dead_band:
-                    new.trim[j] = min(new.trim[j] + 1, 255)
+                    new.trim[j] = min(new.trim[j] + 1, TRIM_MAX)
+            if trim_anchor:
+                new.trim = anchor_trims(new.trim)
             new.skew_sum = [0] * SUBADCS
             new.skew_blocks_seen = 0
     return new

@@ -30,6 +30,7 @@ class RunSettings:
     skew_blocks: int = 16
     skew_dead_band: int = 0x1000
     gain_extra_shift: int = 0
+    trim_anchor: bool = True
     initial: CalState = field(default_factory=CalState)
 
 
@@ -96,7 +97,7 @@ def run(converter, settings, blocks, keep_words=False, record_every=1):
         new = engine.engine_pass(states[-1], acc, settings.step, observed,
                                  settings.offset_on, settings.gain_on, settings.skew_on,
                                  settings.skew_blocks, settings.skew_dead_band,
-                                 settings.gain_extra_shift)
+                                 settings.gain_extra_shift, settings.trim_anchor)
         states.append(new)
         if len(states) > 3:
             states[len(states) - 4] = None

@@ -205,7 +205,30 @@ def sign(out, quick):
               f"(from {100 * (max(gains) - min(gains)):.1f} %)\n")
 
 
-FIGURES = {"convergence": convergence, "drift": drift, "stability": stability, "noise": noise, "sign": sign}
+def anchor(out, quick):
+    lengths = (8000, 32000) if quick else (60000, 240000)
+    out.write("6. Skew trim mean (F3): STEP 8, P = 8, SKEW_BLOCKS 16, SKEW_DB 0x1000, errors as in 1, "
+              "with and without the trim anchor\n")
+    out.write("   anchor  blocks     samples  ms at 9 GS/s  mean of ten trims  sum of ten trims  "
+              "passes with a trim at a rail  skew rms, second half (Ts)\n")
+    for blocks in lengths:
+        for anchored in (True, False):
+            conv = converter()
+            record = fast.run(conv, fast.RunSettings(lane_id=2, step=8, trim_anchor=anchored), blocks)
+            total = record.trim.sum(axis=1)
+            rails = int(np.sum(np.any((record.trim == 0) | (record.trim == 255), axis=1)))
+            _, _, skew = residuals(record, conv)
+            samples = blocks * BLOCK_WORDS * SLOTS
+            out.write(f"   {'on' if anchored else 'off':6}  {blocks:6d}  {samples:10d}  {samples / 9e6:12.2f}  "
+                      f"{total.min() / 10:8.1f} .. {total.max() / 10:5.1f}  {total.min():7d} .. {total.max():4d}  "
+                      f"{rails:28d}  {skew[blocks // 2:].mean():26.5f}\n")
+            if anchored:
+                assert np.all((total >= 1275) | np.any(record.trim == 255, axis=1))
+                assert np.all((total <= 1284) | np.any(record.trim == 0, axis=1))
+
+
+FIGURES = {"convergence": convergence, "drift": drift, "stability": stability, "noise": noise, "sign": sign,
+           "anchor": anchor}
 
 
 def report(only, quick, out):
