@@ -744,8 +744,11 @@ The lane's pins are placed by data flow, south to north, on M5.
 * North edge: the test and reset pins, ``lane_id``, ``rate_lo``, ``enable``, the configuration group and the
   lane outputs, with ``out_clk`` at the middle of ``out_data``, 189 pins in all.
 
-The input registers sit at the south edge, the output registers at the north edge, and the clock switch at the
-middle of the south edge between the two clock pins.
+The input registers sit at the south edge, the output registers at the north edge, and the clock switch's
+source gates at the middle of the south edge between the two clock pins. The switch's output multiplexer, which
+is the root of the lane's tree, and the buffer that drives ``out_clk`` are placed at the ``out_clk`` pin, so that
+``out_clk`` leaves from the root without a wire between them. The tree builder takes that buffer for one of its
+sinks and hangs it on a leaf net; the flow puts it back on the root after the tree is built (review finding F1).
 
 6.2 Top die
 -----------

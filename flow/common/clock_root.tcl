@@ -43,6 +43,18 @@ if { $port_net == $root_net } {
 }
 $forward_buffer setDoNotTouch 1
 
+# The root beside the forwarded clock's pin
+# out_clk leaves from the root, so any wire between the two would delay it and
+# bring back hold repair at the top's FIFO. The switch's output multiplexer
+# and the forwarded clock's buffer are therefore placed at the pin, whatever
+# the placer chose; the tree is built from there.
+set pin_box [$port getBBox]
+set root_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+set root_y [expr { [$pin_box yMin] - [ord::microns_to_dbu $::env(CLOCK_ROOT_PIN_DISTANCE)] }]
+$switch_mux setLocation $root_x $root_y
+$forward_buffer setLocation $root_x $root_y
+$forward_buffer setPlacementStatus PLACED
+
 # ------------------------------------------------------------------------------
 # Raw sources
 # ------------------------------------------------------------------------------

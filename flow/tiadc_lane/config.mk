@@ -98,7 +98,8 @@ export HOLD_SLACK_MARGIN  = 10
 # ------------------------------------------------------------------------------
 # LVT only: SLVT never enters a clock tree. The lane tree starts at the clock
 # switch's output; each raw source gets a small tree of its own for the
-# switch's synchronisers. out_clk leaves on a buffer at the switch.
+# switch's synchronisers. out_clk leaves on a buffer at the switch, which
+# is placed at the out_clk pin.
 export CTS_BUF_LIST         = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CLOCK_SWITCH_OUTPUT  = u_clock_switch.u_test_mux.u_mux
 export CLOCK_ROOT_NET       = lane_clock
@@ -106,6 +107,7 @@ export CLOCK_SOURCE_PORTS   = clk_hi clk_lo
 export CLOCK_INPUT_PORTS    = clk_hi clk_lo scan_clk
 export FORWARDED_CLOCK_PORT = out_clk
 export CLOCK_FORWARD_BUFFER = BUFx4_ASAP7_75t_L
+export CLOCK_ROOT_PIN_DISTANCE = 1.5
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
                   -buf_list {$(CTS_BUF_LIST)} -clk_nets {$(CLOCK_ROOT_NET) clk_hi_flops clk_lo_flops}
 
