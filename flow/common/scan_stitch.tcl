@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# scan_stitch.tcl  Scan chains by clock root and location
+# scan_stitch.tcl  Scan chains by clock root, clock net and location
 # ------------------------------------------------------------------------------
 
 # Sourced after global placement, at both levels. Every scan flop is traced to
@@ -154,13 +154,20 @@ dict for { root insts } $members {
 # ------------------------------------------------------------------------------
 # Order
 # ------------------------------------------------------------------------------
-# A segment is cut by count into an even number of columns about
+# A segment's flops are grouped by the net on their CLK pin (a clock gate's
+# output for gated flops). The tree builder gives each gate a subtree of its
+# own, often deeper or shallower than its neighbours', so a link between two
+# gates mostly needs a hold buffer in shift. Each group is stitched whole, the
+# groups in the order of their centres' x, each entered at the end nearer to
+# the last flop before it.
+#
+# A group is cut by count into an even number of columns about
 # SCAN_COLUMN_WIDTH wide, serpentine from west to east, starting at the north.
 # Inside a column, bands two rows high serpentine in x.
 set column_width [ord::microns_to_dbu $::env(SCAN_COLUMN_WIDTH)]
 set band [expr { 2 * [[[lindex [$block getRows] 0] getSite] getHeight] }]
 
-proc segment_order { entries column_width band } {
+proc group_order { entries column_width band } {
   set entries [lsort -integer -index 1 $entries]
   set span [expr { [lindex $entries end 1] - [lindex $entries 0 1] }]
   set columns [expr { max(1, round(double($span) / $column_width)) }]
@@ -179,18 +186,56 @@ proc segment_order { entries column_width band } {
         set row [expr { -$row }]
       }
       set along [expr { ($row % 2) ? -$x : $x }]
-      lappend keyed [list $row $along $inst]
+      lappend keyed [list $row $along $entry]
     }
     foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-      set inst [lindex $entry 2]
-      lappend order $inst
-      while { [dict exists $::second_stage $inst] } {
-        set inst [dict get $::second_stage $inst]
-        lappend order $inst
-      }
+      lappend order [lindex $entry 2]
     }
   }
   return $order
+}
+
+proc distance { from to } {
+  expr { abs([lindex $from 1] - [lindex $to 1]) + abs([lindex $from 2] - [lindex $to 2]) }
+}
+
+proc segment_order { entries column_width band } {
+  set groups [dict create]
+  foreach entry $entries {
+    set net [[[lindex $entry 0] findITerm CLK] getNet]
+    dict lappend groups [$net getName] $entry
+  }
+  set centres {}
+  dict for { net members } $groups {
+    set sum 0
+    foreach entry $members {
+      incr sum [lindex $entry 1]
+    }
+    lappend centres [list [expr { $sum / [llength $members] }] $members]
+  }
+
+  set order {}
+  foreach centre [lsort -integer -index 0 $centres] {
+    set part [group_order [lindex $centre 1] $column_width $band]
+    if { [llength $order] > 0
+         && [distance [lindex $order end] [lindex $part end]] < [distance [lindex $order end] [lindex $part 0]] } {
+      set part [lreverse $part]
+    }
+    lappend order {*}$part
+  }
+
+  # A synchroniser's second stage goes after its first, whichever way
+  # the group runs
+  set chain {}
+  foreach entry $order {
+    set inst [lindex $entry 0]
+    lappend chain $inst
+    while { [dict exists $::second_stage $inst] } {
+      set inst [dict get $::second_stage $inst]
+      lappend chain $inst
+    }
+  }
+  return $chain
 }
 
 # Each root's flops without the second stages, west to east, cut into shares
