@@ -161,13 +161,19 @@ if {$sdc_mode ne "shift"} {
 # ----------------------------------------------------------------------------
 # An entry is read only once its Gray write pointer has passed the read side's
 # synchroniser, so it has settled for two DSP cycles at least.
+#
+# In shift the entries hang on their lane's out_clk and the read registers on
+# the DSP root, two branches of scan_clk, and the words keep the same bound
+# without a hold check. No read register takes its D input while scan_en is
+# 1, which the scan shift simulation shows (every chain returns its pattern
+# bit for bit while every word changes), and capture does not cross the
+# FIFOs (specification, scan chains).
 set fifo_entries [get_cells -hierarchical *u_fifo.g_entry*.stored*]
-if {$sdc_mode ne "shift"} {
-  # FIFO words: read two DSP cycles after their write at least
-  set_max_delay -ignore_clock_latency $crossing_bound -from $fifo_entries -to [get_clocks $dsp_clock]
-  # FIFO words: qualified by the synchronised write pointer
-  set_false_path -hold -from $fifo_entries -to [get_clocks $dsp_clock]
-}
+set fifo_readers [get_cells -hierarchical {*u_fifo.read_data* *u_fifo.read_valid*}]
+# FIFO words: read two DSP cycles after their write at least
+set_max_delay -ignore_clock_latency $crossing_bound -from $fifo_entries -to $fifo_readers
+# FIFO words: qualified by the synchronised write pointer; unread in shift
+set_false_path -hold -from $fifo_entries -to $fifo_readers
 
 # ----------------------------------------------------------------------------
 # Test ports in the functional modes

@@ -103,7 +103,9 @@ export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/place_repair.tcl
 # ports by clock root. Each lane's FIFO write side (1,564 flops on its
 # out_clk) is a chain of its own, and the DSP root (2,246) is split in two,
 # the west half followed by the PCLK root (152) through a lockup latch. No
-# chain is then longer than a lane's own (1,840).
+# chain is then longer than a lane's own (1,840). Inside a chain the flops of
+# one clock gate follow each other, so each FIFO chain changes clock net in
+# just 16 of its links.
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS           = 10
 export SCAN_PCLK_ROOT        = u_pclk_mux.u_mux
@@ -155,6 +157,7 @@ export SCAN_CLOCK_LEAF_BUFFER       = BUFx6f_ASAP7_75t_L
 export SCAN_CLOCK_TRUNK_STEP        = 100
 export SCAN_CLOCK_DELAY_BUFFER      = BUFx2_ASAP7_75t_L
 export SCAN_CLOCK_PCLK_DELAY_STAGES = 6
+export SCAN_CLOCK_CORE_DETOUR       = 0.6
 export CONVERTER_CLOCK_PORTS = ^adc[0-7]_clk_(hi|lo)$$
 export CTS_ARGS = -max_skew 40 -buf_list {$(CTS_BUF_LIST)} -root_buf BUFx12f_ASAP7_75t_L \
                   -sink_clustering_buffer BUFx4_ASAP7_75t_L
