@@ -286,33 +286,39 @@ functional operation.
 
 The scan chains are given in the table below, which is the one place for their count, ports and lengths. The
 top's ports ``scan_in`` and ``scan_out`` are as wide as the block's total. Each lane's chains stay inside the
-lane on the lane's bits. The top's own chains are stitched by clock root, with a lockup latch where a chain
-passes from one root to the next.
+lane on the lane's bits. The top's own chains follow its clock roots: one chain for each lane's FIFO write side,
+on that lane's ``out_clk``, and two on the DSP root, the first of which passes to the PCLK root through the only
+lockup latch. Inside a chain the flops behind one clock gate follow each other. No chain is longer than the
+longest lane chain.
 
 ==============  =======================  ===========  ====================  ==========================================
 chains          ``scan_in``,             count        flops a chain         clock root in shift
                 ``scan_out`` bits
 ==============  =======================  ===========  ====================  ==========================================
 lane i          ``[4i+3:4i]``            4 a lane     1,838 to 1,840        lane i's clock switch
-top             ``[35:32]``              4            3,689 to 3,841        PCLK multiplexer, DSP clock switch and the
-                                                                            lanes' ``out_clk`` pins, 9 lockup latches
-block           ``[35:0]``               36           longest 3,841         one load takes 38.4 us at 100 MHz
+FIFO i          ``[32+i]``               1 a lane     1,564                 lane i's ``out_clk``
+DSP west, PCLK  ``[40]``                 1            1,274                 DSP clock switch, then PCLK multiplexer
+DSP east        ``[41]``                 1            1,124                 DSP clock switch
+block           ``[41:0]``               42           longest 1,840         one load takes 18.4 us at 100 MHz
 ==============  =======================  ===========  ====================  ==========================================
 
 In the shift mode ``test_mode`` = 1 selects ``scan_clk`` at every clock root and ``scan_en`` = 1 shifts, at up to
 100 MHz. The scan outputs are tied to 0 in the RTL and are connected when the chains are stitched in the layout
 flow. Inside the top, ``scan_clk`` reaches the eight lanes and the DSP and PCLK roots through a tree of equal
-branches, so the lanes' registers and the top's see it within about 40 ps of each other at SS and FF (run
-top-route-4).
+branches.
 
 The chip must stop the converter, DSP and APB clocks while it shifts, and hold ``scan_clk`` low outside the
 shift mode. The clock switches' own flops run on the raw sources ahead of the test multiplexer, so they are not
 on any chain, and the constraints time the functional modes with ``scan_clk`` held at 0.
 
-The scan shift simulation (``make check-scan-top``, run on top-route-4) passed a pattern through every chain
-with every functional clock at 0 and every reset held low. Shifting with the resets released was not simulated.
-Only shift is timed and simulated. No capture pattern was generated and the capture cycle (``test_mode`` = 1,
-``scan_en`` = 0) is not timed, so the block's fault coverage is not known.
+The scan shift simulation (``make check-scan``) passes a pattern through every chain with every functional
+clock at 0, while every other input, resets included, takes new random values at each shift cycle. Only shift
+is timed and simulated. Capture is not a mode of this block: no capture pattern was generated and the capture
+cycle (``test_mode`` = 1, ``scan_en`` = 0) is not timed as such, so the block's fault coverage is not known.
+The shift mode's hold checks on D inputs within one clock root stand for a capture cycle on that root. Between
+roots they are kept except for the FIFO words, which cross from the lanes' ``out_clk`` to the DSP root and
+are bounded without a hold check, so a capture cycle must not capture across the FIFOs (for example, pulse
+the DSP root and the lanes' roots in separate capture cycles, or mask the FIFO read registers).
 
 9 Power and IR drop
 ===================

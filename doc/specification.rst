@@ -147,6 +147,12 @@ Flat timing of the shift mode can therefore drop hold checks from the converter 
 registers. The scan shift simulation is the proof: it drives every input except the clocks and the scan controls
 with new random values in every shift cycle, and each chain must return its pattern bit for bit.
 
+Capture is not a mode of the block. The shift mode's hold checks on D inputs within one clock root stand for a
+capture cycle on that root. The FIFO words cross from each lane's ``out_clk`` to the DSP root, so in shift they
+keep the bound of the functional crossing without a hold check, and a capture cycle must not capture across the
+FIFOs: the DSP root and the lanes' roots are pulsed in separate capture cycles, or the FIFO read registers are
+masked.
+
 3 Lane
 ======
 
