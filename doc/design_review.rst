@@ -186,7 +186,7 @@ faults that review found, and R25 to R30 the cases it checked and found to hold.
      - minor
      - Ten own chains of at most 1,564 flops, on ``scan_in[41:32]`` and ``scan_out[41:32]`` (specification,
        2.4), ordered by clock branch so that the FIFO chains need no hold buffers.
-     - floorplan and scan targets check (``--longest 1840``), ``make check-scan``
+     - floorplan and scan targets check (``--longest 1845``), ``make check-scan``
    * - F7
      - Six mutants survived the benches: PRDATA of CAP_STATUS, a slot compare in the output stage, an offset
        state bit, a gap exactly at word 32, the skew state's reset value, and the lane's word count bit 3.

@@ -295,11 +295,11 @@ longest lane chain.
 chains          ``scan_in``,             count        flops a chain         clock root in shift
                 ``scan_out`` bits
 ==============  =======================  ===========  ====================  ==========================================
-lane i          ``[4i+3:4i]``            4 a lane     1,838 to 1,840        lane i's clock switch
+lane i          ``[4i+3:4i]``            4 a lane     1,843 to 1,845        lane i's clock switch
 FIFO i          ``[32+i]``               1 a lane     1,564                 lane i's ``out_clk``
 DSP west, PCLK  ``[40]``                 1            1,274                 DSP clock switch, then PCLK multiplexer
 DSP east        ``[41]``                 1            1,124                 DSP clock switch
-block           ``[41:0]``               42           longest 1,840         one load takes 18.4 us at 100 MHz
+block           ``[41:0]``               42           longest 1,845         one load takes 18.5 us at 100 MHz
 ==============  =======================  ===========  ====================  ==========================================
 
 In the shift mode ``test_mode`` = 1 selects ``scan_clk`` at every clock root and ``scan_en`` = 1 shifts, at up to

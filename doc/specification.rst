@@ -127,7 +127,7 @@ roots: the DSP clock switch, the PCLK multiplexer and the ``out_clk`` of each la
 of that lane's FIFO. A chain that passes from one root to the next does so through a lockup latch on the clock of
 the flop before it.
 
-Shift time is set by the longest chain, so no chain of the top is longer than the longest lane chain (1,840
+Shift time is set by the longest chain, so no chain of the top is longer than the longest lane chain (1,845
 flops). The top's own 14,910 scan flops would need at least nine such chains, but nine would cut across lane
 roots. Ten chains follow the roots instead: one for each FIFO write side, and two for the DSP root, split by
 location, with the PCLK flops behind the west half through the only lockup latch. The chains of the placed
@@ -136,7 +136,7 @@ layouts are listed below, with ``scan_out`` on the same bit as ``scan_in``.
 =======================  ==================  ==============================  ================
 chains                   ``scan_in`` bits    clock root                      flops
 =======================  ==================  ==============================  ================
-lane i, four chains      4i + 3 to 4i        clock switch of lane i          1,838 to 1,840
+lane i, four chains      4i + 3 to 4i        clock switch of lane i          1,843 to 1,845
 FIFO write side, lane i  32 + i              ``out_clk`` of lane i           1,564
 DSP west and PCLK        40                  DSP switch, then PCLK           1,274
 DSP east                 41                  DSP switch                      1,124

@@ -103,7 +103,7 @@ export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/place_repair.tcl
 # ports by clock root. Each lane's FIFO write side (1,564 flops on its
 # out_clk) is a chain of its own, and the DSP root (2,246) is split in two,
 # the west half followed by the PCLK root (152) through a lockup latch. No
-# chain is then longer than a lane's own (1,840). Inside a chain the flops of
+# chain is then longer than a lane's own (1,845). Inside a chain the flops of
 # one clock gate follow each other, so each FIFO chain changes clock net in
 # just 16 of its links.
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
