@@ -14,12 +14,30 @@ read_db $::env(ABSTRACT_DB)
 read_sdc $::env(ABSTRACT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Routed stages are extracted, earlier ones estimated
+# Routed stages are extracted, earlier ones estimated. The extraction runs in
+# OpenROAD on a DEF of this database, as sign-off's does, because the router's
+# own gives about 10% more wire capacitance and ignores the via resistances.
+# The top would then time its lanes on other parasitics than the lane's
+# sign-off, and the hand-off views of the lane would not match these.
 if { [info exists ::env(ABSTRACT_ROUTED)] && $::env(ABSTRACT_ROUTED) } {
-  set spef $::env(ABSTRACT_DIR)/[file rootname [file tail $::env(ABSTRACT_DB)]]_$::env(ABSTRACT_CORNER).spef
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
+  set stem $::env(ABSTRACT_DIR)/[file rootname [file tail $::env(ABSTRACT_DB)]]_$::env(ABSTRACT_CORNER)
+  write_def $stem.def
+
+  # The database's libraries are named after their LEF files
+  set lefs [list $::env(PLATFORM_DIR)/lef/[[ord::get_db_tech] getName].lef]
+  foreach library [[ord::get_db] getLibs] {
+    lappend lefs $::env(PLATFORM_DIR)/lef/[$library getName].lef
+  }
+  set ::env(HANDOFF_LEFS) $lefs
+  set ::env(HANDOFF_DEF) $stem.def
+  set ::env(HANDOFF_UNITS_LIB) [lindex $::env(ABSTRACT_LIBS) 0]
+  set ::env(HANDOFF_RC) $::env(PLATFORM_DIR)/setRC.tcl
+  set ::env(HANDOFF_RULES) $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set ::env(HANDOFF_SPEF) $stem.spef
+  set extractor [expr { [info exists ::env(SIGNOFF_TIMER)] ? $::env(SIGNOFF_TIMER) : "openroad" }]
+  exec $extractor -no_splash -no_init -threads 1 \
+    -exit [file join [file dirname [info script]] handoff_extract.tcl] > $stem.extract.log 2>@1
+  read_spef $stem.spef
 } else {
   estimate_parasitics -placement
 }
