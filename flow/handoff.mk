@@ -2,51 +2,120 @@
 # handoff.mk  Hand-off views of the hardened levels
 # ------------------------------------------------------------------------------
 # Each level's views come from its final database, in build/handoff/LEVEL:
-# GDS, LEF, netlist, SPEF, one Liberty model a corner, one SDC a mode and a
-# manifest. Session logs go to build/handoff/logs/LEVEL.
+# GDS, LEF, netlist, one SPEF and one Liberty model a corner, one SDC a mode
+# and corner, and a manifest. Session logs go to build/handoff/logs/LEVEL.
+# make handoff-timing then times each level on these views and sets the
+# result beside the sign-off figures, in build/handoff_timing/LEVEL.
 
 HANDOFF_DIR        := $(CURDIR)/build/handoff
+HANDOFF_TIMING_DIR := $(CURDIR)/build/handoff_timing
+HANDOFF_LIB_DIR    := $(HANDOFF_DIR)/liberty
 HANDOFF_CORNERS    := SS TT FF
 HANDOFF_MODES      := func_hi func_lo shift
 HANDOFF_LANE_DB    ?= $(call results_dir,tiadc_lane)/6_final.odb
 HANDOFF_TOP_DB     ?= $(call results_dir,tiadc_top)/6_final.odb
-HANDOFF_LANE_VIEWS ?= $(call views_dir,tiadc_lane)
 HANDOFF_RULES      ?= $(ASAP7_DIR)/rcx_patterns.rules
+HANDOFF_RC         ?= $(ASAP7_DIR)/setRC.tcl
+
+# Sign-off extracts and times in OpenROAD. The router's own extraction gave
+# 10% more wire capacitance than sign-off's, and its timer, even on sign-off's
+# parasitics, picked other reference pins and put single slacks at the top up
+# to 56 ps away from sign-off's. Parasitics, constraints and the timing check
+# therefore run in OpenROAD, one thread a session.
+SIGNOFF_TIMER      ?= openroad
+HANDOFF_LAYOUT      = $(LAYOUT_EXE) -no_init -threads $(LAYOUT_JOBS)
+HANDOFF_TIMER       = $(SIGNOFF_TIMER) -no_splash -no_init -threads 1
+
+# Sign-off runs that make handoff-timing sets the views against
+HANDOFF_SIGNOFF_tiadc_lane ?= $(BUILD)/signoff/tiadc_lane
+HANDOFF_SIGNOFF_tiadc_top  ?= $(BUILD)/signoff/tiadc_top
 
 # ------------------------------------------------------------------------------
 # Libraries and files of each level
 # ------------------------------------------------------------------------------
-# The top times its lanes by the lane views of the same corner, the views that
-# it was laid out with. The SRAM has one timing view, which serves every
-# corner.
-handoff_macros_tiadc_lane  =
-handoff_macros_tiadc_top   = $(HANDOFF_LANE_VIEWS)/tiadc_lane_$(1).lib $(sram_lib)
-handoff_libs               = $(call corner_libs,$(2)) $(call handoff_macros_$(1),$(2))
+# Every session reads the cell libraries of one corner, with the clock-gate
+# arcs made unconditional as sign-off makes them (see handoff_liberty.tcl).
+handoff_cell_libs = $(foreach library,$(call corner_libs,$(1)),\
+                      $(if $(filter %.lib,$(library)),$(HANDOFF_LIB_DIR)/$(notdir $(library)),$(library)))
+HANDOFF_CELL_COPIES := $(sort $(foreach corner,$(HANDOFF_CORNERS),\
+                         $(filter $(HANDOFF_LIB_DIR)/%,$(call handoff_cell_libs,$(corner)))))
+
+$(HANDOFF_LIB_DIR)/%.lib: $(ASAP7_LIBS)/%.lib flow/common/handoff_liberty.tcl
+	@mkdir -p $(@D)
+	@tclsh flow/common/handoff_liberty.tcl $< $@ > /dev/null
+
+# The top times its lanes by the lanes' own hand-off views of the same corner.
+# HANDOFF_LANE_VIEWS=build/tiadc_lane/abstract takes the layout's views
+# instead, to compare with a sign-off that read those. The SRAM has one timing
+# view, which serves every corner.
+HANDOFF_LANE_VIEWS ?= $(HANDOFF_DIR)/tiadc_lane
+handoff_macro_libs_tiadc_lane  =
+handoff_macro_libs_tiadc_top   = $(HANDOFF_LANE_VIEWS)/tiadc_lane_$(1).lib $(sram_lib)
+handoff_macro_lefs_tiadc_lane  =
+handoff_macro_lefs_tiadc_top   = $(sram_lef) $(HANDOFF_LANE_VIEWS)/tiadc_lane.lef
+handoff_libs                   = $(call handoff_cell_libs,$(2)) $(call handoff_macro_libs_$(1),$(2))
+handoff_lefs                   = $(cell_lefs) $(handoff_macro_lefs_$(1))
 
 handoff_build_tiadc_lane   = make layout-lane
-handoff_build_tiadc_top    = make views-lane VIEWS_STAGE=6_final and make layout-top
+handoff_build_tiadc_top    = make handoff-lane and make layout-top
 
-handoff_files = $(1).gds $(1).lef $(1).v $(1).spef \
-                $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
-                $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
+# Required clock arcs of each level's models
+handoff_arcs_tiadc_lane    = python3 flow/common/check_view_arcs.py out_clk clk_hi,clk_lo,scan_clk \
+                               $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tiadc_lane/tiadc_lane_$(corner).lib)
+handoff_arcs_tiadc_top     = true
 
-# handoff_session LEVEL,STEP,SCRIPT,ENVIRONMENT
+# Views whose figures rest on the SRAM's typical-only view at another corner
+handoff_estimates_tiadc_lane =
+handoff_estimates_tiadc_top  = $(foreach corner,$(filter-out TT,$(HANDOFF_CORNERS)),tiadc_top_$(corner).lib)
+
+handoff_files = $(1).gds $(1).lef $(1).v \
+                $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef $(1)_$(corner).lib) \
+                $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(1)_$(mode)_$(corner).sdc))
+
+# handoff_session LEVEL,STEP,PROGRAM,SCRIPT,ENVIRONMENT
 handoff_session = echo "handoff: $(1) $(2)"; \
-                  $(4) $(LAYOUT_EXE) -no_init -threads $(LAYOUT_JOBS) -exit flow/common/$(3) \
-                  > $(HANDOFF_DIR)/logs/$(1)/$(2).log 2>&1 \
+                  $(5) $(3) -exit flow/common/$(4) > $(HANDOFF_DIR)/logs/$(1)/$(2).log 2>&1 \
                   || { tail -n 20 $(HANDOFF_DIR)/logs/$(1)/$(2).log; echo "handoff: $(1) $(2) failed"; exit 1; }
+
+# handoff_by_corner MACRO,LEVEL,DATABASE runs $(call MACRO,LEVEL,CORNER,DATABASE)
+# for every corner side by side, and fails when any of them fails.
+handoff_by_corner = pids=""; \
+                    $(foreach corner,$(HANDOFF_CORNERS),{ $(call $(1),$(2),$(corner),$(3)) } & pids="$$pids $$!";) \
+                    failed=0; for pid in $$pids; do wait $$pid || failed=1; done; exit $$failed
+
+# handoff_sdc LEVEL,CORNER,DATABASE: the constraints of every mode
+handoff_sdc = $(foreach mode,$(HANDOFF_MODES),\
+                $(call handoff_session,$(1),sdc_$(mode)_$(2),$(HANDOFF_TIMER),handoff_sdc.tcl,\
+                  HANDOFF_LEFS='$(call handoff_lefs,$(1))' HANDOFF_DEF=$(basename $(3)).def \
+                  HANDOFF_LIBS='$(call handoff_libs,$(1),$(2))' \
+                  HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef \
+                  HANDOFF_MODE_SDC=$(CURDIR)/constraints/$(1)/$(mode).sdc \
+                  HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(2).sdc);)
+
+# handoff_timing_sessions LEVEL,CORNER: every mode timed on the views
+handoff_timing_sessions = $(foreach mode,$(HANDOFF_MODES),\
+                            echo "handoff timing: $(1) $(mode) $(2)"; \
+                            HANDOFF_LEFS='$(call handoff_lefs,$(1))' HANDOFF_LIBS='$(call handoff_libs,$(1),$(2))' \
+                            HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v HANDOFF_TOP=$(1) \
+                            HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef \
+                            HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(2).sdc \
+                            HANDOFF_OUT=$(HANDOFF_TIMING_DIR)/$(1)/$(mode)_$(2) \
+                              $(HANDOFF_TIMER) -exit flow/common/handoff_timing.tcl \
+                              > $(HANDOFF_TIMING_DIR)/$(1)/$(mode)_$(2)/session.log 2>&1 \
+                              || echo "handoff timing: $(1) $(mode) $(2) failed, see its session.log";)
 
 # ------------------------------------------------------------------------------
 # Views of one level
 # ------------------------------------------------------------------------------
 # handoff_level LEVEL,DATABASE
 #
-# ASAP7 has one set of extraction rules, so one SPEF serves every corner. It
-# is extracted first, and the constraints and models are timed with it.
+# ASAP7 has one set of extraction rules, so the layout is extracted once and
+# every corner's SPEF holds that extraction. Constraints are written next,
+# one corner a session, and the models are timed with them.
 define handoff_level
 	@missing=0; \
-	for input in $(2) $(basename $(2)).gds \
-	  $(sort $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_macros_$(1),$(corner)))); do \
+	for input in $(2) $(basename $(2)).def $(basename $(2)).gds $(call handoff_lefs,$(1)) \
+	  $(sort $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_macro_libs_$(1),$(corner)))); do \
 	  [ -f $$input ] || { echo "handoff: $(1): $$input is missing"; missing=1; }; \
 	done; \
 	[ $$missing -eq 0 ] || { echo "handoff: $(1): run $(handoff_build_$(1)) first"; exit 1; }
@@ -55,49 +124,95 @@ define handoff_level
 	@echo "handoff: $(1) from $(2)"
 	@cp $(basename $(2)).gds $(HANDOFF_DIR)/$(1)/$(1).gds
 
-	@$(call handoff_session,$(1),extract,handoff_extract.tcl,\
-	  HANDOFF_DB=$(2) HANDOFF_RULES=$(HANDOFF_RULES) \
-	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v)
+	@$(call handoff_session,$(1),netlist,$(HANDOFF_LAYOUT),handoff_netlist.tcl,\
+	  HANDOFF_DB=$(2) HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v)
 
-	@$(foreach mode,$(HANDOFF_MODES),$(call handoff_session,$(1),sdc_$(mode),handoff_sdc.tcl,\
-	  HANDOFF_DB=$(2) HANDOFF_CORNERS='$(HANDOFF_CORNERS)' \
-	  $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)='$(call handoff_libs,$(1),$(corner))') \
-	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef CONSTRAINTS_DIR=$(CURDIR)/constraints \
-	  HANDOFF_MODE_SDC=$(CURDIR)/constraints/$(1)/$(mode).sdc \
-	  HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc);)
+	@$(call handoff_session,$(1),extract,$(HANDOFF_TIMER),handoff_extract.tcl,\
+	  HANDOFF_LEFS='$(call handoff_lefs,$(1))' HANDOFF_DEF=$(basename $(2)).def \
+	  HANDOFF_UNITS_LIB=$(firstword $(call corner_libs,SS)) HANDOFF_RC=$(HANDOFF_RC) \
+	  HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(firstword $(HANDOFF_CORNERS)).spef)
+	@$(foreach corner,$(wordlist 2,9,$(HANDOFF_CORNERS)),\
+	  cp $(HANDOFF_DIR)/$(1)/$(1)_$(firstword $(HANDOFF_CORNERS)).spef $(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef;)
 
-	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,$(1),model_$(corner),handoff_model.tcl,\
+	@$(call handoff_by_corner,handoff_sdc,$(1),$(2))
+
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,$(1),model_$(corner),$(HANDOFF_LAYOUT),handoff_model.tcl,\
 	  HANDOFF_DB=$(2) HANDOFF_LIBS='$(call handoff_libs,$(1),$(corner))' \
-	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef \
-	  HANDOFF_SDCS='$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc)' \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef \
+	  HANDOFF_SDCS='$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(corner).sdc)' \
 	  HANDOFF_MODEL_SDC=$(HANDOFF_DIR)/logs/$(1)/model_$(corner).sdc HANDOFF_CORNER=$(corner) \
 	  HANDOFF_LIB=$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib \
 	  HANDOFF_LEF=$(if $(filter $(firstword $(HANDOFF_CORNERS)),$(corner)),$(HANDOFF_DIR)/$(1)/$(1).lef));)
+	@$(handoff_arcs_$(1))
 
-	@$(call handoff_session,$(1),check,handoff_check.tcl,\
-	  HANDOFF_DB=$(2) HANDOFF_LIBS='$(call handoff_libs,$(1),$(firstword $(HANDOFF_CORNERS)))' \
-	  HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_CORNERS='$(HANDOFF_CORNERS)' HANDOFF_MODES='$(HANDOFF_MODES)')
-	@grep -E "^(ok|FAIL|note) " $(HANDOFF_DIR)/logs/$(1)/check.log
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,$(1),check_$(corner),$(HANDOFF_LAYOUT),handoff_check.tcl,\
+	  HANDOFF_DB=$(2) HANDOFF_LIBS='$(call handoff_libs,$(1),$(corner))' HANDOFF_CORNER=$(corner) \
+	  HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_MODES='$(HANDOFF_MODES)') \
+	  && grep -E "^(ok|FAIL|note) " $(HANDOFF_DIR)/logs/$(1)/check_$(corner).log;)
 
 	@cd $(HANDOFF_DIR)/$(1) && { \
 	  echo "# $(1) hand-off views from $(2)"; \
 	  echo "# database sha256 $$(sha256sum $(2) | cut -d' ' -f1)"; \
-	  printf "%-28s %12s  %s\n" file bytes sha256; \
+	  echo "# layout sha256 $$(sha256sum $(basename $(2)).def | cut -d' ' -f1) $(basename $(2)).def"; \
+	  $(if $(handoff_macro_libs_$(1)),echo "# macro views $(sort $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_macro_libs_$(1),$(corner))))";) \
+	  echo "# Every corner's SPEF holds the same extraction, since ASAP7 has one rule set, and the"; \
+	  echo "# corners differ only in their cell libraries."; \
+	  $(if $(handoff_estimates_$(1)),echo "# Views marked as estimates time the capture SRAMs at SS and FF by the SRAM's"; \
+	    echo "# typical-only view and its 10% derate.";) \
+	  printf "%-32s %12s  %-64s  %s\n" file bytes sha256 note; \
 	  for file in $(call handoff_files,$(1)); do \
 	    [ -s $$file ] || { echo "handoff: $(1): $$file is missing or empty" >&2; exit 1; }; \
-	    printf "%-28s %12s  %s\n" $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
+	    note=""; \
+	    case " $(handoff_estimates_$(1)) " in *" $$file "*) note="estimate";; esac; \
+	    printf "%-32s %12s  %-64s  %s\n" $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1) "$$note"; \
 	  done; } > manifest.part && mv manifest.part manifest.txt
 	@cat $(HANDOFF_DIR)/$(1)/manifest.txt
 endef
 
 # ------------------------------------------------------------------------------
+# Timing on the views
+# ------------------------------------------------------------------------------
+# handoff_timing LEVEL
+#
+# One session a mode and corner, the corners side by side. A session that
+# fails leaves no figure, and the comparison then fails on it.
+define handoff_timing
+	@[ -f $(HANDOFF_DIR)/$(1)/manifest.txt ] || { echo "handoff timing: $(1): run make handoff first"; exit 1; }
+	@rm -rf $(HANDOFF_TIMING_DIR)/$(1)
+	@mkdir -p $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TIMING_DIR)/$(1)/$(mode)_$(corner)))
+	@-$(call handoff_by_corner,handoff_timing_sessions,$(1))
+	@python3 checks/handoff_timing.py --level $(1) --signoff $(HANDOFF_SIGNOFF_$(1)) \
+	  --timing $(HANDOFF_TIMING_DIR)/$(1) --views $(HANDOFF_DIR)/$(1) \
+	  --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
+	  $(if $(handoff_macro_libs_$(1)),--lane-views $(HANDOFF_LANE_VIEWS)) \
+	  | tee $(HANDOFF_TIMING_DIR)/$(1)/report.txt
+endef
+
+# ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
-.PHONY: handoff handoff-lane handoff-top
-handoff: handoff-lane handoff-top
+.PHONY: handoff handoff-lane handoff-top handoff-timing handoff-timing-lane handoff-timing-top
 
-handoff-lane:
+# The top's views are timed with the lane's, so the lane comes first
+handoff:
+	@$(MAKE) --no-print-directory handoff-lane
+	@$(MAKE) --no-print-directory handoff-top
+
+handoff-lane: $(HANDOFF_CELL_COPIES)
 	$(call handoff_level,tiadc_lane,$(HANDOFF_LANE_DB))
 
-handoff-top:
+handoff-top: $(HANDOFF_CELL_COPIES)
 	$(call handoff_level,tiadc_top,$(HANDOFF_TOP_DB))
+
+# Both levels are compared, and the target fails if either misses
+handoff-timing:
+	@status=0; \
+	$(MAKE) --no-print-directory handoff-timing-lane || status=1; \
+	$(MAKE) --no-print-directory handoff-timing-top || status=1; \
+	exit $$status
+
+handoff-timing-lane: $(HANDOFF_CELL_COPIES)
+	$(call handoff_timing,tiadc_lane)
+
+handoff-timing-top: $(HANDOFF_CELL_COPIES)
+	$(call handoff_timing,tiadc_top)

@@ -3,7 +3,8 @@
 # ------------------------------------------------------------------------------
 
 # Set HANDOFF_DB, HANDOFF_LIBS (one corner, with the macros' views),
-# HANDOFF_DIR, HANDOFF_CORNERS and HANDOFF_MODES. Exits 1 when reading a view
+# HANDOFF_CORNER, HANDOFF_DIR and HANDOFF_MODES. Reads the LEF and that
+# corner's Liberty model, SPEF and constraints. Exits 1 when reading a view
 # gives an error or a warning (in the constraints, one about a name that
 # matches nothing), when the ports of a view differ from those of the layout,
 # or when a driver that has a load lacks parasitics.
@@ -76,15 +77,11 @@ foreach bterm [$block getBTerms] {
 # ------------------------------------------------------------------------------
 # Liberty and LEF
 # ------------------------------------------------------------------------------
-# The views of all corners hold the same cell, which the timer would report
-# for every view after the first.
-suppress_message STA 9719
-foreach corner $::env(HANDOFF_CORNERS) {
-  set library ${design}_$corner
-  read_view "Liberty $corner" { read_liberty $directory/$library.lib }
-  set cell [get_lib_cells -quiet $library/$design]
-  compare_ports "Liberty $corner" [lmap pin [get_lib_pins -quiet -of_objects $cell] { get_name $pin }]
-}
+set corner $::env(HANDOFF_CORNER)
+set library ${design}_$corner
+read_view "Liberty $corner" { read_liberty $directory/$library.lib }
+set cell [get_lib_cells -quiet $library/$design]
+compare_ports "Liberty $corner" [lmap pin [get_lib_pins -quiet -of_objects $cell] { get_name $pin }]
 
 read_view "LEF" { read_lef $directory/$design.lef }
 set master [[ord::get_db] findMaster $design]
@@ -101,42 +98,59 @@ compare_ports "LEF" $terms
 # ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
-# A driver whose net has no load has no wire, so it is only counted.
-read_view "SPEF" { read_spef $directory/$design.spef }
+# A driver whose net has no load has no wire, so it is only counted. Such a
+# driver is a cell pin (instance/pin) or an input port that nothing reads. A
+# loaded net without any wire (a port whose pin lies on a macro's pin) has
+# nothing to extract either, so it is counted and listed, and only a net with
+# wire fails.
+read_view "SPEF $corner" { read_spef $directory/${design}_$corner.spef }
 utl::teeStringBegin
 report_parasitic_annotation -report_unannotated
 set text [utl::teeStringEnd]
 
 set unloaded 0
+set unwired {}
 set loaded {}
 foreach line [split $text "\n"] {
-  if { ![regexp {^\s+(\S+)/([^/\s]+)$} $line -> instance pin] } {
+  if { ![regexp {^\s+(\S+)$} $line -> driver] } {
     continue
   }
-  set inst [$block findInst $instance]
   set net NULL
-  if { $inst ne "NULL" && [set iterm [$inst findITerm $pin]] ne "NULL" } {
-    set net [$iterm getNet]
+  if { [regexp {^(.+)/([^/]+)$} $driver -> instance pin] } {
+    set inst [$block findInst $instance]
+    if { $inst ne "NULL" && [set iterm [$inst findITerm $pin]] ne "NULL" } {
+      set net [$iterm getNet]
+    }
+  } elseif { [set bterm [$block findBTerm $driver]] ne "NULL" } {
+    set net [$bterm getNet]
   }
-  if { $net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
-    lappend loaded $instance/$pin
-  } else {
+  if { $net eq "NULL" } {
+    lappend loaded $driver
+  } elseif { [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
     incr unloaded
+  } elseif { [$net getWire] eq "NULL" && [llength [$net getSWires]] == 0 } {
+    lappend unwired $driver
+  } else {
+    lappend loaded $driver
   }
 }
 
 # Both totals must be found, and every driver counted must have been listed
 regexp {Found (\d+) unannotated drivers} $text -> unannotated
 regexp {Found (\d+) partially unannotated} $text -> partial
-if { $unannotated != $unloaded + [llength $loaded] } {
-  lappend loaded "(only [expr { $unloaded + [llength $loaded] }] of $unannotated listed)"
+set listed [expr { $unloaded + [llength $unwired] + [llength $loaded] }]
+if { $unannotated != $listed } {
+  lappend loaded "(only $listed of $unannotated listed)"
 }
-set detail "$unloaded unannotated drivers without a load, [llength $loaded] with one,\
-  $partial partially annotated"
+set detail "$unloaded unannotated drivers without a load, [llength $unwired] on loaded nets\
+  without wire, [llength $loaded] on nets with wire, $partial partially annotated"
 if { [llength $loaded] > 0 } {
-  append detail "; first [join [lrange $loaded 0 9] {, }]"
+  append detail ", first [join [lrange $loaded 0 9] {, }]"
 }
 report_item "SPEF annotation" [expr { [llength $loaded] == 0 && $partial == 0 }] $detail
+if { [llength $unwired] > 0 } {
+  puts "note  loaded nets without wire, first [join [lrange $unwired 0 9] {, }]"
+}
 
 # ------------------------------------------------------------------------------
 # Constraints
@@ -145,12 +159,12 @@ report_item "SPEF annotation" [expr { [llength $loaded] == 0 && $partial == 0 }]
 # cuts only some of its paths, come from the mode's own constraints and are
 # listed.
 foreach mode $::env(HANDOFF_MODES) {
-  read_view "SDC $mode" { read_sdc -mode $mode $directory/${design}_$mode.sdc } \
+  read_view "SDC $mode $corner" { read_sdc -mode $mode $directory/${design}_${mode}_$corner.sdc } \
     {not found|does nothing}
 }
 
 if { $failures > 0 } {
-  puts "handoff check: $design, $failures failed"
+  puts "handoff check: $design $corner, $failures failed"
   exit 1
 }
-puts "handoff check: $design, pass"
+puts "handoff check: $design $corner, pass"

@@ -3,11 +3,12 @@
 # ------------------------------------------------------------------------------
 
 # Set HANDOFF_DB, HANDOFF_LIBS (this corner's only), HANDOFF_SPEF, HANDOFF_SDCS
-# (the hand-off constraints, main mode first), HANDOFF_MODEL_SDC,
+# (this corner's hand-off constraints, main mode first), HANDOFF_MODEL_SDC,
 # HANDOFF_CORNER, HANDOFF_LIB and HANDOFF_LEF (empty for none).
 
 # Only this corner's libraries are loaded, so that every arc of the model is
-# of this corner.
+# of this corner. With several corners loaded, the fast model would get the
+# slow clock-to-output and hide hold misses at the top.
 foreach library $::env(HANDOFF_LIBS) {
   read_liberty $library
 }
@@ -31,9 +32,11 @@ proc sdc_lines { path } {
 set sdcs $::env(HANDOFF_SDCS)
 set clock_pattern {^create_(?:generated_)?clock\s.*-name\s+\{?([^\s\}]+)}
 set clocks {}
+set dropped {set_driving_cell 0 set_case_analysis 0 set_disable_timing 0}
 set output [open $::env(HANDOFF_MODEL_SDC) w]
 foreach line [sdc_lines [lindex $sdcs 0]] {
-  if { [regexp {^\s*(set_driving_cell|set_case_analysis|set_disable_timing)\s} $line] } {
+  if { [regexp {^\s*(set_driving_cell|set_case_analysis|set_disable_timing)\s} $line -> command] } {
+    dict incr dropped $command
     continue
   }
   if { [regexp $clock_pattern $line -> name] } {
@@ -78,3 +81,4 @@ if { $::env(HANDOFF_LEF) ne "" } {
 }
 
 puts "model clocks: [llength $clocks], added from the other modes: $added"
+puts "model constraints: dropped [join [lmap {command count} $dropped { list $count $command }] {, }]"

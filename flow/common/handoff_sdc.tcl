@@ -1,19 +1,24 @@
 # ------------------------------------------------------------------------------
-# handoff_sdc.tcl  Self-contained constraints of one mode
+# handoff_sdc.tcl  Self-contained constraints of one mode at one corner
 # ------------------------------------------------------------------------------
 
-# Set HANDOFF_DB, HANDOFF_CORNERS, HANDOFF_LIBS_<corner> for each corner,
-# HANDOFF_SPEF, HANDOFF_MODE_SDC and HANDOFF_SDC.
+# Runs in OpenROAD on the layout's DEF. Set HANDOFF_LEFS, HANDOFF_DEF,
+# HANDOFF_LIBS (one corner, with the macros' views), HANDOFF_SPEF,
+# HANDOFF_MODE_SDC and HANDOFF_SDC.
+#
+# Sign-off resolves each port budget's reference pin in a session of one
+# corner, so the register nearest the mean clock arrival can differ from
+# corner to corner. The file is written the same way, one corner a session,
+# and each corner gets its own. The router's timer was seen to count eight
+# more registers into the mean and so to pick other pins.
 
-# Every corner is loaded, so that each port budget refers to the register
-# nearest the mean clock arrival at all corners together.
-define_corners {*}$::env(HANDOFF_CORNERS)
-foreach corner $::env(HANDOFF_CORNERS) {
-  foreach library $::env(HANDOFF_LIBS_$corner) {
-    read_liberty -corner $corner $library
-  }
+foreach lef $::env(HANDOFF_LEFS) {
+  read_lef $lef
 }
-read_db $::env(HANDOFF_DB)
+foreach library $::env(HANDOFF_LIBS) {
+  read_liberty $library
+}
+read_def $::env(HANDOFF_DEF)
 read_spef $::env(HANDOFF_SPEF)
 
 # The tree is built, so each port budget is written with its reference pin,
