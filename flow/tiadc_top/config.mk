@@ -157,7 +157,7 @@ export SCAN_CLOCK_LEAF_BUFFER       = BUFx6f_ASAP7_75t_L
 export SCAN_CLOCK_TRUNK_STEP        = 100
 export SCAN_CLOCK_DELAY_BUFFER      = BUFx2_ASAP7_75t_L
 export SCAN_CLOCK_PCLK_DELAY_STAGES = 6
-export SCAN_CLOCK_CORE_DETOUR       = 0.6
+export SCAN_CLOCK_CORE_DETOUR       = 1.0
 export CONVERTER_CLOCK_PORTS = ^adc[0-7]_clk_(hi|lo)$$
 export CTS_ARGS = -max_skew 40 -buf_list {$(CTS_BUF_LIST)} -root_buf BUFx12f_ASAP7_75t_L \
                   -sink_clustering_buffer BUFx4_ASAP7_75t_L

@@ -167,13 +167,11 @@ foreach side [list $west $east] {
 # SCAN_CLOCK_PCLK_DELAY_STAGES small buffers, whose delay scales across
 # corners as the missing tree stages do.
 #
-# Once out_clk left each lane ahead of its tree, the FIFO write sides saw
-# scan_clk about 150 ps (FF) behind the lane pins, and the DSP registers,
-# about 195 ps behind with the whole detour, captured the FIFO words on the
-# way to the read registers late enough to need some 8,000 hold buffers. The
-# detour now goes SCAN_CLOCK_CORE_DETOUR of the way to the west half's
-# branch point, which puts the DSP registers between the lanes' registers
-# and the FIFO write sides.
+# SCAN_CLOCK_CORE_DETOUR is the share of the way to the west half's branch
+# point that the detour goes. At 0.6 the top's registers saw scan_clk about
+# 35 ps (SS) earlier, but then before the lanes' registers, and the
+# converter inputs' shift budgets, counted from the top's registers, missed
+# hold by up to 12 ps at FF (top-route-5 trial). The whole detour is kept.
 set detour_x [expr { $root_x + $::env(SCAN_CLOCK_CORE_DETOUR) * ([mean_x $west] - $root_x) }]
 set core_net [scan_buffer SCAN_CLOCK_BRANCH_BUFFER $detour_x $band_y $root_net]
 foreach entry $core {
