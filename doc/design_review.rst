@@ -163,7 +163,7 @@ faults that review found, and R25 to R30 the cases it checked and found to hold.
      - The converter inputs' D pins are not selected while ``scan_en`` is 1, so flat timing drops their hold
        check in shift, with the scan shift simulation, which now drives every functional input at random, as
        its proof. The scan inputs keep 20 ps more hold. The PCLK leaf of the scan clock tree follows six small
-       buffers, the DSP branch's detour is shortened, and ``out_clk`` leaves from the lane's root (F1). The
+       buffers, and ``out_clk`` leaves from the lane's root (F1). The
        floor that the scan distribution and the lane's tree set on the insertion is derived in the
        specification (8.3); what stays above the limits is listed as open.
      - ``make check-clock-tree-final`` (shift), ``make check-flat`` (shift, FF), ``make check-scan``

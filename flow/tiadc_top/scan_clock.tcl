@@ -171,7 +171,7 @@ foreach side [list $west $east] {
 # point that the detour goes. At 0.6 the top's registers saw scan_clk about
 # 35 ps (SS) earlier, but then before the lanes' registers, and the
 # converter inputs' shift budgets, counted from the top's registers, missed
-# hold by up to 12 ps at FF (top-route-5 trial). The whole detour is kept.
+# hold by up to 12 ps at FF on a trial layout. The whole detour is kept.
 set detour_x [expr { $root_x + $::env(SCAN_CLOCK_CORE_DETOUR) * ([mean_x $west] - $root_x) }]
 set core_net [scan_buffer SCAN_CLOCK_BRANCH_BUFFER $detour_x $band_y $root_net]
 foreach entry $core {
