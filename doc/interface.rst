@@ -99,6 +99,11 @@ A transfer ends with PSLVERR, read data 0 and no effect in these cases:
 
 Where the responder performed the transfer just before its domain's reset, that reset clears the effect.
 
+``prdata`` is defined only in the cycle in which ``pready`` completes a transfer. A read that completes without
+error returns the register's value, and a transfer that ends with PSLVERR returns 0, whether it is a read or a
+write. After a write that completes without error, ``prdata`` holds a value of no meaning, which the requester
+must ignore.
+
 3.1 Ports in reset
 ------------------
 
@@ -237,6 +242,12 @@ case marked "order free" has two legal outcomes, and a testbench must accept eit
        lane edge t+27 or earlier, and commits at t+30 otherwise. States hold.
    * - STEP, SKEW_BLOCKS, SKEW_DB or a loop bit is written while the calibration runs
      - The engine takes the new value at the next block that completes. A pass in flight keeps the old value.
+   * - A register is read right after a write to it, or right after a write that clears the source of an
+       IRQ_STATUS bit
+     - The read returns the state after the write, because a DSP or lane write is performed before its
+       acknowledge rises and the next transfer starts only when the handshake is idle again. When a write
+       that clears CAP_STATUS[1], or the last set bit of STATUS[7:0], completes, IRQ_STATUS[1] or [0] already
+       reads 0 and ``irq`` has followed it, unless the source has set a bit again.
    * - OFFSET_j, GAIN_j or TRIM_j is read while the calibration runs
      - The value committed before the lane edge of the access is returned. Reads of different states may come
        from different passes. Write CTRL.cal_enable to 0 first to read one set.

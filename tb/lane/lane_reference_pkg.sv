@@ -144,7 +144,9 @@ package lane_reference_pkg;
     longint      next_offset  [SUB_ADCS];
     longint      next_gain    [SUB_ADCS];
     int          next_trim    [SUB_ADCS];
+    bit          next_decision;
     int          commits;
+    int          decisions;
 
     // estimators
     longint      error_sum     [SUB_ADCS];
@@ -181,6 +183,7 @@ package lane_reference_pkg;
       end
       skew_count = 0;
       commits    = 0;
+      decisions  = 0;
       pending    = 0;
       last_valid = 0;
       last_edge  = -100;
@@ -242,7 +245,9 @@ package lane_reference_pkg;
       copy.next_offset  = next_offset;
       copy.next_gain    = next_gain;
       copy.next_trim    = next_trim;
+      copy.next_decision = next_decision;
       copy.commits      = commits;
+      copy.decisions    = decisions;
       copy.error_sum     = error_sum;
       copy.magnitude_sum = magnitude_sum;
       copy.before_sum    = before_sum;
@@ -291,12 +296,14 @@ package lane_reference_pkg;
       longint mean;
       longint total;
       int     interval;
+      int     anchor;
       shift = 19 - step - $clog2(obs_slots);
       next_offset     = offset_state;
       next_gain       = gain_state;
       next_trim       = trim;
       next_skew_sum   = skew_sum;
       next_skew_count = skew_count;
+      next_decision   = 0;
       if (ctrl[1]) begin
         total = 0;
         for (int j = 0; j < SUB_ADCS; j++) begin
@@ -330,7 +337,15 @@ package lane_reference_pkg;
               next_trim[j] = (trim[j] < 255) ? trim[j] + 1 : 255;
             next_skew_sum[j] = 0;
           end
+          // decided trims anchored to mid-code by their mean, rounded half up
+          total = 0;
+          for (int j = 0; j < SUB_ADCS; j++)
+            total += next_trim[j];
+          anchor = int'(floor_div(total + 5, SUB_ADCS)) - 128;
+          for (int j = 0; j < SUB_ADCS; j++)
+            next_trim[j] = int'(saturate(next_trim[j] - anchor, 0, 255));
           next_skew_count = 0;
+          next_decision   = 1;
         end
       end
       pending        = 1;
@@ -375,6 +390,7 @@ package lane_reference_pkg;
         skew_count   = next_skew_count;
         pending      = 0;
         commits++;
+        decisions += next_decision;
         refresh_applied();
       end
       store_ring(int'(edge_number % 8));

@@ -186,6 +186,16 @@ module lane_scoreboard
     return models.size();
   endfunction
 
+  // skew decisions committed so far by every surviving hypothesis, -1 with none
+  function automatic int decisions_committed();
+    int fewest;
+    fewest = -1;
+    foreach (models[h])
+      if (fewest < 0 || models[h].decisions < fewest)
+        fewest = models[h].decisions;
+    return fewest;
+  endfunction
+
   // committed states and passes read back with cal_enable = 0; one surviving hypothesis must hold them
   function automatic bit states_match(input longint offsets [SUB_ADCS], input longint gains [SUB_ADCS],
                                       input int trims [SUB_ADCS], input int block_count, output string detail);

@@ -502,6 +502,54 @@ module lane_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Trim anchor
+  // --------------------------------------------------------------------------
+  // The sum of the ten trims on adc_trim is 1280 after reset and moves only at
+  // a committed skew decision or a TRIM_j write. It must stay at 1275 or more
+  // unless a trim is 255, and at 1284 or less unless a trim is 0. From a
+  // TRIM_j request to the next decision that every reference hypothesis has
+  // committed, the sum is not judged. The scoreboard runs some edges behind
+  // the lane, so the check resumes late rather than early.
+  bit anchor_suspended = 1'b0;
+  int anchor_resume    = 0;
+  int anchor_seen      = 0;
+  int anchor_decisions = 0;
+
+  always @(negedge out_clk) begin
+    int total;
+    bit at_low;
+    bit at_high;
+    int committed;
+    if (armed === 1'b1 && rst_n === 1'b0)
+      anchor_suspended = 1'b0;
+    if (armed === 1'b1 && rst_n === 1'b1 && !$isunknown(adc_trim)) begin
+      committed = u_scoreboard.decisions_committed();
+      if (cfg_req === 1'b1 && cfg_write === 1'b1 && cfg_addr >= TRIM_0 && cfg_addr < TRIM_0 + 6'(SUB_ADCS)) begin
+        anchor_suspended = 1'b1;
+        anchor_resume    = committed + 1;
+      end else if (anchor_suspended && committed >= anchor_resume && anchor_resume > 0) begin
+        anchor_suspended = 1'b0;
+      end
+      if (!anchor_suspended) begin
+        total   = 0;
+        at_low  = 1'b0;
+        at_high = 1'b0;
+        for (int j = 0; j < SUB_ADCS; j++) begin
+          total   += int'(adc_trim[8*j +: 8]);
+          at_low  |= (adc_trim[8*j +: 8] == 8'd0);
+          at_high |= (adc_trim[8*j +: 8] == 8'd255);
+        end
+        if ((total < 1275 && !at_high) || (total > 1284 && !at_low))
+          fail($sformatf("trims %h sum to %0d, outside 1275 to 1284", adc_trim, total));
+        if (committed > anchor_seen)
+          anchor_decisions += committed - anchor_seen;
+      end
+      if (committed >= 0)
+        anchor_seen = committed;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Run end
   // --------------------------------------------------------------------------
   task automatic finish_run();
@@ -515,6 +563,7 @@ module lane_tb;
              worst_new_cycles, cfg_accesses, cfg_refused);
     $display("SUMMARY %s: errors bench %0d, converter %0d, scoreboard %0d, clock %0d, cfg %0d",
              test_name, errors, converter_violations, scoreboard_errors, clock_errors, cfg_errors);
+    $display("SUMMARY %s: trim sum judged after %0d skew decisions", test_name, anchor_decisions);
     if (total == 0)
       $display("BENCH PASS");
     else

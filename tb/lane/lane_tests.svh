@@ -524,6 +524,8 @@
     freeze_and_check(offsets, gains, trims);
     check_convergence(offsets, gains, trims, "clipping", 5, 64, 16);
     wait_edges(60);
+    if (anchor_decisions < 8)
+      fail($sformatf("trim sum judged after %0d skew decisions only", anchor_decisions));
   endtask
 
   // --------------------------------------------------------------------------

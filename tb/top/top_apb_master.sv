@@ -100,6 +100,14 @@ module top_apb_master (
         $display("BENCH FAIL apb response unknown, address %04h pslverr %b prdata %h", address, pslverr, prdata);
         $error("APB response unknown at %0h", address);
       end
+
+      // every transfer that ends with PSLVERR returns read data 0, writes too
+      if (pslverr === 1'b1 && prdata !== 32'h0) begin
+        failures++;
+        $display("BENCH FAIL apb %s %04h ended with PSLVERR and prdata %h, expected 0",
+                 write ? "write" : "read", address, prdata);
+        $error("APB error response with data at %0h", address);
+      end
       accesses++;
       if (error)
         errors++;

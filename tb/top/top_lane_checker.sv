@@ -30,7 +30,16 @@ module top_lane_checker #(
   output longint       latency_ps,
   output logic         learned,
   output int           learned_offset [10],
-  output int           learned_gain   [10]
+  output int           learned_gain   [10],
+  input  logic         record,
+  input  int           obs_slots,
+  output int           record_runs    [8],
+  output int           record_run_count,
+  output int           record_passes,
+  output int           record_fault,
+  output longint       expected_offset [10],
+  output longint       expected_gain   [10],
+  output int           expected_trim   [10]
 );
 
   // The expected words are rebuilt from the converter pins alone: word W(n)
@@ -41,10 +50,12 @@ module top_lane_checker #(
   localparam int SAMPLES     = 24;
 
   // modes: the bus word is the converter's with no correction, any word
-  // while the calibration moves, or the correction learned once it holds
+  // while the calibration moves, the correction learned once it holds, or
+  // no bus check at all
   localparam logic [1:0] PLAIN = 2'd0;
   localparam logic [1:0] LOOSE = 2'd1;
   localparam logic [1:0] LEARN = 2'd2;
+  localparam logic [1:0] OFF   = 2'd3;
 
   // converter side
   logic        last_source;
@@ -155,6 +166,12 @@ module top_lane_checker #(
       end
     end
 
+    if (record) begin
+      record_valid.push_back(index_history[3] != '1 && !$isunknown(index_history[3]));
+      record_data.push_back(data);
+      record_index.push_back(index_history[3]);
+    end
+
     if (source_lo !== last_source) begin
       last_source = source_lo;
       for (int k = 0; k < 4; k++)
@@ -179,6 +196,199 @@ module top_lane_checker #(
       #(1.5 * half_lo_ns);
       if (source_lo)
         converter_sample(edge_ns);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Engine passes from reset
+  // ---------------------------------------------------------------------------
+  // While record is high every lane edge leaves its converter word here, real
+  // or not. When record falls, the runs of real words are listed, and every
+  // pass that commits (a block of 32 words, then 24 more that count) is worked
+  // out as the specification gives it, from reset values and the register
+  // settings at reset: STEP 16, every loop on, SKEW_BLOCKS 16, SKEW_DB 0x1000.
+  // The model takes each sample as the converter's own, which holds while
+  // every applied offset is 0, every gain trim is 0 or -1 and every sample
+  // lies within +/-511. record_fault names the first word where that fails.
+  localparam int     RESET_BLOCKS   = 16;
+  localparam longint RESET_DEADBAND = 64'h1000;
+
+  bit          record_valid [$];
+  logic [95:0] record_data  [$];
+  logic [31:0] record_index [$];
+  longint      model_offset [10];
+  longint      model_gain   [10];
+  longint      model_skew   [10];
+  int          model_trim   [10];
+  int          model_count;
+
+  function automatic longint saturate(input longint value, input int bits);
+    longint high;
+    high = (64'sd1 <<< (bits - 1)) - 1;
+    if (value > high)
+      return high;
+    if (value < -high - 1)
+      return -high - 1;
+    return value;
+  endfunction
+
+  function automatic longint floor_div(input longint value, input longint divisor);
+    longint quotient;
+    quotient = value / divisor;
+    if (value % divisor != 0 && value < 0)
+      quotient -= 1;
+    return quotient;
+  endfunction
+
+  function automatic int sample(input int k, input int s);
+    return int'(signed'(record_data[k][12*s +: 12]));
+  endfunction
+
+  function automatic int channel(input int k, input int s);
+    return int'(record_index[k][4*s +: 4]);
+  endfunction
+
+  // one block, words first to first+31, and the pass that follows it
+  task automatic model_pass(input int first, input bit linked);
+    longint error_sum     [10];
+    longint magnitude_sum [10];
+    longint before_sum    [10];
+    longint after_sum     [10];
+    longint total;
+    int     shift;
+    int     mean;
+
+    for (int j = 0; j < 10; j++) begin
+      error_sum[j]     = 0;
+      magnitude_sum[j] = 0;
+      before_sum[j]    = 0;
+      after_sum[j]     = 0;
+    end
+
+    for (int k = first; k < first + 32; k++) begin
+      int sum;
+      int level;
+      sum   = 0;
+      level = 0;
+      for (int s = 0; s < obs_slots; s++) begin
+        sum   += sample(k, s);
+        level += (sample(k, s) < 0) ? -sample(k, s) : sample(k, s);
+      end
+      for (int s = 0; s < obs_slots; s++) begin
+        error_sum[channel(k, s)]     += obs_slots * sample(k, s) - sum;
+        magnitude_sum[channel(k, s)] += obs_slots * ((sample(k, s) < 0) ? -sample(k, s) : sample(k, s)) - level;
+      end
+      for (int s = 0; s < 8; s++) begin
+        int step;
+        if (s == 0 && k == first && !linked)
+          continue;
+        step = (s == 0) ? sample(k, 0) - sample(k - 1, 7) : sample(k, s) - sample(k, s - 1);
+        step = (step < 0) ? -step : step;
+        if (s < obs_slots)
+          before_sum[channel(k, s)] += step;
+        if (s == 0 && obs_slots == 8)
+          after_sum[channel(k - 1, 7)] += step;
+        else if (s > 0 && s - 1 < obs_slots)
+          after_sum[channel(k, s - 1)] += step;
+      end
+    end
+
+    shift = 19 - 16 - $clog2(obs_slots);
+    total = 0;
+    for (int j = 0; j < 10; j++) begin
+      model_offset[j] = saturate(model_offset[j] + (error_sum[j] <<< shift), 28);
+      total += model_offset[j];
+    end
+    for (int j = 0; j < 10; j++)
+      model_offset[j] = saturate(model_offset[j] - floor_div(total, 10), 28);
+    total = 0;
+    for (int j = 0; j < 10; j++) begin
+      model_gain[j] = saturate(model_gain[j] - (magnitude_sum[j] <<< shift), 28);
+      total += model_gain[j];
+    end
+    for (int j = 0; j < 10; j++)
+      model_gain[j] = saturate(model_gain[j] - floor_div(total, 10), 28);
+
+    for (int j = 0; j < 10; j++)
+      model_skew[j] = saturate(model_skew[j] + before_sum[j] - after_sum[j], 26);
+    model_count++;
+    if (model_count >= RESET_BLOCKS) begin
+      total = 0;
+      for (int j = 0; j < 10; j++) begin
+        if (model_skew[j] > RESET_DEADBAND)
+          model_trim[j] = (model_trim[j] > 0) ? model_trim[j] - 1 : 0;
+        else if (model_skew[j] < -RESET_DEADBAND)
+          model_trim[j] = (model_trim[j] < 255) ? model_trim[j] + 1 : 255;
+        model_skew[j] = 0;
+        total += model_trim[j];
+      end
+      mean = int'(floor_div(total + 5, 10));
+      for (int j = 0; j < 10; j++) begin
+        model_trim[j] -= mean - 128;
+        model_trim[j] = (model_trim[j] < 0) ? 0 : ((model_trim[j] > 255) ? 255 : model_trim[j]);
+      end
+      model_count = 0;
+    end
+  endtask
+
+  task automatic record_analyse();
+    int run;
+
+    record_run_count = 0;
+    record_passes    = 0;
+    record_fault     = -1;
+    model_count      = 0;
+    for (int j = 0; j < 10; j++) begin
+      model_offset[j] = 0;
+      model_gain[j]   = 0;
+      model_skew[j]   = 0;
+      model_trim[j]   = 128;
+    end
+
+    run = 0;
+    for (int k = 0; k <= record_valid.size(); k++) begin
+      if (k < record_valid.size() && record_valid[k]) begin
+        run++;
+        continue;
+      end
+      if (run > 0) begin
+        if (record_run_count < 8)
+          record_runs[record_run_count] = run;
+        record_run_count++;
+        for (int b = 1; 32 * b + 24 <= run; b++) begin
+          int first;
+          first = k - run + 32 * (b - 1);
+          for (int w = first; w < first + 32; w++) begin
+            for (int s = 0; s < 8; s++) begin
+              int j;
+              j = channel(w, s);
+              if (record_fault < 0 && (j > 9 || sample(w, s) > 511 || sample(w, s) < -511
+                                       || ((model_offset[j] + (64'sd1 <<< 18)) >>> 19) != 0
+                                       || (model_gain[j] >>> 20) < -1 || (model_gain[j] >>> 20) > 0))
+                record_fault = w;
+            end
+          end
+          model_pass(first, b > 1);
+          record_passes++;
+        end
+      end
+      run = 0;
+    end
+
+    for (int j = 0; j < 10; j++) begin
+      expected_offset[j] = model_offset[j];
+      expected_gain[j]   = model_gain[j];
+      expected_trim[j]   = model_trim[j];
+    end
+  endtask
+
+  always @(record) begin
+    if (record) begin
+      record_valid.delete();
+      record_data.delete();
+      record_index.delete();
+    end else begin
+      record_analyse();
     end
   end
 
@@ -283,6 +493,11 @@ module top_lane_checker #(
 
     if (!armed)
       return;
+    if (mode == OFF) begin
+      last_valid = 1'b0;
+      in_run     = 1'b0;
+      return;
+    end
     word = dsp_data;
     if ($isunknown(dsp_valid) || (dsp_valid && $isunknown(word))) begin
       unknowns++;

@@ -66,16 +66,28 @@ module top_tb;
 
   // A lane that a run leaves in reset gets no clock, which only saves
   // simulation time; its edges keep their places for when it is turned on.
+  // lane_edges_left counts the high-rate rising edges still let through, or
+  // is -1 for a free clock. A stopped clock is held low from a falling edge,
+  // so every pulse that passes is whole.
+  int          lane_edges_left [8] = '{default: -1};
+
   for (genvar i = 0; i < 8; i++) begin : g_clock
     initial begin
       logic level;
+      logic pass;
       level = 1'b0;
+      pass  = 1'b1;
       wait (clocks_go);
       #(lane_phase_ns[i]);
       forever begin
         #(half_hi_ns + 0.001 * lane_adjust_ps[i]);
-        level          = ~level;
-        adc_clk_hi[i]  = level & lane_clock_on[i];
+        level = ~level;
+        if (level) begin
+          pass = (lane_edges_left[i] != 0);
+          if (lane_edges_left[i] > 0)
+            lane_edges_left[i]--;
+        end
+        adc_clk_hi[i] = level & pass & lane_clock_on[i];
       end
     end
 
@@ -143,7 +155,7 @@ module top_tb;
   logic         pslverr;
   logic         irq;
   logic         test_mode = 1'b0;
-  logic [35:0]  scan_out;
+  logic [41:0]  scan_out;
 
   tiadc_top dut (
     .adc0_clk_hi (adc_clk_hi[0]),
@@ -206,7 +218,7 @@ module top_tb;
     .scan_clk    (scan_clk),
     .test_mode   (test_mode),
     .scan_en     (1'b0),
-    .scan_in     (36'h0),
+    .scan_in     (42'h0),
     .scan_out    (scan_out)
   );
 
@@ -237,6 +249,17 @@ module top_tb;
   logic          lane_learned  [8];
   int            learned_offset [8][10];
   int            learned_gain   [8][10];
+
+  // words of a controlled window and the one engine pass they give
+  logic          window_record = 1'b0;
+  int            lane_obs_slots   [8] = '{default: 8};
+  int            window_runs      [8][8];
+  int            window_run_count [8];
+  int            window_passes    [8];
+  int            window_fault     [8];
+  longint        window_offset    [8][10];
+  longint        window_gain      [8][10];
+  int            window_trim      [8][10];
 
   logic [7:0]    converter_lo;
   int            converter_violations [8];
@@ -308,7 +331,16 @@ module top_tb;
       .latency_ps     (lane_latency[i]),
       .learned        (lane_learned[i]),
       .learned_offset (learned_offset[i]),
-      .learned_gain   (learned_gain[i])
+      .learned_gain   (learned_gain[i]),
+      .record           (window_record),
+      .obs_slots        (lane_obs_slots[i]),
+      .record_runs      (window_runs[i]),
+      .record_run_count (window_run_count[i]),
+      .record_passes    (window_passes[i]),
+      .record_fault     (window_fault[i]),
+      .expected_offset  (window_offset[i]),
+      .expected_gain    (window_gain[i]),
+      .expected_trim    (window_trim[i])
     );
   end
 
@@ -678,12 +710,14 @@ module top_tb;
   task automatic calibrate_lanes();
     logic [31:0] data;
     logic [79:0] trims [8];
+    // skews in ps: none so small that its trim may stay at 128
+    real         skew_ps [10] = '{-27.0, -21.0, -15.0, -12.0, -9.0, 9.0, 12.0, 15.0, 21.0, 27.0};
 
     for (int i = 0; i < 8; i++) begin
       for (int j = 0; j < 10; j++) begin
         error_offset[i][j] = 4.0 * ((3 * j + i) % 10) - 18.0;
         error_gain[i][j]   = 0.012 * (((7 * j + i) % 10) - 4.5);
-        error_skew[i][j]   = 6.0 * (((3 * j + 5 + i) % 10) - 4.5);
+        error_skew[i][j]   = skew_ps[(3 * j + 5 + i) % 10];
       end
       check_mode[i] = 2'd1;
     end
@@ -749,12 +783,8 @@ module top_tb;
           check(trim <= 128 - 12, $sformatf("lane %0d sub-ADC %0d skew trim %0d for %0.1f ps late", i, j, trim, error_skew[i][j]));
         else if (error_skew[i][j] < -20.0)
           check(trim >= 128 + 40, $sformatf("lane %0d sub-ADC %0d skew trim %0d for %0.1f ps early", i, j, trim, -error_skew[i][j]));
-        else if (error_skew[i][j] < -8.0)
-          check(trim >= 128 + 12, $sformatf("lane %0d sub-ADC %0d skew trim %0d for %0.1f ps early", i, j, trim, -error_skew[i][j]));
-        else if (error_skew[i][j] > 0.0)
-          check(trim >= 128 - 24 && trim <= 128 + 6, $sformatf("lane %0d sub-ADC %0d skew trim %0d for %0.1f ps late", i, j, trim, error_skew[i][j]));
         else
-          check(trim >= 128 - 6 && trim <= 128 + 24, $sformatf("lane %0d sub-ADC %0d skew trim %0d for %0.1f ps early", i, j, trim, -error_skew[i][j]));
+          check(trim >= 128 + 12, $sformatf("lane %0d sub-ADC %0d skew trim %0d for %0.1f ps early", i, j, trim, -error_skew[i][j]));
       end
       $display("lane %0d residual after calibration: offset %0.2f LSB rms, gain trim %0.2f codes rms", i,
                $sqrt(real'(offset_miss) / 10.0), $sqrt(real'(gain_miss) / 10.0));
@@ -816,6 +846,109 @@ module top_tb;
       apb.read_expect(lane_address(i, L_STEP),    32'd16,   32'hFFFF_FFFF);
       apb.read_expect(lane_address(i, L_SKEW_DB), 32'h1000, 32'hFFFF_FFFF);
     end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Engine passes in a controlled window
+  // ---------------------------------------------------------------------------
+  // Every lane, just reset and disabled, sees a noiseless sine with known
+  // offsets, gains and skews. Its clock is held while CTRL changes the enables, so
+  // the words that count are exactly 31, one gap, then 540. The gap falls on
+  // the 32nd word of the first block, which is discarded, and the second run
+  // gives 16 passes and so one skew decision. STATUS then counts 16 passes,
+  // and the states and trims are those that the specification's update gives
+  // from the recorded words.
+  // A held converter clock is outside normal use: the FIFO of a lane may read
+  // stale words meanwhile and flag a fill error, so the bus goes unchecked
+  // until the lanes have been reset again.
+  localparam int WINDOW_FIRST  = 31;
+  localparam int WINDOW_SECOND = 540;
+
+  task automatic lane_edges(input int count);
+    for (int i = 0; i < 8; i++)
+      lane_edges_left[i] = count;
+    for (int i = 0; i < 8; i++)
+      wait (lane_edges_left[i] == 0);
+    #(2.0 * period_hi_ns);
+  endtask
+
+  task automatic calibration_window();
+    // skews in ps, each far enough from zero to move its trim at the decision
+    real skew_ps [10] = '{-40.0, -35.0, -30.0, -25.0, -20.0, 20.0, 25.0, 30.0, 35.0, 40.0};
+
+    for (int i = 0; i < 8; i++) begin
+      for (int j = 0; j < 10; j++) begin
+        error_offset[i][j] = 4.0 * ((j + 3 * i) % 10) - 18.0;
+        error_gain[i][j]   = 0.01 * (((7 * j + i) % 10) - 4.5);
+        error_skew[i][j]   = skew_ps[(3 * j + i) % 10];
+      end
+      check_mode[i] = 2'd3;
+    end
+    idle_watch       = 8'h00;
+    trim_watch       = 8'h00;
+    signal_amplitude = 300.0;
+    signal_noise     = 0.0;
+    signal_base_ghz  = 0.3;
+    signal_step_ghz  = 0.01;
+    -> signal_change;
+
+    lane_edges(0);
+    window_record = 1'b1;
+    apb.write_ok(CTRL, 32'hFF);
+    lane_edges(WINDOW_FIRST);
+    apb.write_ok(CTRL, 32'h00);
+    lane_edges(1);
+    apb.write_ok(CTRL, 32'hFF);
+    lane_edges(WINDOW_SECOND);
+    apb.write_ok(CTRL, 32'h00);
+    for (int i = 0; i < 8; i++)
+      lane_edges_left[i] = -1;
+    dsp_wait(64);
+    window_record = 1'b0;
+    #(1.0);
+
+    for (int i = 0; i < 8; i++) begin
+      logic [79:0] trims;
+      check(window_run_count[i] == 2 && window_runs[i][0] == WINDOW_FIRST && window_runs[i][1] == WINDOW_SECOND,
+            $sformatf("lane %0d window: %0d runs of real words, %0d and %0d long", i, window_run_count[i],
+                      window_runs[i][0], window_runs[i][1]));
+      check(window_fault[i] < 0, $sformatf("lane %0d window: word %0d is not its converter's own", i, window_fault[i]));
+      for (int j = 0; j < 10; j++)
+        trims[8*j +: 8] = 8'(window_trim[i][j]);
+      $display("lane %0d window: %0d passes, trims %h, OFFSET_0 %0d, GAIN_0 %0d", i, window_passes[i], trims,
+               window_offset[i][0], window_gain[i][0]);
+      check(adc_trim[i] === trims, $sformatf("lane %0d trims %h after %0d passes, expected %h", i, adc_trim[i],
+                                              window_passes[i], trims));
+      apb.read_expect(lane_address(i, L_STATUS), 32'(window_passes[i]) << 8, 32'h0000_FF00);
+    end
+
+    for (int i = 0; i < 8; i++) begin
+      for (int j = 0; j < 10; j++) begin
+        apb.read_expect(lane_address(i, L_OFFSET + j), 32'(window_offset[i][j]), 32'hFFFF_FFFF);
+        apb.read_expect(lane_address(i, L_GAIN + j),   32'(window_gain[i][j]),   32'hFFFF_FFFF);
+      end
+    end
+
+    // the plain input again, and every lane from reset
+    for (int i = 0; i < 8; i++) begin
+      for (int j = 0; j < 10; j++) begin
+        error_offset[i][j] = 0.0;
+        error_gain[i][j]   = 0.0;
+        error_skew[i][j]   = 0.0;
+      end
+      check_mode[i] = 2'd0;
+    end
+    signal_amplitude = 480.0;
+    signal_noise     = 12.0;
+    signal_base_ghz  = 0.0113;
+    signal_step_ghz  = 0.0017;
+    -> signal_change;
+    adc_rst_n = 8'h00;
+    dsp_wait(6);
+    adc_rst_n = 8'hFF;
+    dsp_wait(16);
+    idle_watch = 8'hFF;
+    trim_watch = 8'hFF;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -944,6 +1077,7 @@ module top_tb;
       apb.read_ok(lane_address(i, L_INFO), data);
       check(data[2:0] == 3'(i), $sformatf("lane %0d INFO lane_id %0d", i, data[2:0]));
       check(data[15:8] == 8'd8 || data[15:8] == 8'd4, $sformatf("lane %0d INFO OBS_SLOTS %0d", i, data[15:8]));
+      lane_obs_slots[i] = (data[15:8] == 8'd4) ? 4 : 8;
       check(data[31:16] == 16'h0 && data[7:3] == 5'h0, $sformatf("lane %0d INFO %08h", i, data));
       apb.write_ok(lane_address(i, L_SKEW_DB), 32'hFF00_0100 + i);
     end
@@ -999,6 +1133,8 @@ module top_tb;
     apb.read_expect(lane_address(4, L_OFFSET + 2), 32'h0,   32'hFFFF_FFFF);
     apb.read_expect(lane_address(4, L_GAIN + 7),   32'h0,   32'hFFFF_FFFF);
 
+    calibration_window();
+
     // the DSP domain in reset refuses access at once, PCLK registers still answer
     dsp_rst_n = 1'b0;
     pclk_wait(4);
@@ -1039,6 +1175,9 @@ module top_tb;
 
     mark_gaps();
     mark_checked();
+    for (int j = 0; j < 10; j++)
+      error_skew[lane][j] = 0.0;
+    -> signal_change;
     #(0.37);
     adc_rst_n[lane] = 1'b0;
     dsp_wait(6);
@@ -1065,15 +1204,28 @@ module top_tb;
     expect_progress(8'hFF, 40, $sformatf("after adc_rst_n[%0d]", lane));
   endtask
 
-  // every lane in turn, with hold times from under one lane cycle to several PCLK cycles
+  // Every lane in turn, with hold times from under one lane cycle to several
+  // PCLK cycles. Before its reset each lane builds skew sums far beyond the
+  // dead band on two sub-ADCs, with SKEW_BLOCKS at 255 so that no decision
+  // falls due. The reset must clear them: the skews are gone from then on,
+  // so the decisions after it, every 16 passes, must leave every trim at 128.
+  localparam int SKEW_SETTLE = 640;
+
   task automatic run_lane_reset();
     real hold_ns [8] = '{30.0, 1.0, 61.0, 0.4, 75.0, 12.0, 1.0, 55.0};
     bring_up(8'hFF, 8'hFF);
     apb.write_ok(IRQ_EN, 32'h1);
     irq_forbidden = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      apb.write_ok(lane_address(i, L_SKEW_BLOCKS), 32'd255);
+      error_skew[i][0] =  500.0;
+      error_skew[i][5] = -500.0;
+      -> signal_change;
+    end
     dsp_wait(64);
     for (int k = 0; k < 8; k++)
       lane_reset_pulse((3 + 5 * k) % 8, hold_ns[k], 32'h00C0_FF00 + k);
+    dsp_wait(SKEW_SETTLE);
     apb.read_expect(STATUS, 32'h0000_FF00, 32'h0001_FFFF);
     apb.read_expect(IRQ_STATUS, 32'h0, 32'h1);
     finish_run("lane_reset");
@@ -1556,6 +1708,8 @@ module top_tb;
     dsp_wait(64);
     wait_valid(8'h21, 400, "realignment after the slip");
     apb.write_ok(STATUS, 32'h0000_0020);
+    check(irq === 1'b0, "irq still high when the STATUS clear completed");
+    apb.read_expect(IRQ_STATUS, 32'h0, 32'h1);
     apb.read_expect(STATUS, 32'h0000_2100, 32'h0000_FFFF);
     mark_gaps();
     mark_checked();
@@ -1563,8 +1717,7 @@ module top_tb;
     expect_gaps(8'h21, 0, "after the period offset ended");
     expect_progress(8'h21, 250, "after the period offset ended");
     apb.read_expect(STATUS, 32'h0000_2100, 32'h0000_FFFF);
-    apb.read_ok(IRQ_STATUS, data);
-    $display("IRQ_STATUS after the STATUS clear: %08h, irq %b", data, irq);
+    apb.read_expect(IRQ_STATUS, 32'h0, 32'h1);
     finish_run("fifo_slip");
   endtask
 
@@ -1601,9 +1754,8 @@ module top_tb;
     check_capture(0, 1024, arm_ns, $realtime, "one-shot");
 
     apb.write_ok(CAP_STATUS, 32'h2);
+    check(irq === 1'b0, "irq still high when the done clear completed");
     apb.read_expect(IRQ_STATUS, 32'h0, 32'h2);
-    pclk_wait(2);
-    check(irq === 1'b0, "irq still high after the done flag was cleared");
 
     // one-shot ignores a trigger, here sent to land near its last word
     capture_lane_a = 5;
@@ -1753,7 +1905,7 @@ module top_tb;
   end
 
   initial begin
-    watchdog_ns = 20000.0;
+    watchdog_ns = 40000.0;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #(watchdog_ns);
     $display("BENCH FAIL watchdog at %0.1f ns in run %s", $realtime, test);
