@@ -18,6 +18,7 @@ include tools/tools.mk
 include tools/checks.mk
 include tools/scan.mk
 include tools/flat.mk
+include tools/proofs.mk
 include checks/converter_ports.mk
 
 # ----------------------------------------------------------------------------
@@ -195,6 +196,13 @@ checks:
 	$(MAKE) -k targets-lane-routed check-switch-final check-xcheck check-xcheck-netlist check-vt-final \
 	  check-clock-tree-final check-scan check-flat check-latency check-converter-ports
 
+# Converter window of the integration notes, from the lane's views; RUN names
+# their run
+.PHONY: converter-window
+converter-window:
+	@test -n "$(RUN)" || { echo "converter-window: RUN must name the run of the lane views"; exit 1; }
+	python3 checks/converter_window.py --run $(RUN) $(BUILD)/tiadc_lane/abstract doc/generated/converter_window.rst
+
 # ----------------------------------------------------------------------------
 # Sign-off runs
 # ----------------------------------------------------------------------------
@@ -266,14 +274,20 @@ endef
 # ----------------------------------------------------------------------------
 # Each level is built to GDS and judged by a whole sign-off run, the lane
 # first (its views and GDS go into the top), then the project's own checks.
-# A level that fails does not stop the others; the target fails at the end.
+# The lane's run goes on beside the top's layout, which reads only the lane's
+# views and GDS. A level that fails does not stop the others; the target
+# fails at the end.
+SIGNOFF_TOP_CORES ?= $(SIGNOFF_CORES)
+
 signoff:
-	@failed=0; \
+	@failed=0; mkdir -p $(dir $(SIGNOFF_LANE_OUT)); \
 	$(MAKE) layout-lane && $(MAKE) views-lane VIEWS_STAGE=6_final || failed=1; \
-	signoff run signoff/tiadc_lane.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_LANE_OUT) > $(SIGNOFF_LANE_OUT).log 2>&1; \
-	tail -n 1 $(SIGNOFF_LANE_OUT).log; grep -q "^SIGNOFF PASS" $(SIGNOFF_LANE_OUT).log || failed=1; \
+	signoff run signoff/tiadc_lane.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_LANE_OUT) > $(SIGNOFF_LANE_OUT).log 2>&1 & \
+	lane_run=$$!; \
 	$(MAKE) layout-top || failed=1; \
-	signoff run signoff/tiadc_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_TOP_OUT) > $(SIGNOFF_TOP_OUT).log 2>&1; \
+	wait $$lane_run; \
+	tail -n 1 $(SIGNOFF_LANE_OUT).log; grep -q "^SIGNOFF PASS" $(SIGNOFF_LANE_OUT).log || failed=1; \
+	signoff run signoff/tiadc_top.toml -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_TOP_OUT) > $(SIGNOFF_TOP_OUT).log 2>&1; \
 	tail -n 1 $(SIGNOFF_TOP_OUT).log; grep -q "^SIGNOFF PASS" $(SIGNOFF_TOP_OUT).log || failed=1; \
 	$(MAKE) checks || failed=1; \
 	exit $$failed
