@@ -194,7 +194,8 @@ check-switch-final:
 # -k: every check runs and reports, and any failure fails the target
 checks:
 	$(MAKE) -k targets-lane-routed check-switch-final check-xcheck check-xcheck-netlist check-vt-final \
-	  check-clock-tree-final check-scan check-flat check-latency check-converter-ports
+	  check-clock-tree-final check-scan check-flat check-latency check-converter-ports check-hold-buffers \
+	  proofs
 
 # Converter window of the integration notes, from the lane's views; RUN names
 # their run
