@@ -872,26 +872,27 @@ lane clock port through the switch to ``out_clk`` pin  250 ps
 =====================================================  ==========
 
 In shift every root takes ``scan_clk`` from the west edge, and the same limits are read against the scan port.
-The insertion then has three parts, given below with the figures of the rebuilt layouts (lane_r7, top-route-5)
-at SS.
+The insertion then has the parts given below, with the figures of the rebuilt layouts (lane_r7, top-route-5) at
+SS.
 
 =========================================================  ==============  =====================================
 segment                                                    SS (ps)         set by
 =========================================================  ==============  =====================================
-``scan_clk`` port to the lanes' ``scan_clk`` pins          321 to 327      a balanced tree over the lane row,
+``scan_clk`` port to the lanes' ``scan_clk`` pins          322 to 338      a balanced tree over the lane row,
                                                                            about 600 um from the west edge
 lane ``scan_clk`` pin to its registers                     234 to 240      the lane's tree (350 ps limit)
 lane ``scan_clk`` pin to ``out_clk``                       76 to 86        root and forwarded clock's buffer
-``out_clk`` pin to FIFO write registers                    about 165       the top's write tree
+``out_clk`` pin to FIFO write registers                    about 160       the top's write tree
 DSP multiplexer to the DSP registers                       about 220       the DSP tree
 =========================================================  ==============  =====================================
 
 The converter ports' shift budgets are counted from the mean arrival at the top's own SCAN_CLK registers, and
 the lanes capture them behind their own trees, so the top's registers must see ``scan_clk`` no earlier than the
-lanes' registers. That sets a floor of 321 + 234 = 555 ps at SS on the top's own SCAN_CLK registers, against
+lanes' registers. That sets a floor of 322 + 234 = 556 ps at SS on the top's own SCAN_CLK registers, against
 the 350 ps limit, which cannot be met while the scan port sits on the west edge of a 656 um die. The FIFO write
-sides' floor is 321 + 76 + 165 = 562 ps against their 595 ps limit. Below these floors, only a shorter path
-from the scan port to the lane pins (for example a trunk on upper metal) or a shallower lane tree would help.
+sides' floor is 322 + 76 + 160 = 558 ps against their 595 ps limit, which they meet (562 to 588 ps). Below
+these floors, only a shorter path from the scan port to the lane pins (for example a trunk on upper metal) or a
+shallower lane tree would help. The top's own registers see 563 to 604 ps, with 40.7 ps of skew.
 
 The DSP switch sits at the middle of the top, so its tree reaches FIFO 0 and FIFO 7 over about 300 um each
 way. In RVT the switch, this reach and two leaf levels were estimated at about 370 ps (review finding R9), so
