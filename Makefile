@@ -279,6 +279,7 @@ endef
 # views and GDS. A level that fails does not stop the others; the target
 # fails at the end.
 SIGNOFF_TOP_CORES ?= $(SIGNOFF_CORES)
+SIGNOFF_TOP_ARGS  ?=
 
 signoff:
 	@failed=0; mkdir -p $(dir $(SIGNOFF_LANE_OUT)); \
@@ -288,7 +289,8 @@ signoff:
 	$(MAKE) layout-top || failed=1; \
 	wait $$lane_run; \
 	tail -n 1 $(SIGNOFF_LANE_OUT).log; grep -q "^SIGNOFF PASS" $(SIGNOFF_LANE_OUT).log || failed=1; \
-	signoff run signoff/tiadc_top.toml -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_TOP_OUT) > $(SIGNOFF_TOP_OUT).log 2>&1; \
+	signoff run signoff/tiadc_top.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_TOP_ARGS) --out $(SIGNOFF_TOP_OUT) \
+	  > $(SIGNOFF_TOP_OUT).log 2>&1; \
 	tail -n 1 $(SIGNOFF_TOP_OUT).log; grep -q "^SIGNOFF PASS" $(SIGNOFF_TOP_OUT).log || failed=1; \
 	$(MAKE) checks || failed=1; \
 	exit $$failed
