@@ -116,17 +116,21 @@ foreach line [split $text "\n"] {
     continue
   }
   set net NULL
+  set found 0
   if { [regexp {^(.+)/([^/]+)$} $driver -> instance pin] } {
     set inst [$block findInst $instance]
     if { $inst ne "NULL" && [set iterm [$inst findITerm $pin]] ne "NULL" } {
+      set found 1
       set net [$iterm getNet]
     }
   } elseif { [set bterm [$block findBTerm $driver]] ne "NULL" } {
+    set found 1
     set net [$bterm getNet]
   }
-  if { $net eq "NULL" } {
-    lappend loaded $driver
-  } elseif { [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+  # an output pin left unconnected, such as an adder's unused carry, has no load
+  if { !$found } {
+    lappend loaded "$driver (not in the layout)"
+  } elseif { $net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
     incr unloaded
   } elseif { [$net getWire] eq "NULL" && [llength [$net getSWires]] == 0 } {
     lappend unwired $driver
