@@ -333,8 +333,8 @@ without cell delays, so glitch power is left out. The figures are given below.
 =============================  ==========  ==============================================  ===============
 item                           power (mW)  content                                         run
 =============================  ==========  ==============================================  ===============
-lane, each                     25.69       internal 17.06, switching 8.60, leakage 0.03,   lane_r6
-                                           clock network 4.26, over 8,478 ns of workload
+lane, each                     25.75       internal 17.13, switching 8.60, leakage 0.03,   lane_r7
+                                           clock network 4.11
 top's own cells                30.75       clock network 4.21, sequential 9.83,            top-route-4
                                            combinational 16.70
 12 capture SRAMs (estimate)    73.79       37.79 from the SRAM's typical-only view, and    top-route-4
@@ -362,7 +362,7 @@ measured static drops, at the power above with ideal supplies, are given below.
 =========  =================  =================  =================  ===============================
 level      share of 2.5%      VDD                VSS                run
 =========  =================  =================  =================  ===============================
-lane       1.0% (7.0 mV)      0.37% (2.61 mV)    0.32% (2.21 mV)    lane_r6
+lane       1.0% (7.0 mV)      0.31% (2.16 mV)    0.33% (2.28 mV)    lane_r7
 top        1.5% (10.5 mV)     0.71% (4.96 mV)    0.76% (5.29 mV)    top-route-4, estimate
 sum        2.5% (17.5 mV)     1.08% (7.57 mV)    1.07% (7.50 mV)
 =========  =================  =================  =================  ===============================
@@ -384,9 +384,10 @@ GDS                 layout with the lanes merged into the top
 LEF                 outline, pins and obstructions, supply pins on M6 (lane) and M7 (top)
 Liberty             timing views at SS, TT and FF, written from the routed layout
 netlist             routed netlist with scan stitched
-SPEF                parasitics, one file, since the kit has one set of extraction rules
-SDC                 constraints of ``func_hi``, ``func_lo`` and ``shift``, with the port budgets'
-                    reference pins resolved
+SPEF                parasitics, one file a corner; the kit has one set of extraction rules, so the three
+                    hold the same extraction
+SDC                 constraints of ``func_hi``, ``func_lo`` and ``shift``, one file a mode and corner,
+                    with the port budgets' reference pins resolved for that corner
 ==================  ======================================================================
 
 The converter window of section 3.2 comes from the lane views in ``build/tiadc_lane/abstract``. For lane_r6 the
@@ -395,12 +396,14 @@ hand-off views in ``build/handoff/tiadc_lane`` give the same table within 0.1 ps
 11 Status
 =========
 
-The lane passes its whole sign-off run (lane_r6). The top's whole sign-off run on top-route-4 ends SIGNOFF OPEN
-and fails only at the converter ports, where the sign-off command counts the port budgets from the top's own
+Release 1.0 (tag ``v1.0``) was made by one ``make signoff`` run on commit b7a85d0 (``runs/release-1.0.rst``).
+The lane passes its whole sign-off run (lane_r7). The top's whole sign-off run (top-route-5) ends SIGNOFF OPEN
+and misses only at the converter ports, where the sign-off command counts the port budgets from the top's own
 registers and finds none behind these ports. Flat timing across both levels, which counts from the lanes'
-registers, meets those budgets in both functional modes and misses shift-mode hold at FF by up to 9.9 ps. The
-figures and open items are in the README and ``signoff/pending``.
+registers, meets those budgets in both functional modes. It misses shift hold at FF by up to 13.6 ps at three
+scan inputs of the FIFO chains, and the top's own registers see the scan clock 563 to 604 ps after the port
+at SS, against a limit of 350 ps. The figures and open items are in the README and ``signoff/pending``.
 
-For these notes the converter window generator was run on the lane views of lane_r6 and, for comparison, on the
-hand-off views. Every other figure is read from the reports and logs of the run named beside it, and no timing,
-power, IR or simulation run was made for these notes.
+For these notes the converter window generator was run on the lane views of lane_r7, the release run's. Every
+other figure is read from the reports and logs of the run named beside it, and no timing, power, IR or simulation
+run was made for these notes.
