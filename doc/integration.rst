@@ -335,20 +335,19 @@ item                           power (mW)  content                              
 =============================  ==========  ==============================================  ===============
 lane, each                     25.75       internal 17.13, switching 8.60, leakage 0.03,   lane_r7
                                            clock network 4.11
-top's own cells                30.75       clock network 4.21, sequential 9.83,            top-route-4
-                                           combinational 16.70
-12 capture SRAMs (estimate)    73.79       37.79 from the SRAM's typical-only view, and    top-route-4
+top's own cells                24.79       clock network 4.03, sequential 9.82,            top-route-5
+                                           combinational 10.93
+12 capture SRAMs (estimate)    73.79       37.79 from the SRAM's typical-only view, and    top-route-5
                                            36.00 added as 3 mW a macro by the limits
-8 lanes in the top (estimate)  205.56      8 x 25.69, each lane at its own run's figure    top-route-4
-                                                                                           with lane_r6
-block (estimate)               310.10      top's own cells, SRAMs and 8 lanes, 3,526 nJ    top-route-4
-                                           over 11,371 ns of workload
+8 lanes in the top (estimate)  206.04      8 x 25.75, each lane at its own run's figure    top-route-5
+                                                                                           with lane_r7
+block (estimate)               304.62      top's own cells, SRAMs and 8 lanes              top-route-5
 =============================  ==========  ==============================================  ===============
 
-The top's run reads each lane as a block at the 25.69 mW of the lane's own workload, not at the activity of the
+The top's run reads each lane as a block at the 25.75 mW of the lane's own workload, not at the activity of the
 top's workload, and counts each SRAM at its Liberty power plus the 3 mW of the limits file. Both rest on
-abstract or typical-only views, so the top's figure is an estimate. The top-route-4 figures are those of its
-second whole run, with ``--record``, which also wrote them to ``runs/signoff.csv``.
+abstract or typical-only views, so the top's figure is an estimate. The top-route-5 figures are those of the
+release run, which also wrote them to ``runs/signoff.csv``.
 
 9.2 IR drop
 -----------
@@ -363,8 +362,8 @@ measured static drops, at the power above with ideal supplies, are given below.
 level      share of 2.5%      VDD                VSS                run
 =========  =================  =================  =================  ===============================
 lane       1.0% (7.0 mV)      0.31% (2.16 mV)    0.33% (2.28 mV)    lane_r7
-top        1.5% (10.5 mV)     0.71% (4.96 mV)    0.76% (5.29 mV)    top-route-4, estimate
-sum        2.5% (17.5 mV)     1.08% (7.57 mV)    1.07% (7.50 mV)
+top        1.5% (10.5 mV)     0.73% (5.11 mV)    0.91% (6.34 mV)    top-route-5, estimate
+sum        2.5% (17.5 mV)     1.04% (7.27 mV)    1.24% (8.62 mV)
 =========  =================  =================  =================  ===============================
 
 Only static drop at TT was analysed. Dynamic drop, drop at SS and FF, and electromigration limits were not

@@ -37,16 +37,16 @@ tiadc_top,bench_latency_ps_lane7_lo,26713
 tiadc_top,bench_samples_per_cycle,64
 tiadc_top,bench_steady_end_ns,1218
 tiadc_top,bench_steady_start_ns,309
-tiadc_top,cell_area_um2,10216.8
+tiadc_top,cell_area_um2,8207.21
 tiadc_top,core_area_um2,125618
 tiadc_top,die_area_um2,155915
-tiadc_top,excepted_endpoints,5968
+tiadc_top,excepted_endpoints,7536
 tiadc_top,exceptions,44
-tiadc_top,hold_slack_ns,-0.238827
+tiadc_top,hold_slack_ns,-0.243803
 tiadc_top,max_delays_ns,10.8889
 tiadc_top,period_ns,0.88889
-tiadc_top,power_mw,310.102
-tiadc_top,setup_slack_ns,-0.088909
-tiadc_top,synth_cells,27351
+tiadc_top,power_mw,304.616
+tiadc_top,setup_slack_ns,-0.069943
+tiadc_top,synth_cells,27451
 tiadc_top,timed_endpoints,101920
-tiadc_top,wire_length_um,711823
+tiadc_top,wire_length_um,701613

@@ -11,60 +11,68 @@ converter. The top holds the APB register file, eight alignment FIFOs, the
 DSP clocks run at 1.125 GHz or 750 MHz, in the modes `func_hi`, `func_lo` and
 `shift` on one layout.
 
-**The design is not signed off.** The lane passes its whole sign-off run. The
-top is routed to GDS with its lanes merged, and its whole sign-off run fails
-only at the converter ports, where each port meets its lane's pin at the die
-edge (run top-route-4, which ends SIGNOFF OPEN). The sign-off command counts
-the top's port budgets from the top's own registers and reads the lanes as
-macros, so it finds no register behind these ports, no buffer at them and no
-wire on their nets. Those items stand in `signoff/pending` as limits of the
-command (rows marked `tool:`), and two checks of the project stand in for
-them: `make check-flat`, which times both levels flat and counts the converter
-budgets from the lanes' registers, and `make check-converter-ports`, which
-shows every converter port abutting its lane's buffered pin with no wire of
-the top. Flat timing meets every functional-mode path; in shift it misses hold
-at FF by up to 9.9 ps at three lanes' converter inputs and by 5.8 ps at one
-scan input. Open items stand in `signoff/pending` and in the table below.
+**The design is not signed off.** The lane passes its whole sign-off run
+(SIGNOFF PASS). The top is routed to GDS with its lanes merged, and its whole
+sign-off run ends SIGNOFF OPEN: every check passes except at the converter
+ports, where each port meets its lane's pin at the die edge. The sign-off
+command counts the top's port budgets from the top's own registers and reads
+the lanes as macros, so it finds no register behind these ports, no buffer at
+them and no wire on their nets; those items stand in `signoff/pending` as
+limits of the command (rows marked `tool:`), with `make check-flat` and
+`make check-converter-ports` standing in. Two of the project's own checks
+also miss: flat timing misses shift hold at FF by up to 13.6 ps at three scan
+inputs of the FIFO chains, and the top's own registers see the scan clock
+563 to 604 ps after its port at SS against a 350 ps limit, above a floor of
+556 ps that the scan distribution and the lanes' trees set (specification,
+8.3). Each open item and its cause stands in `signoff/pending` and in the
+table below. Release 1.0 is the tag `v1.0`.
 
 ![Routed top: eight lanes on the south edge, the PLL keep-out between lanes 3 and 4, the FIFO band above the lanes, the SRAM row and the output stage at the north edge](doc/pictures/tiadc_top_routed.png)
 
 ## Targets and results
 
-The table gives the specification's targets against the latest measured
-figures, each with the run that made it. Runs are recorded in `runs/`
+The table gives the specification's targets against the figures of the
+release run: `make signoff` on commit b7a85d0 (lane run lane_r7, top run
+top-route-5, `runs/release-1.0.rst`). Runs are recorded in `runs/`
 (`runs/runs.csv` and one record per deciding run).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lane sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS, 27 checks | lane_r6, `make layout-lane` at commit b477dfb |
-| lane setup, SS, routed | no negative slack | +35.9 ps func_hi, +54.6 ps func_lo, +325.0 ps shift | lane_r6 |
-| lane hold, FF, routed | no negative slack | +9.4 ps in all modes | lane_r6 |
-| lane clock insertion / skew, SS | 350 ps / 80 ps | 326.7 to 333.0 ps / 6.2 ps | lane_r6, `make check-clock-tree-final` |
-| lane IR drop | 1.0% (share of 2.5%) | 0.37% | lane_r6 |
-| lane utilization, aspect | 58%, about 1:2.3 | 59.0%, 63.72 x 147.69 um (1:2.32) | lane_r6 |
-| SLVT share | at most 32% of cells | lane 2.35%, top 2.61%; none in flops or clock trees | `make check-vt-final` |
-| lane cells (synthesized) | 52,000 limit (26,000 planned) | 29,017 at OBS_SLOTS = 8 | `make synth-lane`, commit 8bf6e9f |
-| top cells without lanes | 38,000 limit | 27,313 | `make synth-top`, commit 6ae8252 |
-| top routing | no violation, no overflow | 0 router violations; 15 global-route edges over, with free tracks | top-route-4, commit c2ccd98, `runs/top-route-4.rst` |
-| top sign-off | SIGNOFF PASS in every mode | SIGNOFF OPEN: 26 checks pass, drc and levels among them; slack fails only at the converter ports (-88.9 ps output setup at SS, -238.8 ps hold at the lane data pins), 1,856 converter ports without a buffer and 1,872 converter nets without parasitics, all listed as `tool:` rows | top-route-4, commit c2ccd98, `runs/top-route-4.rst` |
-| flat timing, both levels | no negative slack | setup +35.9 ps (SS), hold +7.1 ps (FF) in both functional modes; shift hold -9.9 ps at FF at lanes 4 to 6 | top-route-4, `make check-flat` |
-| converter ports | each abuts its lane's buffered pin | 1,872 ports, no wire, 232 lane pins on one buffer each | top-route-4, `make check-converter-ports` |
-| DSP clock insertion / skew, SS | 350 ps / 80 ps | 307.0 to 341.3 ps (func_lo) / 34.3 ps | top-route-4, `make check-clock-tree-final` |
-| lane clocks at the FIFOs, SS | 595 ps / 100 ps | 505 to 539 ps / at most 18.3 ps in the functional modes; 742 to 777 ps in shift | top-route-4 |
-| top IR drop | 1.5% (share of 2.5%) | VDD 0.71%, VSS 0.76% | top-route-4 sign-off run |
-| scan shift simulation | a pattern through every chain | 36 chains at the top (32 lane chains and 4 of the top's own, 1,838 to 3,841 flops) | top-route-4, `make check-scan-top` |
+| lane sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS, 28 checks, its figures within 2% of the record | release, lane_r7 |
+| lane setup, SS, routed | no negative slack | +34.9 ps func_hi, +70.4 ps func_lo, +216.5 ps shift | lane_r7 |
+| lane hold, FF, routed | no negative slack | +8.7 ps in all modes | lane_r7 |
+| lane clock insertion / skew, SS | 350 ps / 80 ps | 328.9 to 335.3 ps / 6.4 ps | lane_r7, `make check-clock-tree-final` |
+| lane IR drop | 1.0% (share of 2.5%) | 0.33% | lane_r7 |
+| lane utilization, aspect | 58%, about 1:2.3 | 58.7%, 63.72 x 147.69 um (1:2.32), die 9,410.8 um2 (goal 9,500) | lane_r7 |
+| SLVT share | at most 32% of cells | lane 2.67%, top 6.68%; none in flops or clock trees | release, `make check-vt-final` |
+| lane cells (synthesized) | 52,000 limit (26,000 planned) | 29,203 at OBS_SLOTS = 8 | lane_r7 |
+| top cells without lanes | 38,000 limit | 27,471 synthesized | top-route-5 |
+| top routing | no violation, no overflow | 0 router violations; 30 global-route edges over, with free tracks | top-route-5, `runs/top-route-5.rst` |
+| top hold buffers | an order of magnitude fewer than top-route-4 | 2,700 against 25,160 (9.3 times fewer) | top-route-5, `make check-hold-buffers` |
+| top sign-off | SIGNOFF PASS in every mode | SIGNOFF OPEN: 26 checks pass, drc (317 windows, 0 violations) and levels among them; open only at the converter ports, as `tool:` rows: output setup -69.9 ps at SS, converter input hold -243.8 ps (SS) to -160.1 ps (FF), 1,856 ports without a buffer, 1,872 nets without parasitics | release, top-route-5 |
+| flat timing, both levels | no negative slack | setup +34.0 ps (SS), hold +8.7 ps (FF) in both functional modes; shift hold -13.6 ps at FF at scan_in[33] | release, `make check-flat` |
+| converter ports | each abuts its lane's buffered pin | 1,872 ports, no wire | release, `make check-converter-ports` |
+| DSP clock insertion / skew, SS | 350 ps / 80 ps | 288.4 to 334.6 ps / 40.7 ps | release, `make check-clock-tree-final` |
+| lane clocks at the FIFOs, SS | 595 ps / 100 ps | 327 to 362 ps in the functional modes; 562 to 588 ps / at most 16.6 ps in shift | release |
+| top's own registers in shift, SS | 350 ps / 80 ps | 562.8 to 603.5 ps / 40.7 ps (floor 556 ps) | release |
+| top IR drop | 1.5% (share of 2.5%) | VDD 0.73%, VSS 0.91% (estimate: SRAM and lane power from their views) | release |
+| die area goals | lane 9,500 um2, top 156,000 um2 | 9,410.8 and 155,915 um2 | release |
+| scan shift simulation | a pattern through every chain | 42 chains at the top (32 lane chains of 1,843 to 1,845 flops, 10 of the top's own of 1,124 to 1,564), every functional input random in every shift cycle | release, `make check-scan` |
 | lane samples per cycle | 8 | 8 | lane bench `workload` |
 | bus samples per DSP cycle | 64 | 64 | top bench `workload` |
-| latency, converter port to lane output | at most 7 cycles, equal across lanes | 6 cycles at both rates; lanes within 28 ps (hi) and 42 ps (lo) of each other | lane and top benches, `checks/latency_report.py` |
-| clock-switch simulation | no pulse under 400 ps, switch within 4 cycles | shortest pulse 444 ps; old clock stops in 3 cycles, new runs in 4 | `make -f tools/checks.mk check-switch`, synthesized lane |
-| mutants caught | 26 of 30, 14 of 20 control | lane 30 and 19; top 27 and 18 | lane_r6 and top-route-4 sign-off runs |
-| coverage | 90% lines and branches | passed at both levels | lane_r6 and top-route-4 sign-off runs |
+| latency, converter port to lane output | at most 7 cycles, equal across lanes | 6 cycles at both rates; lanes within 28 ps (hi) and 42 ps (lo) of each other | release, `checks/latency_report.py` |
+| clock-switch simulation | no pulse under 400 ps, switch within 4 cycles | passed on the routed lane netlist | release, `make check-switch-final` |
+| mutants caught | 26 of 30, 14 of 20 control | lane 30 and 19 (the survivor, word count bit 3, proved equivalent); top 30 and 20 | release |
+| coverage | 90% lines and branches | passed at both levels | release |
+| mutant kept as equivalent | proved | lane word count bit 3: EQUIVALENT (eqcheck, unit by unit) | `make proofs` |
 
 The gain loop normalises its magnitude error to full scale, so ten matched
 sub-ADCs under a full-scale tone hold a gain ripple of 0.086% rms instead of
-5.4% (`python3 model figures --only noise`). At OBS_SLOTS = 4 the loops need
-2.34 times the samples of OBS_SLOTS = 8, not twice, because each error carries
-a factor (P - 1)/P; OBS_SLOTS is 8.
+5.4% (`python3 model figures --only noise`). The skew trims are anchored to
+their array average, which holds their mean within 127.5 to 128.4
+(`python3 model figures --only anchor`). At OBS_SLOTS = 4 the loops need
+2.34 times the samples of OBS_SLOTS = 8, not twice, because each error
+carries a factor (P - 1)/P; OBS_SLOTS is 8.
 
 ## RTL freeze
 
@@ -110,13 +118,15 @@ sign-off runs of both levels and the floorplan targets, and ends with one line
 
 `make layout-lane` rebuilds the signed-off lane, `make views-lane
 VIEWS_STAGE=6_final` its views, and `make place-top` and `make layout-top` the
-top; from an empty build folder both levels take about half an hour at four
+top; from an empty build folder both levels take about twenty minutes at four
 threads. `make signoff` does all of that, runs the sign-off command whole on
 each level and then `make checks`, the project's own checks on the final
 layouts: routed lane targets, the netlist clock-switch simulation, the
 four-state simulations, the SLVT share, both levels' clock trees, the scan
-shift simulation of every chain, flat timing, latency across lanes and the
-converter port abutment. `make handoff` writes each level's hand-off views
-(GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode) into
-`build/handoff/`. The checks are in `checks/`, their command lines in
+shift simulation of every chain, flat timing, latency across lanes, the
+converter port abutment, the top's hold buffers by interface and the proof of
+the one mutant kept as equivalent. `make handoff` writes each level's hand-off
+views (GDS, LEF, Liberty and SPEF a corner, netlist, SDC a mode and corner)
+into `build/handoff/`, and `make handoff-timing` times each level on them
+beside its sign-off figures. The checks are in `checks/`, their command lines in
 `tools/checks.mk`, `tools/scan.mk` and `tools/flat.mk`.
