@@ -150,6 +150,10 @@ BENCH_BUILD = $(POPPY) verilate --binary --timing -Wno-fatal -j $(SYNTH_THREADS)
 # CONSTRAINTS_DIR.
 export CONSTRAINTS_DIR := $(CURDIR)/constraints
 
+# laypnr's hold repair settings for the top (layout_repair.tcl), sourced by the
+# top's hooks before each repair
+export LAYOUT_REPAIR_TCL := $(CURDIR)/tools/layout_repair.tcl
+
 LAYOUT_CORES  ?= 4
 flow_results   = $(CURDIR)/$(BUILD)/$(1)/flow/results/asap7/$(1)/base
 
