@@ -170,7 +170,9 @@ export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 # Routing
 # ------------------------------------------------------------------------------
 # The lanes leave only M7 free above them, and the keep-out is blocked on
-# every layer (floorplan.tcl).
+# every layer (floorplan.tcl). The build's repair settings are read before
+# the stage's repair (repair_settings.tcl), as before the tree's.
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/repair_settings.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_grt.tcl
 export PORT_BUFFER           = BUFx4_ASAP7_75t_R
 export CONVERTER_PORTS       = ^adc[0-7]_(data|index|trim|clk_hi|clk_lo)\[?

@@ -177,6 +177,7 @@ source $::env(TOP_FLOW_DIR)/scan_clock.tcl
 # As the common step, with the top's scenes (modes.tcl). Port budgets follow
 # the tree, so the constraints are read again with the tree built.
 source $::env(COMMON_FLOW_DIR)/dont_use.tcl
+source $::env(TOP_FLOW_DIR)/repair_settings.tcl
 set ::clock_tree_built 1
 source $::env(TOP_FLOW_DIR)/modes.tcl
 estimate_parasitics -placement
