@@ -107,11 +107,12 @@ times give when each word changes at the pin. The converter then has the period 
 setup, and the earliest time for its hold.
 
 The specification's budgets (section 8.2) count from the mean arrival of the lane clock at the lane's registers,
-not from the pin. To compare the two, that arrival is added to the budget. The lane's sign-off run lane_r6
-measured it at 320 ps (SS), 235 ps (TT) and 188 ps (FF) in func_hi, so at SS the specification places the
-converter data at the pin 320 to 676 ps after the edge, inside that run's window of 234 to 939 ps. The setup
-times from ``clk_hi`` and ``clk_lo`` differ by about 2 ps, where the two clocks' setup uncertainties differ by
-13 ps, so the views appear to hold no clock uncertainty and the chip adds its own.
+not from the pin. To compare the two, that arrival is added to the budget. The lane's sign-off run in the release
+(lane_r7) measured it at 323 ps (SS), 237 ps (TT) and 190 ps (FF) in func_hi, the mean of the register clock pins
+in its timing reports, so at SS the specification places the converter data at the pin 323 to 679 ps after the
+edge, inside that run's window of 248 to 976 ps. The setup times from ``clk_hi`` and ``clk_lo`` differ by about 2
+ps, where the two clocks' setup uncertainties differ by 13 ps, so the views appear to hold no clock uncertainty
+and the chip adds its own.
 
 The tables are written again from rebuilt views with the command below, where RUN names the run that the views
 come from. The command fails, and leaves the table as it was, when a view, pin, arc or table is missing or
@@ -236,10 +237,10 @@ lane accesses that end with PSLVERR                    from the CTRL write until
 ``dsp_valid[i]`` low after the switch                  at least 19 DSP cycles                interface 6
 =====================================================  ====================================  ==================
 
-The netlist simulation of the routed lane of lane_r6 (``make check-switch-final``) made 52 switches to the low
-rate and 50 to the high rate at random phase, with 12 resets and 12 reversals of the select during a switch. Its
-shortest pulse was 444 ps, and the old clock stopped within 3 of its cycles and the new one ran within 4. After
-a reversal or a reset release the selected source ran alone again within 7.95 ns.
+The netlist simulation of the routed lane of lane_r7 (``make check-switch-final`` in the release run) made 52
+switches to the low rate and 50 to the high rate at random phase, with 12 resets and 12 reversals of the select
+during a switch. Its shortest pulse was 444 ps, and the old clock stopped within 3 of its cycles and the new one
+ran within 4. After a reversal or a reset release the selected source ran alone again within 7.95 ns.
 
 6 Capture buffer
 ================
@@ -389,8 +390,8 @@ SDC                 constraints of ``func_hi``, ``func_lo`` and ``shift``, one f
                     with the port budgets' reference pins resolved for that corner
 ==================  ======================================================================
 
-The converter window of section 3.2 comes from the lane views in ``build/tiadc_lane/abstract``. For lane_r6 the
-hand-off views in ``build/handoff/tiadc_lane`` give the same table within 0.1 ps.
+The converter window of section 3.2 comes from the lane views in ``build/tiadc_lane/abstract``. For lane_r7 the
+hand-off views in ``build/handoff/tiadc_lane`` give the same table to the last digit.
 
 11 Status
 =========
