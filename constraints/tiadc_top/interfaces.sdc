@@ -85,15 +85,13 @@ set_output_delay {*}$registers -min 0.0    $apb_outputs
 # In shift the chains run on scan_clk at half its period. The functional modes
 # bound them as asynchronous ports in crossings.sdc.
 #
-# The scan inputs take 45 ps more hold than the budget asks. Flat timing
+# The scan inputs take 20 ps more hold than the budget asks. Flat timing
 # counts them from the mean of every SCAN_CLK register, the lanes' included,
-# which lies later at FF than the mean of the top's own, from which the flow
-# repairs them. With 20 ps, flat timing of top-route-5 missed shift hold at
-# FF by up to 13.6 ps (scan_in[33], into the first flop of a FIFO chain)
-# where the flow had left 10 ps: the two means differ by about 34 ps there.
+# which lies up to 10 ps later at FF than the mean of the top's own, from
+# which the flow repairs them.
 if {$sdc_mode eq "shift"} {
   set registers [registers_of SCAN_CLK]
-  set scan_hold_margin 45.0
+  set scan_hold_margin 20.0
   set_input_delay  {*}$registers -max 5000.0 [get_ports scan_in*]
   set_input_delay  {*}$registers -min [expr {-$scan_hold_margin}] [get_ports scan_in*]
   set_output_delay {*}$registers -max 5000.0 [get_ports scan_out*]

@@ -132,6 +132,12 @@ export FLOW_MODE_SDC_DIR  = $(CONSTRAINTS_DIR)/tiadc_top
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10
 
+# The inputs of the top's own chains take 30 ps more hold in shift in the
+# flow than in the constraints, for the lanes' registers that the flow cannot
+# see (modes.tcl).
+export FLOW_TOP_SCAN_INPUTS = 32 33 34 35 36 37 38 39 40 41
+export FLOW_SCAN_HOLD_EXTRA = 30
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
