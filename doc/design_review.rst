@@ -152,8 +152,11 @@ faults that review found, and R25 to R30 the cases it checked and found to hold.
        10,547 of its 25,160 hold buffers on lane data into the FIFO entries.
      - serious
      - The buffer goes back onto the root net after the tree is built, and the root and the buffer are placed
-       at the ``out_clk`` pin (specification, 6.1). Reviewed before it was built (R18 to R30).
-     - ``make check-hold-buffers`` on the routed top, before and after (runs/top-route-5.rst)
+       at the ``out_clk`` pin (specification, 6.1). Reviewed before it was built (R18 to R30). The top's hold
+       repair then keeps the 10 ps margin and no more: the router had padded lane data into the FIFO entries
+       against crosstalk, which no limit asks for, where every such end already held 17 ps.
+     - ``make check-hold-buffers`` on the routed top, before and after (runs/top-route-5.rst,
+       runs/top-route-6.rst)
    * - F2
      - In shift the top's own SCAN_CLK registers spread 129.5 ps at SS (PCLK before DSP) against 80 ps, their
        insertion is 491 to 620 ps against 350 ps, and the FIFO write sides see 742 to 777 ps against 595 ps.
@@ -162,7 +165,8 @@ faults that review found, and R25 to R30 the cases it checked and found to hold.
      - serious
      - The converter inputs' D pins are not selected while ``scan_en`` is 1, so flat timing drops their hold
        check in shift, with the scan shift simulation, which now drives every functional input at random, as
-       its proof. The scan inputs keep 20 ps more hold. The PCLK leaf of the scan clock tree follows six small
+       its proof. The scan inputs keep 20 ps more hold, and the flow repairs the top's own chains' inputs with 30 ps
+       more, for the lanes' registers that it cannot see. The PCLK leaf of the scan clock tree follows six small
        buffers, and ``out_clk`` leaves from the lane's root (F1). The
        floor that the scan distribution and the lane's tree set on the insertion is derived in the
        specification (8.3); what stays above the limits is listed as open.

@@ -37,7 +37,7 @@ tiadc_top,bench_latency_ps_lane7_lo,26713
 tiadc_top,bench_samples_per_cycle,64
 tiadc_top,bench_steady_end_ns,1218
 tiadc_top,bench_steady_start_ns,309
-tiadc_top,cell_area_um2,8207.21
+tiadc_top,cell_area_um2,8085.53
 tiadc_top,core_area_um2,125618
 tiadc_top,die_area_um2,155915
 tiadc_top,excepted_endpoints,7536
@@ -49,4 +49,4 @@ tiadc_top,power_mw,304.616
 tiadc_top,setup_slack_ns,-0.069943
 tiadc_top,synth_cells,27451
 tiadc_top,timed_endpoints,101920
-tiadc_top,wire_length_um,701613
+tiadc_top,wire_length_um,697705
