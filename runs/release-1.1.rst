@@ -97,9 +97,11 @@ Flat timing now meets shift hold (release 1.0: -13.6 ps at ``scan_in[33]``).
 In shift at SS the scan clock reached the lanes' ``scan_clk`` pins at 333.2
 to 344.2 ps, 6 to 11 ps later than on top-route-5 (322 to 338 ps) on the same
 scan tree and placement, and the FIFO write side of lane 7 spread 16.1 ps
-(the others 5.6 to 9.0 ps), with its latest register in entry 12; so it
-ends 3.4 ps over its 595 ps limit, where top-route-5 met it with 588 ps. No
-ECO was made for it.
+(the others 5.6 to 9.0 ps), with its latest register in entry 12, whose
+clock gate drives a subtree of three buffer levels where entry 3's has two
+(a timing report of the two registers' clock paths on the release database);
+so it ends 3.4 ps over its 595 ps limit, where top-route-5 met it with 588
+ps. No ECO was made for it.
 
 4. Hand-off
 -----------
