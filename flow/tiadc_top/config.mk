@@ -132,11 +132,12 @@ export FLOW_MODE_SDC_DIR  = $(CONSTRAINTS_DIR)/tiadc_top
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10
 
-# The inputs of the top's own chains take 30 ps more hold in shift in the
-# flow than in the constraints, for the lanes' registers that the flow cannot
-# see (modes.tcl).
-export FLOW_TOP_SCAN_INPUTS = 32 33 34 35 36 37 38 39 40 41
-export FLOW_SCAN_HOLD_EXTRA = 30
+# Every scan input (the lanes' chains 0 to 31, the top's own 32 to 41) takes
+# 50 ps more hold in shift in the flow than in the constraints, for the
+# lanes' registers that the flow cannot see (modes.tcl).
+export FLOW_SCAN_HOLD_INPUTS = 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 \
+                               21 22 23 24 25 26 27 28 29 30 31 32 33 34 35 36 37 38 39 40 41
+export FLOW_SCAN_HOLD_EXTRA  = 50
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -157,8 +158,8 @@ export SRAM_CLOCK_BUFFER   = BUFx12f_ASAP7_75t_L
 # scan_clk: a tree of equal branches to the lanes' test inputs and to the DSP
 # and PCLK roots, built after the tree (scan_clock.tcl)
 export SCAN_CLOCK_PORT              = scan_clk
-export SCAN_CLOCK_ROOT_BUFFER       = BUFx12f_ASAP7_75t_L
-export SCAN_CLOCK_BRANCH_BUFFER     = BUFx8_ASAP7_75t_L
+export SCAN_CLOCK_ROOT_BUFFER       = BUFx24_ASAP7_75t_L
+export SCAN_CLOCK_BRANCH_BUFFER     = BUFx16f_ASAP7_75t_L
 export SCAN_CLOCK_LEAF_BUFFER       = BUFx6f_ASAP7_75t_L
 export SCAN_CLOCK_TRUNK_STEP        = 100
 export SCAN_CLOCK_DELAY_BUFFER      = BUFx2_ASAP7_75t_L

@@ -28,18 +28,20 @@ proc leave_converter_ports { } {
   set_false_path -to [get_ports {adc*_index* adc*_trim*}]
 }
 
-# The top's own chains start at the scan inputs that FLOW_TOP_SCAN_INPUTS
-# lists. Flat timing counts their hold budget from the mean arrival of every
-# SCAN_CLK register, the lanes' with them, which lies earlier than the mean of
-# the top's own, from which the flow and sign-off count: flat timing missed
-# shift hold at FF by 13.6 ps (top-route-5) and 8.8 ps (a top-route-6 trial)
-# at inputs where the flow had kept its 10 ps margin, so the two means were
-# 19 to 24 ps apart. The flow cannot see the lanes' registers, so in its own
-# session these inputs take FLOW_SCAN_HOLD_EXTRA ps more hold in shift than
-# the constraints give.
-proc hold_top_scan_inputs { } {
+# Flat timing counts the hold budget of every scan input from the mean
+# arrival of every SCAN_CLK register, the lanes' with them, which lies earlier
+# than the mean of the top's own, from which the flow and sign-off count. With
+# the flow's 10 ps margin, flat timing missed shift hold at FF by 13.6 ps at a
+# top chain's input (top-route-5) and by 3.5 ps at lane 0's chain input
+# scan_in[1] (a top-route-7 trial, whose faster scan tree brought lane 0's
+# registers 50 ps behind that mean); with 30 ps more on every scan input, by
+# 0.5 ps at scan_in[2], where the flow saw 40 ps or more. The flow cannot see
+# the lanes' registers, so in its own session the scan inputs that
+# FLOW_SCAN_HOLD_INPUTS lists take FLOW_SCAN_HOLD_EXTRA ps more hold in shift
+# than the constraints give.
+proc hold_scan_inputs { } {
   set ports {}
-  foreach index $::env(FLOW_TOP_SCAN_INPUTS) {
+  foreach index $::env(FLOW_SCAN_HOLD_INPUTS) {
     lappend ports [get_ports "scan_in\[$index\]"]
   }
   set_input_delay {*}[registers_of SCAN_CLK] \
@@ -62,7 +64,7 @@ foreach mode $::env(FLOW_MODES) {
   read_sdc [file join $::env(FLOW_MODE_SDC_DIR) $mode.sdc]
   leave_converter_ports
   if { $mode eq "shift" } {
-    hold_top_scan_inputs
+    hold_scan_inputs
   }
   if { $::clock_tree_built } {
     set_propagated_clock [all_clocks]
