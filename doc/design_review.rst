@@ -165,11 +165,12 @@ faults that review found, and R25 to R30 the cases it checked and found to hold.
      - serious
      - The converter inputs' D pins are not selected while ``scan_en`` is 1, so flat timing drops their hold
        check in shift, with the scan shift simulation, which now drives every functional input at random, as
-       its proof. The scan inputs keep 20 ps more hold, and the flow repairs the top's own chains' inputs with 30 ps
+       its proof. The scan inputs keep 20 ps more hold, and the flow repairs every scan input with 50 ps
        more, for the lanes' registers that it cannot see. The PCLK leaf of the scan clock tree follows six small
-       buffers, and ``out_clk`` leaves from the lane's root (F1). The
+       buffers, ``out_clk`` leaves from the lane's root (F1), and the scan tree's root and branch points are
+       BUFx24 and BUFx16f, which brought the FIFO write sides under 595 ps (runs/top-route-7.rst). The
        floor that the scan distribution and the lane's tree set on the insertion is derived in the
-       specification (8.3); what stays above the limits is listed as open.
+       specification (8.3); the top's own registers stay above the limit and are listed as open.
      - ``make check-clock-tree-final`` (shift), ``make check-flat`` (shift, FF), ``make check-scan``
    * - F4
      - ``error_any`` ORed eight DSP flops ahead of one PCLK synchroniser, which can glitch when one bit clears

@@ -336,19 +336,19 @@ item                           power (mW)  content                              
 =============================  ==========  ==============================================  ===============
 lane, each                     25.75       internal 17.13, switching 8.60, leakage 0.03,   lane_r7
                                            clock network 4.11
-top's own cells                24.03       clock network 4.03, sequential 9.85,            top-route-6
-                                           combinational 10.16
-12 capture SRAMs (estimate)    73.79       37.79 from the SRAM's typical-only view, and    top-route-6
+top's own cells                23.99       clock network 4.03, sequential 9.86,            top-route-7
+                                           combinational 10.11
+12 capture SRAMs (estimate)    73.79       37.79 from the SRAM's typical-only view, and    top-route-7
                                            36.00 added as 3 mW a macro by the limits
-8 lanes in the top (estimate)  206.04      8 x 25.75, each lane at its own run's figure    top-route-6
+8 lanes in the top (estimate)  206.04      8 x 25.75, each lane at its own run's figure    top-route-7
                                                                                            with lane_r7
-block (estimate)               303.86      top's own cells, SRAMs and 8 lanes              top-route-6
+block (estimate)               303.82      top's own cells, SRAMs and 8 lanes              top-route-7
 =============================  ==========  ==============================================  ===============
 
 The top's run reads each lane as a block at the 25.75 mW of the lane's own workload, not at the activity of the
 top's workload, and counts each SRAM at its Liberty power plus the 3 mW of the limits file. Both rest on
-abstract or typical-only views, so the top's figure is an estimate. The top-route-6 figures are those of the
-release 1.1 run, whose record check compared them with ``runs/signoff.csv``.
+abstract or typical-only views, so the top's figure is an estimate. The top-route-7 figures are those of the
+release 1.2 run, whose record check compared them with ``runs/signoff.csv``.
 
 9.2 IR drop
 -----------
@@ -363,8 +363,8 @@ measured static drops, at the power above with ideal supplies, are given below.
 level      share of 2.5%      VDD                VSS                run
 =========  =================  =================  =================  ===============================
 lane       1.0% (7.0 mV)      0.31% (2.16 mV)    0.33% (2.28 mV)    lane_r7
-top        1.5% (10.5 mV)     0.69% (4.85 mV)    0.76% (5.35 mV)    top-route-6, estimate
-sum        2.5% (17.5 mV)     1.00% (7.01 mV)    1.09% (7.63 mV)
+top        1.5% (10.5 mV)     0.68% (4.79 mV)    0.76% (5.31 mV)    top-route-7, estimate
+sum        2.5% (17.5 mV)     0.99% (6.95 mV)    1.09% (7.59 mV)
 =========  =================  =================  =================  ===============================
 
 Only static drop at TT was analysed. Dynamic drop, drop at SS and FF, and electromigration limits were not
@@ -396,14 +396,13 @@ hand-off views in ``build/handoff/tiadc_lane`` give the same table to the last d
 11 Status
 =========
 
-Release 1.1 (tag ``v1.1``) was made by one ``make signoff`` run on commit 1b2197a (``runs/release-1.1.rst``).
-The lane passes its whole sign-off run (lane_r7). The top's whole sign-off run (top-route-6) ends SIGNOFF OPEN
+Release 1.2 (tag ``v1.2``) was made by one ``make signoff`` run on commit 4317849 (``runs/release-1.2.rst``).
+The lane passes its whole sign-off run (lane_r7). The top's whole sign-off run (top-route-7) ends SIGNOFF OPEN
 and misses only at the converter ports, where the sign-off command counts the port budgets from the top's own
 registers and finds none behind these ports. Flat timing across both levels, which counts from the lanes'
 registers, meets those budgets and every other setup and hold check in all three modes. In shift at SS the
-top's own registers see the scan clock 575 to 611 ps after the port, against a limit of 350 ps, and the FIFO
-write side of lane 7 up to 598 ps, against 595 ps. The figures and open items are in the README and
-``signoff/pending``.
+top's own registers see the scan clock 565 to 602 ps after the port, against a limit of 350 ps; every FIFO
+write side meets its 595 ps. The figures and open items are in the README and ``signoff/pending``.
 
 For these notes the converter window generator was run on the lane views of lane_r7, the release runs' lane. Every
 other figure is read from the reports and logs of the run named beside it, and no timing, power, IR or simulation

@@ -872,13 +872,13 @@ lane clock port through the switch to ``out_clk`` pin  250 ps
 =====================================================  ==========
 
 In shift every root takes ``scan_clk`` from the west edge, and the same limits are read against the scan port.
-The insertion then has the parts given below, with the figures of the rebuilt layouts (lane_r7, top-route-6) at
+The insertion then has the parts given below, with the figures of the rebuilt layouts (lane_r7, top-route-7) at
 SS.
 
 =========================================================  ==============  =====================================
 segment                                                    SS (ps)         set by
 =========================================================  ==============  =====================================
-``scan_clk`` port to the lanes' ``scan_clk`` pins          333 to 344      a balanced tree over the lane row,
+``scan_clk`` port to the lanes' ``scan_clk`` pins          320 to 332      a balanced tree over the lane row,
                                                                            about 600 um from the west edge
 lane ``scan_clk`` pin to its registers                     234 to 240      the lane's tree (350 ps limit)
 lane ``scan_clk`` pin to ``out_clk``                       76 to 86        root and forwarded clock's buffer
@@ -888,14 +888,15 @@ DSP multiplexer to the DSP registers                       about 220       the D
 
 The converter ports' shift budgets are counted from the mean arrival at the top's own SCAN_CLK registers, and
 the lanes capture them behind their own trees, so the top's registers must see ``scan_clk`` no earlier than the
-lanes' registers. That sets a floor of 333 + 234 = 567 ps at SS on the top's own SCAN_CLK registers, against
+lanes' registers. That sets a floor of 320 + 234 = 554 ps at SS on the top's own SCAN_CLK registers, against
 the 350 ps limit, which cannot be met while the scan port sits on the west edge of a 656 um die. The FIFO write
-sides' floor is 333 + 76 + 160 = 569 ps against their 595 ps limit; they see 573 to 598 ps, and lane 7's, which
-spreads 16 ps where the others spread 6 to 9 ps, is over it by 3.4 ps. Below these floors, only a shorter path
-from the scan port to the lane pins or a shallower lane tree would help. The router already lays 90% of the scan
-tree's 1,609 um of wire on M6 and M7, the two top routing layers (top-route-6), so a trunk on upper metal is
-what stands; a shallower lane tree needs a new lane layout. The top's own registers see 575 to 611 ps, with
-35.8 ps of skew.
+sides' floor is 320 + 76 + 160 = 556 ps against their 595 ps limit; they see 560 to 583 ps. Below these floors,
+only a shorter path from the scan port to the lane pins or a shorter lane tree would help. The scan tree's
+root drives three ways of 184 um on M6 and M7, to both halves of the lane row and to the core branch; a BUFx24
+there and BUFx16f at the three branch points took 12 to 13 ps off the way to the lane pins, where repeaters
+every 100 um or 60 um on those ways added 10 to 56 ps (top-route-7). A lane tree of four levels with clusters
+of 64 registers came to the same 192 to 199 ps as lane_r7's five levels. The top's own registers see 565 to
+602 ps, with 36.5 ps of skew.
 
 The DSP switch sits at the middle of the top, so its tree reaches FIFO 0 and FIFO 7 over about 300 um each
 way. In RVT the switch, this reach and two leaf levels were estimated at about 370 ps (review finding R9), so

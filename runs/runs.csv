@@ -25,3 +25,4 @@ top-route-4,tiadc_top,6_final,-88.9,-32820.0,-238.8,15,0,10217,scan clock branch
 lane_r7,tiadc_lane,6_final,34.9,0.0,8.7,0,0,5487,trim anchor (F3); out_clk from the root beside its pin (F1); one scan stitching script (F5); views on sign-off's extraction; sign-off figures recorded; runs/lane-r7.rst
 top-route-5,tiadc_top,6_final,-69.9,-28100.0,-243.8,30,0,8207,lane_r7 views; ten own chains by clock branch (F6); FIFO words bounded in shift; PCLK scan branch delayed; hold buffers 2700 (25160 on top-route-4); slack misses only at the converter ports (tool rows); runs/top-route-5.rst
 top-route-6,tiadc_top,6_final,-69.9,-28100.0,-243.8,7,0,8086,hold repair to the 10 ps margin without the router's crosstalk padding; top's own scan inputs repaired with 30 ps more in the flow; hold buffers 1091 (2700 on top-route-5); slack misses only at the converter ports (tool rows); shift hold +2.7 ps at FF; runs/top-route-6.rst
+top-route-7,tiadc_top,6_final,-69.9,-28100.0,-243.8,5,0,8096,scan clock root BUFx24 and branch points BUFx16f (lane pins 12 ps earlier at SS); every scan input repaired with 50 ps more hold in shift in the flow; FIFO write sides in shift 560.4-582.5 ps (lane 7 had 598.4); own SCAN_CLK registers 565.2-601.8 ps (open); hold buffers 1438; slack misses only at the converter ports (tool rows); runs/top-route-7.rst

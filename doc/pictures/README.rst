@@ -13,5 +13,5 @@ down for the repository with ImageMagick::
     convert build/layout/pictures/tiadc_top_routed.png -resize 1200x doc/pictures/tiadc_top_routed.png
     convert build/layout/pictures/tiadc_lane_routed.png -resize x700 doc/pictures/tiadc_lane_routed.png
 
-``tiadc_top_routed.png`` shows the routed top of run top-route-6, and
+``tiadc_top_routed.png`` shows the routed top of run top-route-7, and
 ``tiadc_lane_routed.png`` the lane of run lane_r7.

@@ -20,20 +20,19 @@ the lanes as macros, so it finds no register behind these ports, no buffer at
 them and no wire on their nets; those items stand in `signoff/pending` as
 limits of the command (rows marked `tool:`), with `make check-flat` and
 `make check-converter-ports` standing in. One of the project's own checks
-also misses, in shift at SS: the top's own registers see the scan clock 575 to
-611 ps after its port against a 350 ps limit, above a floor of 567 ps that the
-scan distribution and the lanes' trees set (specification, 8.3), and the FIFO
-write side of lane 7 sees up to 598.4 ps against 595 ps. Each open item and
-its cause stands in `signoff/pending` and in the table below. Release 1.1 is
-the tag `v1.1` (release 1.0: `v1.0`).
+also misses, in shift: the top's own registers see the scan clock 565 to
+602 ps after its port at SS against a 350 ps limit, above a floor of 554 ps
+that the scan distribution and the lanes' trees set (specification, 8.3).
+Each open item and its cause stands in `signoff/pending` and in the table
+below. Release 1.2 is the tag `v1.2` (earlier releases: `v1.1`, `v1.0`).
 
 ![Routed top: eight lanes on the south edge, the PLL keep-out between lanes 3 and 4, the FIFO band above the lanes, the SRAM row and the output stage at the north edge](doc/pictures/tiadc_top_routed.png)
 
 ## Targets and results
 
 The table gives the specification's targets against the figures of the
-release run: `make signoff` on commit 1b2197a (lane run lane_r7, top run
-top-route-6, `runs/release-1.1.rst`). Runs are recorded in `runs/`
+release run: `make signoff` on commit 4317849 (lane run lane_r7, top run
+top-route-7, `runs/release-1.2.rst`). Runs are recorded in `runs/`
 (`runs/runs.csv` and one record per deciding run).
 
 | target | specification | measured | run |
@@ -44,18 +43,18 @@ top-route-6, `runs/release-1.1.rst`). Runs are recorded in `runs/`
 | lane clock insertion / skew, SS | 350 ps / 80 ps | 328.9 to 335.3 ps / 6.4 ps | lane_r7, `make check-clock-tree-final` |
 | lane IR drop | 1.0% (share of 2.5%) | 0.33% | lane_r7 |
 | lane utilization, aspect | 58%, about 1:2.3 | 58.7%, 63.72 x 147.69 um (1:2.32), die 9,410.8 um2 (goal 9,500) | lane_r7 |
-| SLVT share | at most 32% of cells | lane 2.67%, top 4.26%; none in flops or clock trees | release, `make check-vt-final` |
+| SLVT share | at most 32% of cells | lane 2.67%, top 5.45%; none in flops or clock trees | release, `make check-vt-final` |
 | lane cells (synthesized) | 52,000 limit (26,000 planned) | 29,203 at OBS_SLOTS = 8 | lane_r7 |
-| top cells without lanes | 38,000 limit | 27,451 synthesized | release, top-route-6 |
-| top routing | no violation, no overflow | 0 router violations; 7 global-route edges over, with free tracks | top-route-6, `runs/top-route-6.rst` |
-| top hold buffers | an order of magnitude fewer than top-route-4 | 1,091 against 25,160 (23 times fewer), at equal sign-off slack | top-route-6, `make check-hold-buffers` |
-| top sign-off | SIGNOFF PASS in every mode | SIGNOFF OPEN: 27 checks pass, drc (317 windows, 0 violations), levels and record among them; open only at the converter ports, as `tool:` rows: output setup -69.9 ps at SS, converter input hold -243.8 ps (SS) to -160.1 ps (FF), 1,856 ports without a buffer, 1,872 nets without parasitics | release, top-route-6 |
-| flat timing, both levels | no negative slack | setup +34.0 ps (SS) in every mode; hold +2.6 ps (FF) in the functional modes and +1.6 ps in shift | release, `make check-flat` |
+| top cells without lanes | 38,000 limit | 27,451 synthesized | release, top-route-7 |
+| top routing | no violation, no overflow | 0 router violations; 5 global-route edges over, with free tracks | top-route-7, `runs/top-route-7.rst` |
+| top hold buffers | an order of magnitude fewer than top-route-4 | 1,438 against 25,160 (17.5 times fewer), at equal sign-off slack; 313 of them on the FIFO write pointers' synchronisers in shift (`runs/top-route-7.rst`) | release, `make check-hold-buffers` |
+| top sign-off | SIGNOFF PASS in every mode | SIGNOFF OPEN: 27 checks pass, drc (317 windows, 0 violations), levels and record among them; open only at the converter ports, as `tool:` rows: output setup -69.9 ps at SS, converter input hold -243.8 ps (SS) to -160.1 ps (FF), 1,856 ports without a buffer, 1,872 nets without parasitics | release, top-route-7 |
+| flat timing, both levels | no negative slack | setup +34.0 ps (SS) in every mode; hold +3.0 ps (FF) in every mode, +10.8 ps in shift across the lane pins | release, `make check-flat` |
 | converter ports | each abuts its lane's buffered pin | 1,872 ports, no wire | release, `make check-converter-ports` |
-| DSP clock insertion / skew, SS | 350 ps / 80 ps | 289.5 to 330.7 ps / 35.9 ps | release, `make check-clock-tree-final` |
-| lane clocks at the FIFOs, SS | 595 ps / 100 ps | 328.0 to 346.3 ps in the functional modes; 573.3 to 598.4 ps / at most 16.1 ps in shift (lane 7 over by 3.4 ps) | release |
-| top's own registers in shift, SS | 350 ps / 80 ps | 575.2 to 611.0 ps / 35.8 ps (floor 567 ps) | release |
-| top IR drop | 1.5% (share of 2.5%) | VDD 0.69%, VSS 0.76% (estimate: SRAM and lane power from their views) | release |
+| DSP clock insertion / skew, SS | 350 ps / 80 ps | 289.3 to 331.1 ps / 36.6 ps | release, `make check-clock-tree-final` |
+| lane clocks at the FIFOs, SS | 595 ps / 100 ps | 327.9 to 346.3 ps in the functional modes; 560.4 to 582.5 ps / at most 16.3 ps in shift | release |
+| top's own registers in shift, SS | 350 ps / 80 ps | 565.2 to 601.8 ps / 36.5 ps (floor 554 ps) | release |
+| top IR drop | 1.5% (share of 2.5%) | VDD 0.68%, VSS 0.76% (estimate: SRAM and lane power from their views) | release |
 | die area goals | lane 9,500 um2, top 156,000 um2 | 9,410.8 and 155,915 um2 | release |
 | scan shift simulation | a pattern through every chain | 42 chains at the top (32 lane chains of 1,843 to 1,845 flops, 10 of the top's own of 1,124 to 1,564), every functional input random in every shift cycle | release, `make check-scan` |
 | lane samples per cycle | 8 | 8 | lane bench `workload` |
