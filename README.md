@@ -63,7 +63,7 @@ top-route-7, `runs/release-1.2.rst`). Runs are recorded in `runs/`
 | clock-switch simulation | no pulse under 400 ps, switch within 4 cycles | passed on the routed lane netlist | release, `make check-switch-final` |
 | mutants caught | 26 of 30, 14 of 20 control | lane 30 and 19 (the survivor, word count bit 3, proved equivalent); top 30 and 20 | release |
 | coverage | 90% lines and branches | passed at both levels | release |
-| mutant kept as equivalent | proved | lane word count bit 3: EQUIVALENT (eqcheck, unit by unit) | `make proofs` |
+| mutant kept as equivalent | proved | lane word count bit 3: EQUIVALENT (equivalence checker, unit by unit; tools/) | `make proofs` |
 
 The gain loop normalises its magnitude error to full scale, so ten matched
 sub-ADCs under a full-scale tone hold a gain ripple of 0.086% rms instead of
