@@ -59,6 +59,7 @@ $(eval $(call synth_level,tiadc_top,tiadc_top,$(TOP_FILES),$(TOP_SDC),,tiadc_lan
 # the netlists are known.
 include flow/layout.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 synth: synth-lane synth-top
 synth-lane: $(LANE_NETLIST)
@@ -254,7 +255,8 @@ bench-top:
 	$(call bench_run,tiadc_top,$(BUILD)/tiadc_top/bench)
 
 # bench_run LEVEL,DIR: build the level's bench, then run it once for each of
-# its argument sets, with the first clock's period last
+# its argument sets, with the first clock's period last. The simulator ends
+# each log with a report of its own, so a run is judged by its last BENCH line.
 define bench_run
 	@mkdir -p $(2)
 	$(BENCH_BUILD) --top-module $(call json_get,designs/$(1).json,bench.top) -Mdir $(2)/obj -o bench \
@@ -265,8 +267,8 @@ define bench_run
 	  designs/$(1).json | { while read -r arguments; do \
 	    log=$(2)/$$(echo "$$arguments" | tr -c 'A-Za-z0-9_=\n' '_').log; \
 	    $(2)/obj/bench $$arguments +period_ns=$(call json_get,designs/$(1).json,clocks.0.period_ns) > $$log 2>&1; \
-	    echo "$$arguments: $$(tail -n 1 $$log)"; \
-	    tail -n 1 $$log | grep -q "^BENCH PASS" || failed=1; \
+	    echo "$$arguments: $$(grep "^BENCH" $$log | tail -n 1)"; \
+	    grep "^BENCH" $$log | tail -n 1 | grep -q "^BENCH PASS" || failed=1; \
 	  done; exit $${failed:-0}; }
 endef
 
@@ -275,6 +277,7 @@ endef
 # ----------------------------------------------------------------------------
 # Each level is built to GDS and judged by a whole sign-off run, the lane
 # first (its views and GDS go into the top), then the project's own checks.
+# The ECO follows, since it starts from the top's routed database.
 # The lane's run goes on beside the top's layout, which reads only the lane's
 # views and GDS. A level that fails does not stop the others; the target
 # fails at the end.
@@ -293,6 +296,7 @@ signoff:
 	  > $(SIGNOFF_TOP_OUT).log 2>&1; \
 	tail -n 1 $(SIGNOFF_TOP_OUT).log; grep -q "^SIGNOFF PASS" $(SIGNOFF_TOP_OUT).log || failed=1; \
 	$(MAKE) checks || failed=1; \
+	$(MAKE) signoff-eco || failed=1; \
 	exit $$failed
 
 # ----------------------------------------------------------------------------
@@ -304,7 +308,7 @@ signoff:
 # steps rebuild them at once, and fails unrun when its earlier step failed.
 CI_DIR   := $(BUILD)/ci
 CI_JOBS  ?= 5
-CI_STEPS := test function-lane function-top synth-lane synth-top place-lane \
+CI_STEPS := test test-eco function-lane function-top function-eco synth-lane synth-top place-lane \
             gate-lane equiv-lane early-lane early-top targets-lane
 CI_FIRST := synth-lane place-lane function-top function-lane synth-top test
 
