@@ -13,6 +13,11 @@ F1 asked for a change of the clock relationship between the levels, and that cha
 before it was built, by working its cases through the routed databases in static timing. R18 to R24 are the
 faults that review found, and R25 to R30 the cases it checked and found to hold.
 
+Findings E1 to E13 come from a review of the post-trigger count of release 1.3 (specification, 4.4), made
+before it was built, against the requirements, the specification and the interface document of release 1.2
+and the change's draft. Each was fixed in the change's specification before the RTL patch was written, and
+they are listed in the second table.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 30 24
@@ -339,3 +344,103 @@ faults that review found, and R25 to R30 the cases it checked and found to hold.
      - none
      - No change is needed, because the skew limit applies within each lane clock and every lane is under 12 ps.
      - ``make check-clock-tree`` on the top
+
+The findings of the review of the post-trigger count are below, with the testbench runs of the release 1.3
+top bench (``+test=`` names) or the check that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A chosen lane is disabled, or held in reset, during a count of N = 500. No more words are taken, so the
+       capture runs for good and every CAP_DATA read ends with PSLVERR. Only an arm or ``dsp_rst_n`` end it,
+       and both clear the next write address, so the trigger word is lost. Software also cannot tell a
+       capture waiting for its trigger from one stuck in its count.
+     - serious
+     - A second trigger during the count stops the capture at once and keeps the words and the address.
+       CAP_STATUS[13] reads 1 while the count runs.
+     - top ``capture_post_retrigger``, ``capture_post_status``, ``capture_post_lane_reset``
+   * - E2
+     - A chosen lane is realigning when the trigger is performed, so the trigger's cycle writes no word. The
+       draft still started the count there, so next write address - 1 - N pointed at an older word, and after
+       an arm and a trigger before any word with N = 5, at word 1023 of the previous capture.
+     - serious
+     - The trigger word is the first word written from the trigger's cycle on, and is not counted. The trigger
+       word is then always at next write address - 1 - N when the count ends the capture.
+     - top ``capture_post_pause``
+   * - E3
+     - N = 200 is written while idle and the capture is then armed with bits 29:20 at 0. The arm takes N = 0,
+       against the draft's row that a written N is used by the next capture.
+     - serious
+     - One rule: the arm that starts a capture takes N from its own bits, and a write while idle sets only the
+       value read back until then (interface, section 5 and 6).
+     - top ``capture_post_fields``
+   * - E4
+     - A late trigger write (only bit 17) after the count has ended is a write while not running, so by the
+       draft it set N to 0. Software that reads N back to find the trigger word is then N words off.
+     - serious
+     - N is taken only by an arm or by a write with bit 17 at 0 while idle, so no trigger changes it.
+     - top ``capture_post_fields``
+   * - E5
+     - An arm performed at the DSP edge at which the count ends had no stated outcome. If the stop won, the arm
+       was lost and done read 1 for a capture that had not run.
+     - moderate
+     - The arm wins, as in every other case (interface, section 6).
+     - top ``capture_post_arm_end``
+   * - E6
+     - The draft's trigger term did not exclude a write that also arms, so an arm and trigger in one write would
+       have started a count on the new capture.
+     - moderate
+     - An arm clears the seen trigger, so arm and trigger in one write is an arm, with any N.
+     - top ``capture_post_meet``
+   * - E7
+     - The draft left the scan chain of the new registers open, so the chain table and the shift simulation had
+       no length to check.
+     - moderate
+     - The 22 registers join the chain of the capture's own registers, on ``scan_in[40]`` (DSP west and PCLK),
+       ahead of the register that holds done: 1,296 flops, under the longest lane chain (specification, 2.4).
+     - ``make checks-eco`` (scan shift simulation)
+   * - E8
+     - The draft named only the capture unit as changed, while the DSP read data register also changes in bits
+       13 and 20 to 29, which were constant before.
+     - minor
+     - The specification lists every changed register (section 9), and the equivalence check compares the ECO
+       layout with the patched RTL's netlist.
+     - ``signoff`` equiv on the ECO
+   * - E9
+     - The 10 N bits are new ends of the held request data from the APB side, which the draft called no new
+       crossing.
+     - minor
+     - They are listed with the other capture registers under the qualified request crossing, and the crossing
+       check covers them.
+     - ``signoff`` crossings on the ECO
+   * - E10
+     - The one-cycle budget of the new stop term was asserted, not derived, while ``take`` starts at the FIFO
+       read registers about 500 um away.
+     - minor
+     - The routed slack of the changed paths is given in the ECO's record.
+     - ``signoff`` slack on the ECO
+   * - E11
+     - The row on ``presetn`` said IRQ_STATUS shows done once PCLK runs, but PCLK does not stop during
+       ``presetn``.
+     - minor
+     - The row gives the synchroniser's 2 to 3 PCLK cycles and the first access that completes.
+     - top ``capture_post_apb_reset``
+   * - E12
+     - The row on a trigger in the DSP cycle right after another cannot occur, because the APB side performs
+       DSP writes tens of DSP cycles apart, and the reachable cases were missing.
+     - minor
+     - The rows give a trigger during the count, at its end and after it.
+     - top ``capture_post_retrigger``, ``capture_post_fields``
+   * - E13
+     - "N = 0 behaves as release 1.2" is not true in shift, where a chain is 22 flops longer, nor for a program
+       that wrote the reserved bits 29:20.
+     - minor
+     - The claim is limited to the functional modes and the scan chain table gives the new length.
+     - top ``capture_post_zero``

@@ -253,12 +253,15 @@ document, section 5.
 
 A capture runs as follows:
 
-1. write CAP_CTRL with lane A in [2:0], lane B in [6:4], [8] at 0 for one-shot or 1 for continuous, and [16] at
-   1 to arm,
+1. write CAP_CTRL with lane A in [2:0], lane B in [6:4], [8] at 0 for one-shot or 1 for continuous, the
+   post-trigger words N in [29:20] (release 1.3; 0 for the behaviour of release 1.2), and [16] at 1 to arm,
 2. in one-shot mode, wait for CAP_STATUS[1] (done), or for ``irq`` with IRQ_EN[1] set,
-3. in continuous mode, write CAP_CTRL[17] at 1 to trigger, which keeps the word of its own cycle and stops,
+3. in continuous mode, write CAP_CTRL[17] at 1 to trigger. With N = 0 in CAP_CTRL[29:20] the capture keeps the
+   word of the trigger's cycle and stops. With N > 0 it writes N more words after the trigger word and then
+   stops, with done set as in one-shot mode, while CAP_STATUS[13] reads 1,
 4. write CAP_ADDR with the first word to read and part 0 (word 0 after a one-shot capture, and
-   CAP_STATUS[25:16], the oldest word, after a continuous one),
+   CAP_STATUS[25:16], the oldest word, after a continuous one that has wrapped; the trigger word then lies at
+   CAP_STATUS[25:16] - 1 - N, modulo 1024),
 5. read CAP_DATA six times a word. Each read returns 32 bits and steps to the next part, and after part 5 to
    part 0 of the next word.
 
@@ -270,8 +273,9 @@ takes roughly 0.5 ms at 100 MHz. That figure is estimated from the handshake, no
 
 Note the following cases. A CAP_DATA read while the capture runs ends with PSLVERR and leaves CAP_ADDR as it
 was. A realignment of a chosen lane skips cycles, so the words are not contiguous in time across it, and a
-chosen lane that is disabled stops the capture from advancing. ``dsp_rst_n`` stops a capture and clears done but
-keeps the SRAM contents. The SRAMs' timing and power views are typical only, so every capture figure that rests
+chosen lane that is disabled stops the capture from advancing, also during the post-trigger count. A second
+trigger during the count stops the capture at once and keeps its words, which is the way out when a chosen lane
+no longer delivers words. ``dsp_rst_n`` stops a capture and clears done but keeps the SRAM contents. The SRAMs' timing and power views are typical only, so every capture figure that rests
 on them is an estimate.
 
 7 Tie-offs and static inputs

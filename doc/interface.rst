@@ -186,9 +186,11 @@ address                  name          access      domain  reset       fields
 0x0014                   IRQ_STATUS    RO          PCLK    0x00000000  [0] FIFO error, [1] capture done
 0x0020                   CAP_CTRL      RW          DSP     0x00000000  [2:0] lane A, [6:4] lane B,
                                                                        [8] continuous, [16] arm / running,
-                                                                       [17] trigger
+                                                                       [17] trigger, [29:20] post-trigger
+                                                                       words
 0x0024                   CAP_STATUS    RO, W1C     DSP     0x00000000  [0] running, [1] done (W1C),
-                                                                       [12:2] word count,
+                                                                       [12:2] word count, [13] post-trigger
+                                                                       count running,
                                                                        [25:16] next write address
 0x0028                   CAP_ADDR      RW          PCLK    0x00000000  [9:0] word, [12:10] part
 0x002C                   CAP_DATA      RO          DSP     none        [31:0] addressed part of a word
@@ -207,13 +209,17 @@ Field rules are as follows.
 * IRQ_STATUS: [0] is 1 while any bit of STATUS[7:0] is set, and [1] while CAP_STATUS.done is set, both seen
   through synchronisers and both 0 while the DSP domain is in reset. The bits are cleared at their source.
   ``irq`` is 1 while a bit of IRQ_STATUS and the same bit of IRQ_EN are both 1, registered on PCLK.
-* CAP_CTRL: a write with [16] = 1 arms the capture, clears done and the count, takes the lane and mode fields,
-  and starts writing at word 0, also while running. A write with [17] = 1 while running in continuous mode
-  triggers. A write of the lane or mode fields without arm is taken only while the capture is not running.
-  [16] reads as running, and [17] reads 0.
+* CAP_CTRL: a write with [16] = 1 arms the capture, clears done and the count, takes the lane, mode and
+  post-trigger fields, and starts writing at word 0, also while running. A write with [17] = 1 while running in
+  continuous mode triggers. A write of the lane or mode fields without arm is taken only while the capture is
+  not running. The post-trigger field [29:20] (N, 0 to 1023) is taken by an arm, and by a write with [17] = 0
+  while the capture is not running, so a trigger never changes it, also one performed after the capture has
+  stopped. The arm that starts a capture sets N from its own bits. [16] reads as running, [17] reads 0, and
+  [29:20] reads the N held.
 * CAP_STATUS: [1] is cleared by a write of 1 or by an arm. [12:2] counts the words written since the arm and
-  stops at 1024. [25:16] is the address of the next word to be written, which after a continuous capture is the
-  oldest word.
+  stops at 1024. [13] is 1 while the post-trigger count runs, and stays 0 with N = 0. [25:16] is the address of
+  the next word to be written, which after a continuous capture that has wrapped is the oldest word. When a
+  capture with N > 0 ends by its count, the trigger word is at address (next write address - 1 - N) mod 1024.
 * CAP_ADDR: part p (0 to 5) of word w holds bits ``32p+31:32p`` of the 192-bit word. Parts 6 and 7 read 0, and
   a read of either advances to part 0 of the next word.
 * CAP_DATA: a read returns the part that CAP_ADDR points to, and then advances CAP_ADDR by one part, from part
@@ -256,7 +262,48 @@ case marked "order free" has two legal outcomes, and a testbench must accept eit
    * - CAP_CTRL is written with arm while the capture is running
      - The capture restarts at word 0 with the new lanes and mode. Done and the count are cleared.
    * - CAP_CTRL is written with arm and trigger together
-     - Arm wins and the trigger is ignored.
+     - Arm wins and the trigger is ignored, with any N.
+   * - A trigger in continuous mode with N = 0
+     - As without the post-trigger count: the capture stops one DSP edge after the write, keeping the word of
+       the trigger's cycle if both lanes had a valid word in it.
+   * - A trigger in continuous mode with N > 0
+     - The post-trigger count starts one DSP edge after the write and CAP_STATUS[13] rises. The trigger word is
+       the first word written from then on: the word of the trigger's cycle if both lanes had a valid word in
+       it, or else the next word written. It is not counted. The capture stops, with done set, at the edge that
+       writes the N-th word after it.
+   * - A trigger before the buffer has wrapped once
+     - The count runs as usual. While fewer than 1024 words have been written in all, the oldest word is word 0,
+       the word count gives the number of words, and the next write address is not the oldest word.
+   * - N = 1023
+     - The trigger word is the oldest word kept, at the next write address.
+   * - Cycles without a valid word of both chosen lanes during the count (a realignment, a disabled lane, a
+       lane in reset)
+     - Nothing is written and the count waits. It resumes when both lanes deliver valid words again.
+   * - A second trigger during the post-trigger count
+     - The capture stops one DSP edge after the write, as a trigger with N = 0 would, so fewer than N words
+       follow the trigger word. This stops a count whose lanes no longer deliver words.
+   * - A trigger performed after the count has ended
+     - Ignored. As for any CAP_CTRL write while not running, the lane and mode fields are taken, but N is kept.
+   * - CAP_CTRL is written with arm during the post-trigger count, or at the DSP edge at which the count ends
+     - Arm wins. The capture restarts at word 0 with the new lanes, mode and N. Done and the word count are
+       cleared, and the count is dropped.
+   * - CAP_CTRL is written without arm during the post-trigger count
+     - No field is taken. The count runs on with the N taken at the arm.
+   * - CAP_CTRL is written with [17] = 0 while the capture is not running
+     - The lane, mode and post-trigger fields are taken. The arm that starts the next capture takes them again
+       from its own bits.
+   * - CAP_DATA is read during the post-trigger count
+     - PSLVERR, read data 0, CAP_ADDR unchanged, because the capture is running. The count is not disturbed.
+   * - ``dsp_rst_n`` alone during the post-trigger count
+     - The capture stops with done cleared, the count is dropped and CAP_CTRL returns to 0, N with it. The SRAM
+       contents are kept. DSP registers answer as in the rows on resets below.
+   * - ``presetn`` alone during the post-trigger count
+     - The count runs on and ends as it would have. IRQ_EN returns to 0, so ``irq`` stays low until it is
+       enabled again, and IRQ_STATUS[1] follows done 2 to 3 PCLK cycles after the first PCLK edge that sees
+       done set, readable by the first access that completes after ``presetn``.
+   * - ``adc_rst_n[i]`` of a chosen lane alone during the post-trigger count
+     - Lane i's words are not valid while it is in reset and until it is realigned, so the count waits and then
+       resumes. ``adc_rst_n`` of another lane has no effect on the capture.
    * - The capture sets done in the DSP cycle of a write of 1 to CAP_STATUS[1]
      - Done stays set.
    * - A fill error of lane i sets STATUS[i] in the DSP cycle of a write of 1 to it

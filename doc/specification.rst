@@ -128,17 +128,21 @@ of that lane's FIFO. A chain that passes from one root to the next does so throu
 the flop before it.
 
 Shift time is set by the longest chain, so no chain of the top is longer than the longest lane chain (1,845
-flops). The top's own 14,910 scan flops would need at least nine such chains, but nine would cut across lane
+flops). The top's own 14,910 scan flops (14,932 in release 1.3) would need at least nine such chains, but nine would cut across lane
 roots. Ten chains follow the roots instead: one for each FIFO write side, and two for the DSP root, split by
 location, with the PCLK flops behind the west half through the only lockup latch. The chains of the placed
-layouts are listed below, with ``scan_out`` on the same bit as ``scan_in``.
+layouts are listed below, with ``scan_out`` on the same bit as ``scan_in``. The 22 registers of the
+post-trigger count (section 4.4) join the DSP west chain in release 1.3, ahead of the capture's done register,
+which that chain already holds. They feed the capture's stop and so the SRAM write enables, so as flops off the
+chains they would be unknown to a test program and would hide the faults of the capture control. The chain
+stays shorter than a lane chain, so shift time does not change.
 
 =======================  ==================  ==============================  ================
 chains                   ``scan_in`` bits    clock root                      flops
 =======================  ==================  ==============================  ================
 lane i, four chains      4i + 3 to 4i        clock switch of lane i          1,843 to 1,845
 FIFO write side, lane i  32 + i              ``out_clk`` of lane i           1,564
-DSP west and PCLK        40                  DSP switch, then PCLK           1,274
+DSP west and PCLK        40                  DSP switch, then PCLK           1,296 (1,274 in 1.2)
 DSP east                 41                  DSP switch                      1,124
 =======================  ==================  ==============================  ================
 
@@ -581,10 +585,24 @@ This gives 1,024 words, 8,192 samples of each chosen lane.
 
 A word is written in each DSP cycle in which both chosen lanes have a valid word. In one-shot mode an arm
 writes words 0 to 1023 and stops with done set. In continuous mode an arm writes circularly from word 0 until
-a trigger. The trigger keeps the word of its own cycle and then stops, with done set, and CAP_STATUS gives the
-next write address (the oldest word) and the count, which saturates at 1024. A trigger while not running or in
-one-shot mode is ignored, and an arm while running restarts from word 0. The capture reads the stream one
-cycle before the output register, so it sees the same words as the bus.
+a trigger, and then goes on for a programmed number N of post-trigger words (CAP_CTRL[29:20], 0 to 1023), so
+that the buffer holds the event with the words before and after it. With N = 0 the trigger keeps the word of
+its own cycle and stops, as in release 1.2. With N > 0 the first word written from the trigger's cycle on is
+the trigger word, and the capture stops with done set once N more words are written. CAP_STATUS gives the
+next write address (the oldest word, once the buffer has wrapped) and the count, which saturates at 1024. The
+trigger word then lies N + 1 words before the next write address. A trigger while not running or in one-shot
+mode is ignored, a second trigger during the count stops the capture at once, and an arm while running
+restarts from word 0. The capture reads the stream one cycle before the output register, so it sees the same
+words as the bus.
+
+The post-trigger count holds N, the remaining count (10 bits), a flag for the count running and a flag for the
+trigger word still to come, 22 registers in all. The count is loaded one DSP edge after the trigger write,
+with the arm taking priority over every other request. N is taken only by an arm or by a write while idle that
+is not a trigger, so a late trigger cannot change the N of a capture that has ended. The cases in which
+requests meet are listed in the interface document, section 6.
+
+Release 1.3 adds the count as an ECO on release 1.2's routed top (section 9). Release 1.2's RTL describes the
+capture without it, and the ECO's RTL change is kept as a patch beside it.
 
 5 Resets and crossings
 ======================
@@ -907,3 +925,54 @@ the switch and the tree are LVT.
 
 SLVT cells are used only where timing repair needs them, never in a clock tree or as a flop, and stay at or
 under 32% of the cells of each level. Clock switches, clock-tree cells and flops are LVT.
+
+9 ECO
+=====
+
+9.1 Method
+----------
+
+Release 1.3 is release 1.2 with the post-trigger count of section 4.4, made as an ECO on release 1.2's routed
+top. Release 1.2's RTL, testbench, model and layout scripts are kept as they are, so the build still gives
+release 1.2's databases. The change to the RTL, the testbench and the model is a set of patches that the build
+applies to a copy (``eco/``). The patched RTL is synthesised with the release top's script and settings, and the
+ECO stage (``flow/eco``) works on release 1.2's routed database in these steps:
+
+1. The patched netlist is compared with the routed netlist by register name. A register is new when the routed
+   netlist lacks it, and changed when its fan-in cone in the patched netlist reaches a new register. Every
+   other register, port and macro input must keep a cone that reaches no new register, or the stage stops.
+2. The cones of the new and changed registers are copied from the patched netlist, with their leaves on the
+   outputs of the unchanged registers. Each changed register's data input moves to its new cone, and the old
+   cone's cells that then drive nothing are removed.
+3. The new registers become scan flops. Each takes the clock leaf and the scan enable of the nearest register
+   of the DSP root that is not behind a clock gate. They join the chain of the capture's done register, ahead
+   of it, in an order that keeps each link short.
+4. Each added cell starts at the mean position of the cells that it connects to. Fill cells near those points
+   make room, every other cell is locked, and the added cells are legalised. Fill cells that no added cell
+   covers go back as they were.
+5. The nets whose pins changed lose their wires and are routed again, globally and then in detail. Fill,
+   supply connection, extraction and the GDS merge follow as in the release flow.
+
+The ECO has its own sign-off configuration, with the release top's limits, a frozen table whose start is
+release 1.2's routed top, and goals on the size of the change.
+
+9.2 Change
+----------
+
+The comparison finds the registers below. The figures come from the ECO stage of the release 1.3 run.
+
+=================================  =========  ===============================================================
+registers                          count      change
+=================================  =========  ===============================================================
+``u_capture.post_words``           10         new: N, taken from CAP_CTRL[29:20]
+``u_capture.post_remaining``       10         new: words still to be counted
+``u_capture.post_active``          1          new: count running, CAP_STATUS[13]
+``u_capture.post_wait``            1          new: trigger word still to come
+``u_capture.running``, ``done``    2          changed: stop at the count's end or a second trigger
+``u_dsp_regs.rdata`` 13, 20 to 29  11         changed: read back of CAP_STATUS[13] and CAP_CTRL[29:20]
+=================================  =========  ===============================================================
+
+The patch adds 211 cells (the 22 flops and 189 gates of their cones) and removes 23 (19 gates and 4 repair
+buffers of the old cones). No cell of release 1.2 moves. 184 fill cells give way to the added cells, the
+largest legalisation move is 7.9 um, and 332 nets change a pin. The ECO adds no clock buffer and no port,
+and leaves the lanes, the SRAMs, the pins and the outline as they are.
