@@ -166,20 +166,8 @@
       "+test=reset_pulse",
       "+test=fifo_drift",
       "+test=fifo_slip",
-      "+test=capture_oneshot",
-      "+test=capture_continuous",
-      "+test=capture_post_zero",
-      "+test=capture_post_count",
-      "+test=capture_post_early",
-      "+test=capture_post_fields",
-      "+test=capture_post_status",
-      "+test=capture_post_meet",
-      "+test=capture_post_retrigger",
-      "+test=capture_post_done_clear",
-      "+test=capture_post_pause",
-      "+test=capture_post_dsp_reset",
-      "+test=capture_post_apb_reset",
-      "+test=capture_post_lane_reset"
+      "+test=capture_oneshot,capture_continuous,capture_post_zero,capture_post_count,capture_post_early,capture_post_fields,capture_post_status,capture_post_meet",
+      "+test=capture_post_retrigger,capture_post_done_clear,capture_post_pause,capture_post_dsp_reset,capture_post_apb_reset,capture_post_lane_reset,capture_post_arm_end"
     ],
     "timescale": "1ns/1ps"
   },
