@@ -277,10 +277,11 @@ endef
 # ----------------------------------------------------------------------------
 # Each level is built to GDS and judged by a whole sign-off run, the lane
 # first (its views and GDS go into the top), then the project's own checks.
-# The ECO follows, since it starts from the top's routed database.
-# The lane's run goes on beside the top's layout, which reads only the lane's
-# views and GDS. A level that fails does not stop the others; the target
-# fails at the end.
+# The release 1.3 ECO starts from the top's routed database. The lane's run
+# goes on beside the top's layout and the ECO's, which read only the lane's
+# views and GDS; the top's and the ECO's runs then go side by side, after the
+# lane's, whose verdict they read. A level that fails does not stop the
+# others; the target fails at the end.
 SIGNOFF_TOP_CORES ?= $(SIGNOFF_CORES)
 SIGNOFF_TOP_ARGS  ?=
 
@@ -290,13 +291,20 @@ signoff:
 	signoff run signoff/tiadc_lane.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_LANE_OUT) > $(SIGNOFF_LANE_OUT).log 2>&1 & \
 	lane_run=$$!; \
 	$(MAKE) layout-top || failed=1; \
+	$(MAKE) eco-build || failed=1; \
 	wait $$lane_run; \
 	tail -n 1 $(SIGNOFF_LANE_OUT).log; grep -q "^SIGNOFF PASS" $(SIGNOFF_LANE_OUT).log || failed=1; \
 	signoff run signoff/tiadc_top.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_TOP_ARGS) --out $(SIGNOFF_TOP_OUT) \
-	  > $(SIGNOFF_TOP_OUT).log 2>&1; \
+	  > $(SIGNOFF_TOP_OUT).log 2>&1 & \
+	top_run=$$!; \
+	$(MAKE) signoff-eco-run > $(ECO_SIGNOFF_OUT).make.log 2>&1 & \
+	eco_run=$$!; \
+	wait $$top_run; \
 	tail -n 1 $(SIGNOFF_TOP_OUT).log; grep -q "^SIGNOFF PASS" $(SIGNOFF_TOP_OUT).log || failed=1; \
+	wait $$eco_run || failed=1; \
+	tail -n 1 $(ECO_SIGNOFF_OUT).log; \
 	$(MAKE) checks || failed=1; \
-	$(MAKE) signoff-eco || failed=1; \
+	$(MAKE) checks-eco || failed=1; \
 	exit $$failed
 
 # ----------------------------------------------------------------------------

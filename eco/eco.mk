@@ -101,16 +101,27 @@ function-eco: $(ECO_SRC)/patched
 	@$(call eco_unpatched,tb/models)
 	@$(call signoff_run,signoff/tiadc_top_eco.toml,--only lock$(comma)design$(comma)bench,$(FUNCTION_ECO_OUT))
 
+# The ECO's synthesis and layout, which need release 1.2's routed top
+.PHONY: eco-build signoff-eco-run
+eco-build:
+	$(MAKE) synth-eco
+	$(MAKE) eco-layout
+
+# The ECO's whole sign-off run; it fails unless the verdict is SIGNOFF PASS
+signoff-eco-run:
+	@mkdir -p $(dir $(ECO_SIGNOFF_OUT))
+	@$(call eco_unpatched,tb/models)
+	@signoff run signoff/tiadc_top_eco.toml -j $(SIGNOFF_ECO_CORES) --out $(ECO_SIGNOFF_OUT) \
+	  > $(ECO_SIGNOFF_OUT).log 2>&1; \
+	tail -n 1 $(ECO_SIGNOFF_OUT).log; grep -q "^SIGNOFF PASS" $(ECO_SIGNOFF_OUT).log
+
 # The whole ECO after release 1.2's layouts: synthesis, layout, a whole
 # sign-off run and the own checks. A failed step does not stop the later ones;
 # the target fails at the end.
 signoff-eco:
-	@failed=0; mkdir -p $(dir $(ECO_SIGNOFF_OUT)); \
-	$(MAKE) synth-eco && $(MAKE) eco-layout || failed=1; \
-	( $(call eco_unpatched,tb/models) ) || failed=1; \
-	signoff run signoff/tiadc_top_eco.toml -j $(SIGNOFF_ECO_CORES) --out $(ECO_SIGNOFF_OUT) \
-	  > $(ECO_SIGNOFF_OUT).log 2>&1; \
-	tail -n 1 $(ECO_SIGNOFF_OUT).log; grep -q "^SIGNOFF PASS" $(ECO_SIGNOFF_OUT).log || failed=1; \
+	@failed=0; \
+	$(MAKE) eco-build || failed=1; \
+	$(MAKE) signoff-eco-run || failed=1; \
 	$(MAKE) checks-eco || failed=1; \
 	exit $$failed
 
