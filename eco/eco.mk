@@ -174,6 +174,25 @@ check-latency-eco:
 	$(MAKE) check-latency SIGNOFF_TOP_OUT=$(ECO_SIGNOFF_OUT)
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The ECO's top views go beside the release's, in build/handoff_eco, and are
+# timed with the lane's views of make handoff-lane, which the ECO does not
+# change. The timing comparison takes the ECO's sign-off run.
+HANDOFF_ECO_DIR        := $(CURDIR)/$(BUILD)/handoff_eco
+HANDOFF_ECO_TIMING_DIR := $(CURDIR)/$(BUILD)/handoff_timing_eco
+
+.PHONY: handoff-eco handoff-timing-eco
+handoff-eco:
+	$(MAKE) --no-print-directory handoff-top HANDOFF_DIR=$(HANDOFF_ECO_DIR) \
+	  HANDOFF_TOP_DB=$(ECO_RESULTS)/6_final.odb HANDOFF_LANE_VIEWS=$(HANDOFF_DIR)/tiadc_lane
+
+handoff-timing-eco:
+	$(MAKE) --no-print-directory handoff-timing-top HANDOFF_DIR=$(HANDOFF_ECO_DIR) \
+	  HANDOFF_TIMING_DIR=$(HANDOFF_ECO_TIMING_DIR) HANDOFF_LANE_VIEWS=$(HANDOFF_DIR)/tiadc_lane \
+	  HANDOFF_SIGNOFF_tiadc_top=$(CURDIR)/$(ECO_SIGNOFF_OUT)
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The model tests patch the sources first, so that the bench step, which
