@@ -17,5 +17,5 @@ down for the repository with ImageMagick::
 ``tiadc_top_routed.png`` shows the routed top of run top-route-7, and
 ``tiadc_lane_routed.png`` the lane of run lane_r7. ``tiadc_top_eco.png`` is
 drawn by ``flow/eco/picture.tcl`` (``make picture-eco``) from the release 1.3
-ECO's final DEF: the cells that the ECO adds, in green, among the capture
-logic and its neighbours, west of the SRAM row.
+ECO's final DEF: the cells that the ECO adds, in green, among the cells of
+the capture logic around them.
