@@ -279,9 +279,9 @@ endef
 # first (its views and GDS go into the top), then the project's own checks.
 # The release 1.3 ECO starts from the top's routed database. The lane's run
 # goes on beside the top's layout and the ECO's, which read only the lane's
-# views and GDS; the top's and the ECO's runs then go side by side, after the
-# lane's, whose verdict they read. A level that fails does not stop the
-# others; the target fails at the end.
+# views and GDS. After the lane's run, whose verdict they read, the top's run
+# and own checks go beside the ECO's, each check writing to its own folder.
+# A level that fails does not stop the others; the target fails at the end.
 SIGNOFF_TOP_CORES ?= $(SIGNOFF_CORES)
 SIGNOFF_TOP_ARGS  ?=
 
@@ -297,14 +297,14 @@ signoff:
 	signoff run signoff/tiadc_top.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_TOP_ARGS) --out $(SIGNOFF_TOP_OUT) \
 	  > $(SIGNOFF_TOP_OUT).log 2>&1 & \
 	top_run=$$!; \
-	$(MAKE) signoff-eco-run > $(ECO_SIGNOFF_OUT).make.log 2>&1 & \
+	{ eco_failed=0; $(MAKE) signoff-eco-run || eco_failed=1; $(MAKE) checks-eco || eco_failed=1; exit $$eco_failed; } \
+	  > $(ECO_SIGNOFF_OUT).make.log 2>&1 & \
 	eco_run=$$!; \
 	wait $$top_run; \
 	tail -n 1 $(SIGNOFF_TOP_OUT).log; grep -q "^SIGNOFF PASS" $(SIGNOFF_TOP_OUT).log || failed=1; \
-	wait $$eco_run || failed=1; \
-	tail -n 1 $(ECO_SIGNOFF_OUT).log; \
 	$(MAKE) checks || failed=1; \
-	$(MAKE) checks-eco || failed=1; \
+	wait $$eco_run || failed=1; \
+	cat $(ECO_SIGNOFF_OUT).make.log; \
 	exit $$failed
 
 # ----------------------------------------------------------------------------
