@@ -394,11 +394,22 @@ SDC                 constraints of ``func_hi``, ``func_lo`` and ``shift``, one f
                     with the port budgets' reference pins resolved for that corner
 ==================  ======================================================================
 
+For release 1.3 the top's views come from the ECO's final layout. ``make handoff-eco`` writes them into
+``build/handoff_eco/tiadc_top`` with the same files and checks, timed with the lane's views of ``make
+handoff-lane``, which the ECO does not change, and ``make handoff-timing-eco`` sets their timing beside the ECO's
+sign-off run.
+
 The converter window of section 3.2 comes from the lane views in ``build/tiadc_lane/abstract``. For lane_r7 the
 hand-off views in ``build/handoff/tiadc_lane`` give the same table to the last digit.
 
 11 Status
 =========
+
+Release 1.3 (tag ``v1.3``) is release 1.2 with the post-trigger count of continuous capture, made as an ECO on
+release 1.2's routed top (specification, 9). The ECO changes only the capture unit and the DSP register read-back,
+and no port, pin, lane or SRAM, so every figure of these notes that names a release 1.2 run holds for release 1.3.
+The ECO top's whole sign-off run ends as release 1.2's top does, SIGNOFF OPEN at the converter ports only
+(``runs/eco-1.rst``).
 
 Release 1.2 (tag ``v1.2``) was made by one ``make signoff`` run on commit 4317849 (``runs/release-1.2.rst``).
 The lane passes its whole sign-off run (lane_r7). The top's whole sign-off run (top-route-7) ends SIGNOFF OPEN

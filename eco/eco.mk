@@ -95,6 +95,7 @@ include flow/eco/layout.mk
 ECO_SIGNOFF_OUT   := $(BUILD)/signoff/tiadc_top_eco
 FUNCTION_ECO_OUT  ?= $(BUILD)/signoff/tiadc_top_eco.function
 SIGNOFF_ECO_CORES ?= $(SIGNOFF_TOP_CORES)
+SIGNOFF_ECO_ARGS  ?=
 
 # Sources and bench only
 function-eco: $(ECO_SRC)/patched
@@ -111,7 +112,7 @@ eco-build:
 signoff-eco-run:
 	@mkdir -p $(dir $(ECO_SIGNOFF_OUT))
 	@$(call eco_unpatched,tb/models)
-	@signoff run signoff/tiadc_top_eco.toml -j $(SIGNOFF_ECO_CORES) --out $(ECO_SIGNOFF_OUT) \
+	@signoff run signoff/tiadc_top_eco.toml -j $(SIGNOFF_ECO_CORES) $(SIGNOFF_ECO_ARGS) --out $(ECO_SIGNOFF_OUT) \
 	  > $(ECO_SIGNOFF_OUT).log 2>&1; \
 	tail -n 1 $(ECO_SIGNOFF_OUT).log; grep -q "^SIGNOFF PASS" $(ECO_SIGNOFF_OUT).log
 

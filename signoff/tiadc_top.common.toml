@@ -2,6 +2,11 @@
 # tiadc_top.common.toml  Top settings shared with the ECO configuration
 # ------------------------------------------------------------------------------
 
+# The constraint audit of each mode runs in one thread. On the ECO's first
+# whole run, beside other runs, the func_hi audit at SS had not finished after
+# the default time-out of 60 minutes, so the time-outs are longer.
+patience = 5
+
 # ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
