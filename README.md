@@ -23,8 +23,17 @@ limits of the command (rows marked `tool:`), with `make check-flat` and
 also misses, in shift: the top's own registers see the scan clock 565 to
 602 ps after its port at SS against a 350 ps limit, above a floor of 554 ps
 that the scan distribution and the lanes' trees set (specification, 8.3).
-Each open item and its cause stands in `signoff/pending` and in the table
-below. Release 1.2 is the tag `v1.2` (earlier releases: `v1.1`, `v1.0`).
+Each open item and its cause stands in `signoff/pending` and in the tables
+below.
+
+Release 1.3 is the tag `v1.3`. It is release 1.2 (`v1.2`; earlier releases
+`v1.1`, `v1.0`) with one functional change, made as an ECO on release 1.2's
+routed top: in continuous capture the buffer keeps a programmed number of
+words after the trigger (CAP_CTRL[29:20], specification 4.4 and 9). The
+RTL, testbench and model of release 1.2 stay as they are, so `make` still
+builds release 1.2's databases, and the change is a set of patches in `eco/`
+that the build applies to a copy. The ECO's top gives the verdict of release
+1.2's top, with the same open items.
 
 ![Routed top: eight lanes on the south edge, the PLL keep-out between lanes 3 and 4, the FIFO band above the lanes, the SRAM row and the output stage at the north edge](doc/pictures/tiadc_top_routed.png)
 
@@ -64,6 +73,28 @@ top-route-7, `runs/release-1.2.rst`). Runs are recorded in `runs/`
 | mutants caught | 26 of 30, 14 of 20 control | lane 30 and 19 (the survivor, word count bit 3, proved equivalent); top 30 and 20 | release |
 | coverage | 90% lines and branches | passed at both levels | release |
 | mutant kept as equivalent | proved | lane word count bit 3: EQUIVALENT (equivalence checker, unit by unit; tools/) | `make proofs` |
+
+### Release 1.3 ECO
+
+The table below gives the ECO top's targets against the figures of its build
+and whole sign-off run (run eco-1, `runs/eco-1.rst`) and of `make
+checks-eco`. Every other figure of release 1.3 is release 1.2's in the table
+above, since the lanes and the release 1.2 top are rebuilt unchanged.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| ECO top sign-off | the verdict of release 1.2's top, frozen and equiv passing, own goals met | SIGNOFF OPEN with only the four converter-port `tool:` items, at release 1.2's figures; frozen 7 of 7 and equiv 6 of 6 pass | eco-1 |
+| frozen design | release 1.2's ports, pins, pin order, outline, placement and clock tree | kept; the 22 new flops join the DSP tree and 23 cells of the replaced cones go | eco-1 |
+| size of the change (goals) | cells added at most 211, removed 23, resized 0, moved 0; nets rerouted at most 400 | 211, 23, 0, 0; 373 nets | eco-1 |
+| post-trigger count | N of 0 to 1023 words, N = 0 as release 1.2 | 12 bench runs pass, with every case of interface section 6 and each reset alone during the count | eco-1 |
+| scan | new registers on a chain no longer than a lane chain (1,845) | DSP west chain 1,296 flops (1,274 in 1.2); shift simulation passes on all 42 chains | eco-1, `make checks-eco` |
+| flat timing, both levels | no negative slack | setup +34.0 ps (SS), hold +3.0 ps (FF) in every mode | eco-1, `make checks-eco` |
+| top hold buffers | no more than release 1.2 | 1,438, none added | eco-1, `make checks-eco` |
+| SLVT share | at most 32% | 5.43% | eco-1, `make checks-eco` |
+| top's own registers in shift, SS | 350 ps / 80 ps | 565.6 to 602.2 ps / 36.5 ps (open, as in 1.2) | eco-1, `make checks-eco` |
+
+The added cells are drawn in green among the capture logic in
+`doc/pictures/tiadc_top_eco.png`.
 
 The gain loop normalises its magnitude error to full scale, so ten matched
 sub-ADCs under a full-scale tone hold a gain ripple of 0.086% rms instead of
@@ -109,7 +140,8 @@ sign-off report, a review finding or a failing test in its commit message.
 
 `make ci` is the test command. It runs the model and check tests, lock,
 design, bench, coverage and mutants of both levels through the sign-off
-command, synthesis of both levels, the lane's flow through placement with a
+command, the patched model tests and lock, design and bench of the release
+1.3 ECO, synthesis of both levels, the lane's flow through placement with a
 gate on unconstrained endpoints, unmatched constraints, illegal macros and
 unconnected supplies, the equivalence of the placed lane with the RTL, early
 sign-off runs of both levels and the floorplan targets, and ends with one line
@@ -127,5 +159,12 @@ converter port abutment, the top's hold buffers by interface and the proof of
 the one mutant kept as equivalent. `make handoff` writes each level's hand-off
 views (GDS, LEF, Liberty and SPEF a corner, netlist, SDC a mode and corner)
 into `build/handoff/`, and `make handoff-timing` times each level on them
-beside its sign-off figures. The checks are in `checks/`, their command lines in
+beside its sign-off figures.
+
+`make signoff` also builds the release 1.3 ECO on the routed top (`make
+eco-build`: the patched sources, their synthesis and the ECO stage of
+`flow/eco/`), runs the ECO's whole sign-off run (`signoff/tiadc_top_eco.toml`)
+beside the top's, and ends with `make checks-eco`, the same own checks on the
+ECO layout. `make handoff-eco` and `make handoff-timing-eco` write and time
+the ECO top's views in `build/handoff_eco/`. The checks are in `checks/`, their command lines in
 `tools/checks.mk`, `tools/scan.mk` and `tools/flat.mk`.
