@@ -68,6 +68,46 @@ release 1.2's figures::
 Hold is timed at 31,865 endpoints against release 1.2's 31,821: the 22 new
 flops' data and scan inputs.
 
+The worst setup and hold slack of every mode and corner, before the ECO
+(``signoff run --only parasitics,slack`` on release 1.2's top as rebuilt
+here, the same DEF as the release run's) and after it (the ECO's whole run),
+are below. The functional hold rows are the converter inputs' ``tool:``
+rows. Output setup at the converter ports (-69.9 ps at SS, also a ``tool:``
+row) is not in the table and did not move.
+
+.. table:: Worst slack before and after the ECO
+
+   ========  =========  ======  ============  ============  =======
+   check     mode       corner  release 1.2   ECO           change
+   ========  =========  ======  ============  ============  =======
+   setup     func_hi    SS          +96.2 ps      +65.4 ps   -30.8
+   setup     func_hi    TT         +270.8 ps     +271.3 ps    +0.5
+   setup     func_hi    FF         +337.2 ps     +337.6 ps    +0.4
+   setup     func_lo    SS          +71.0 ps      +70.9 ps    -0.1
+   setup     func_lo    TT         +330.4 ps     +330.4 ps    +0.0
+   setup     func_lo    FF         +457.1 ps     +457.1 ps    +0.0
+   setup     shift      SS         +554.7 ps     +554.7 ps    +0.0
+   setup     shift      TT         +667.3 ps     +667.3 ps    +0.0
+   setup     shift      FF         +728.0 ps     +728.0 ps    +0.0
+   hold      func_hi    SS         -243.8 ps     -243.8 ps    +0.0
+   hold      func_hi    TT         -190.3 ps     -190.3 ps    +0.0
+   hold      func_hi    FF         -160.8 ps     -160.8 ps    +0.0
+   hold      func_lo    SS         -242.9 ps     -242.9 ps    +0.0
+   hold      func_lo    TT         -189.6 ps     -189.6 ps    +0.0
+   hold      func_lo    FF         -160.1 ps     -160.1 ps    +0.0
+   hold      shift      SS          +22.0 ps      +16.6 ps    -5.4
+   hold      shift      TT          +14.5 ps      +10.4 ps    -4.2
+   hold      shift      FF           +3.1 ps       +3.1 ps    +0.0
+   ========  =========  ======  ============  ============  =======
+
+Setup in func_hi at SS now ends on the new count, from
+``u_capture.post_remaining[5]`` to ``post_remaining[6]`` (+65.4 ps), 30.8 ps
+under release 1.2's worst register path. In shift at SS and TT the worst hold
+path, ``u_dsp_regs.u_active_sync.meta`` to the scan input of its second
+stage, lost 5.4 and 4.2 ps. The ECO adds no cell on that path, and the
+cause was not traced. Hold at FF, the binding corner, did not change. The record rows of the
+configuration, written by this run, are in ``runs/signoff.csv``.
+
 4. Hold buffers and own checks
 ------------------------------
 

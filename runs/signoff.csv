@@ -50,3 +50,39 @@ tiadc_top,setup_slack_ns,-0.069943
 tiadc_top,synth_cells,27451
 tiadc_top,timed_endpoints,101920
 tiadc_top,wire_length_um,697705
+tiadc_top_eco,bench_cycles,12804
+tiadc_top_eco,bench_latency_ps,17712
+tiadc_top_eco,bench_latency_ps_lane0_hi,17712
+tiadc_top_eco,bench_latency_ps_lane0_lo,26707
+tiadc_top_eco,bench_latency_ps_lane1_hi,17708
+tiadc_top_eco,bench_latency_ps_lane1_lo,26701
+tiadc_top_eco,bench_latency_ps_lane2_hi,17704
+tiadc_top_eco,bench_latency_ps_lane2_lo,26695
+tiadc_top_eco,bench_latency_ps_lane3_hi,17700
+tiadc_top_eco,bench_latency_ps_lane3_lo,26689
+tiadc_top_eco,bench_latency_ps_lane4_hi,17696
+tiadc_top_eco,bench_latency_ps_lane4_lo,26683
+tiadc_top_eco,bench_latency_ps_lane5_hi,17692
+tiadc_top_eco,bench_latency_ps_lane5_lo,26677
+tiadc_top_eco,bench_latency_ps_lane6_hi,17688
+tiadc_top_eco,bench_latency_ps_lane6_lo,26671
+tiadc_top_eco,bench_latency_ps_lane7_hi,17716
+tiadc_top_eco,bench_latency_ps_lane7_lo,26713
+tiadc_top_eco,bench_samples_per_cycle,64
+tiadc_top_eco,bench_steady_end_ns,1218
+tiadc_top_eco,bench_steady_start_ns,309
+tiadc_top_eco,bench_trigger_delay_cycles,30
+tiadc_top_eco,bench_write_distance_cycles,121
+tiadc_top_eco,cell_area_um2,8116.51
+tiadc_top_eco,core_area_um2,125618
+tiadc_top_eco,die_area_um2,155915
+tiadc_top_eco,excepted_endpoints,7640
+tiadc_top_eco,exceptions,44
+tiadc_top_eco,hold_slack_ns,-0.243803
+tiadc_top_eco,max_delays_ns,10.8889
+tiadc_top_eco,period_ns,0.88889
+tiadc_top_eco,power_mw,303.863
+tiadc_top_eco,setup_slack_ns,-0.069943
+tiadc_top_eco,synth_cells,27479
+tiadc_top_eco,timed_endpoints,102052
+tiadc_top_eco,wire_length_um,700311
