@@ -26,3 +26,4 @@ lane_r7,tiadc_lane,6_final,34.9,0.0,8.7,0,0,5487,trim anchor (F3); out_clk from 
 top-route-5,tiadc_top,6_final,-69.9,-28100.0,-243.8,30,0,8207,lane_r7 views; ten own chains by clock branch (F6); FIFO words bounded in shift; PCLK scan branch delayed; hold buffers 2700 (25160 on top-route-4); slack misses only at the converter ports (tool rows); runs/top-route-5.rst
 top-route-6,tiadc_top,6_final,-69.9,-28100.0,-243.8,7,0,8086,hold repair to the 10 ps margin without the router's crosstalk padding; top's own scan inputs repaired with 30 ps more in the flow; hold buffers 1091 (2700 on top-route-5); slack misses only at the converter ports (tool rows); shift hold +2.7 ps at FF; runs/top-route-6.rst
 top-route-7,tiadc_top,6_final,-69.9,-28100.0,-243.8,5,0,8096,scan clock root BUFx24 and branch points BUFx16f (lane pins 12 ps earlier at SS); every scan input repaired with 50 ps more hold in shift in the flow; FIFO write sides in shift 560.4-582.5 ps (lane 7 had 598.4); own SCAN_CLK registers 565.2-601.8 ps (open); hold buffers 1438; slack misses only at the converter ports (tool rows); runs/top-route-7.rst
+eco-1,tiadc_top_eco,6_final,-69.9,-28100.0,-243.8,,0,8117,post-trigger count as an ECO on top-route-7: 211 cells added (22 flops on the DSP west chain) 23 removed 0 moved; 373 nets rerouted; 0 router violations; internal setup +65.4 ps at SS on the new count; slack misses only at the converter ports (tool rows); whole sign-off in the release 1.3 run; runs/eco-1.rst

@@ -77,13 +77,15 @@ top-route-7, `runs/release-1.2.rst`). Runs are recorded in `runs/`
 ### Release 1.3 ECO
 
 The table below gives the ECO top's targets against the figures of its build
-and whole sign-off run (run eco-1, `runs/eco-1.rst`) and of `make
-checks-eco`. Every other figure of release 1.3 is release 1.2's in the table
-above, since the lanes and the release 1.2 top are rebuilt unchanged.
+(run eco-1, `runs/eco-1.rst`) and of the release 1.3 run, `make signoff`
+on commit 302f646 (`runs/release-1.3.rst`), with its whole sign-off run of
+the ECO and `make checks-eco`. That run rebuilt the lane and the release 1.2
+top byte for byte, so every other figure of release 1.3 is release 1.2's in
+the table above.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| ECO top sign-off | the verdict of release 1.2's top, frozen and equiv passing, own goals met | SIGNOFF OPEN with only the four converter-port `tool:` items, at release 1.2's figures; frozen 7 of 7 and equiv 6 of 6 pass | eco-1 |
+| ECO top sign-off | the verdict of release 1.2's top, frozen and equiv passing, own goals met | SIGNOFF OPEN: 27 checks pass, drc (317 windows, 0 violations), frozen (7 of 7), equiv (6 of 6), goals (7 of 7), levels, gatesim and mutants among them; open only at the converter ports, as the `tool:` rows of release 1.2 with its figures | release 1.3 |
 | frozen design | release 1.2's ports, pins, pin order, outline, placement and clock tree | kept; the 22 new flops join the DSP tree and 23 cells of the replaced cones go | eco-1 |
 | size of the change (goals) | cells added at most 211, removed 23, resized 0, moved 0; nets rerouted at most 400 | 211, 23, 0, 0; 373 nets | eco-1 |
 | post-trigger count | N of 0 to 1023 words, N = 0 as release 1.2 | 12 bench runs pass, with every case of interface section 6 and each reset alone during the count | eco-1 |
