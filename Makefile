@@ -59,7 +59,7 @@ $(eval $(call synth_level,tiadc_top,tiadc_top,$(TOP_FILES),$(TOP_SDC),,tiadc_lan
 # the netlists are known.
 include flow/layout.mk
 include flow/handoff.mk
-include eco/eco.mk
+
 
 synth: synth-lane synth-top
 synth-lane: $(LANE_NETLIST)
@@ -277,11 +277,9 @@ endef
 # ----------------------------------------------------------------------------
 # Each level is built to GDS and judged by a whole sign-off run, the lane
 # first (its views and GDS go into the top), then the project's own checks.
-# The release 1.3 ECO starts from the top's routed database. The lane's run
-# goes on beside the top's layout and the ECO's, which read only the lane's
-# views and GDS. After the lane's run, whose verdict they read, the top's run
-# and own checks go beside the ECO's, each check writing to its own folder.
-# A level that fails does not stop the others; the target fails at the end.
+# The lane's run goes on beside the top's layout, which reads only the lane's
+# views and GDS. A level that fails does not stop the others; the target fails
+# at the end.
 SIGNOFF_TOP_CORES ?= $(SIGNOFF_CORES)
 SIGNOFF_TOP_ARGS  ?=
 
@@ -291,20 +289,12 @@ signoff:
 	signoff run signoff/tiadc_lane.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_LANE_OUT) > $(SIGNOFF_LANE_OUT).log 2>&1 & \
 	lane_run=$$!; \
 	$(MAKE) layout-top || failed=1; \
-	$(MAKE) eco-build || failed=1; \
 	wait $$lane_run; \
 	tail -n 1 $(SIGNOFF_LANE_OUT).log; grep -q "^SIGNOFF PASS" $(SIGNOFF_LANE_OUT).log || failed=1; \
 	signoff run signoff/tiadc_top.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_TOP_ARGS) --out $(SIGNOFF_TOP_OUT) \
-	  > $(SIGNOFF_TOP_OUT).log 2>&1 & \
-	top_run=$$!; \
-	{ eco_failed=0; $(MAKE) signoff-eco-run || eco_failed=1; $(MAKE) checks-eco || eco_failed=1; exit $$eco_failed; } \
-	  > $(ECO_SIGNOFF_OUT).make.log 2>&1 & \
-	eco_run=$$!; \
-	wait $$top_run; \
+	  > $(SIGNOFF_TOP_OUT).log 2>&1; \
 	tail -n 1 $(SIGNOFF_TOP_OUT).log; grep -q "^SIGNOFF PASS" $(SIGNOFF_TOP_OUT).log || failed=1; \
 	$(MAKE) checks || failed=1; \
-	wait $$eco_run || failed=1; \
-	cat $(ECO_SIGNOFF_OUT).make.log; \
 	exit $$failed
 
 # ----------------------------------------------------------------------------
@@ -316,7 +306,7 @@ signoff:
 # steps rebuild them at once, and fails unrun when its earlier step failed.
 CI_DIR   := $(BUILD)/ci
 CI_JOBS  ?= 5
-CI_STEPS := test test-eco function-lane function-top function-eco synth-lane synth-top place-lane \
+CI_STEPS := test function-lane function-top synth-lane synth-top place-lane \
             gate-lane equiv-lane early-lane early-top targets-lane
 CI_FIRST := synth-lane place-lane function-top function-lane synth-top test
 

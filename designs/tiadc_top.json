@@ -158,16 +158,16 @@
     "plusargs": [
       "+test=workload",
       "+test=registers",
-      "+test=lane_reset",
-      "+test=dsp_reset",
       "+test=rate",
-      "+test=handshake_lane",
-      "+test=handshake_dsp",
-      "+test=reset_pulse",
-      "+test=fifo_drift",
-      "+test=fifo_slip",
-      "+test=capture_oneshot",
-      "+test=capture_continuous"
+      "+test=lane_reset,dsp_reset,handshake_lane,handshake_dsp,reset_pulse,fifo_drift,fifo_slip",
+      "+test=capture_post_meet,capture_oneshot",
+      "+test=capture_post_arm_end,capture_continuous",
+      "+test=capture_post_pause,capture_post_apb_reset",
+      "+test=capture_post_count,capture_post_lane_reset",
+      "+test=capture_post_done_clear,capture_post_fields",
+      "+test=capture_post_retrigger,capture_post_zero",
+      "+test=capture_post_early,capture_post_dsp_reset",
+      "+test=capture_post_status"
     ],
     "timescale": "1ns/1ps"
   },

@@ -38,6 +38,9 @@ module converter_model #(
   real dc_lsb;
   real noise_lsb;
 
+  // a bench that restarts its clocks moves the signal's time 0 with them
+  real time_origin_ns = 0.0;
+
   initial begin
     for (int j = 0; j < SUB_ADCS; j++) begin
       offset_lsb[j] = 0.0;
@@ -66,7 +69,7 @@ module converter_model #(
 
   function automatic real signal_at(input real time_ns);
     real value;
-    value = dc_lsb + amplitude_lsb * $sin(TWO_PI * frequency_ghz * time_ns + phase_rad);
+    value = dc_lsb + amplitude_lsb * $sin(TWO_PI * frequency_ghz * (time_ns - time_origin_ns) + phase_rad);
     if (noise_lsb > 0.0)
       value += noise_lsb * ((real'($urandom_range(65535)) / 32767.5) - 1.0);
     return value;
@@ -168,11 +171,18 @@ module converter_model #(
     real_words      = 0;
   end
 
+  // A violation raises $error, which stops the simulation. A bench that runs
+  // on after a failure clears raise_errors.
+  bit raise_errors = 1'b1;
+
   function automatic void violation(input string text);
     if (checking !== 1'b1)
       return;
     violations++;
-    $error("BENCH FAIL converter %0d at %0t: %s", LANE, $realtime, text);
+    if (raise_errors)
+      $error("BENCH FAIL converter %0d at %0t: %s", LANE, $realtime, text);
+    else
+      $display("BENCH FAIL converter %0d at %0t: %s", LANE, $realtime, text);
   endfunction
 
   // The lane updates adc_index on the same edge that samples it, so the value

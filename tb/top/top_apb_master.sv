@@ -28,6 +28,10 @@ module top_apb_master (
   bit          busy           = 1'b0;
   bit          start_now      = 1'b0;
 
+  // A failure also raises $error, which stops the simulation at once. A list
+  // of tests clears raise_errors, so that its failures are only printed.
+  bit          raise_errors   = 1'b1;
+
   initial begin
     psel    = 1'b0;
     penable = 1'b0;
@@ -79,7 +83,8 @@ module top_apb_master (
       if (pready !== 1'b0) begin
         failures++;
         $display("BENCH FAIL apb pready is %b, address %04h", pready, address);
-        $error("APB pready unknown at %0h", address);
+        if (raise_errors)
+          $error("APB pready unknown at %0h", address);
       end
       waited++;
       if (waited > timeout_cycles) begin
@@ -98,7 +103,8 @@ module top_apb_master (
       if ($isunknown(pslverr) || (!write && !pslverr && $isunknown(prdata))) begin
         failures++;
         $display("BENCH FAIL apb response unknown, address %04h pslverr %b prdata %h", address, pslverr, prdata);
-        $error("APB response unknown at %0h", address);
+        if (raise_errors)
+          $error("APB response unknown at %0h", address);
       end
 
       // every transfer that ends with PSLVERR returns read data 0, writes too
@@ -106,7 +112,8 @@ module top_apb_master (
         failures++;
         $display("BENCH FAIL apb %s %04h ended with PSLVERR and prdata %h, expected 0",
                  write ? "write" : "read", address, prdata);
-        $error("APB error response with data at %0h", address);
+        if (raise_errors)
+          $error("APB error response with data at %0h", address);
       end
       accesses++;
       if (error)
@@ -142,7 +149,8 @@ module top_apb_master (
     if (error) begin
       failures++;
       $display("BENCH FAIL apb write to %04h ended with PSLVERR", address);
-      $error("APB write error at %0h", address);
+      if (raise_errors)
+        $error("APB write error at %0h", address);
     end
   endtask
 
@@ -152,7 +160,8 @@ module top_apb_master (
     if (error) begin
       failures++;
       $display("BENCH FAIL apb read of %04h ended with PSLVERR", address);
-      $error("APB read error at %0h", address);
+      if (raise_errors)
+        $error("APB read error at %0h", address);
     end
   endtask
 
@@ -162,7 +171,8 @@ module top_apb_master (
     if ((data & mask) !== (expected & mask)) begin
       failures++;
       $display("BENCH FAIL apb read %04h = %08h, expected %08h under mask %08h", address, data, expected, mask);
-      $error("APB read mismatch at %0h", address);
+      if (raise_errors)
+        $error("APB read mismatch at %0h", address);
     end
   endtask
 
@@ -174,7 +184,8 @@ module top_apb_master (
     if (!error) begin
       failures++;
       $display("BENCH FAIL apb %s %04h ended without PSLVERR", write ? "write" : "read", address);
-      $error("APB PSLVERR missing at %0h", address);
+      if (raise_errors)
+        $error("APB PSLVERR missing at %0h", address);
     end
   endtask
 
@@ -186,7 +197,8 @@ module top_apb_master (
       failures++;
       $display("BENCH FAIL apb %s %04h ended with PSLVERR after %0d wait cycles, expected at once",
                write ? "write" : "read", address, last_waited + 1);
-      $error("APB PSLVERR late at %0h", address);
+      if (raise_errors)
+        $error("APB PSLVERR late at %0h", address);
     end
   endtask
 

@@ -72,13 +72,20 @@ module top_lane_checker #(
   bit          after_loose;
   int unsigned unknowns;
 
+  // a failure also raises $error unless a list of tests runs
+  bit          raise_errors = 1'b1;
+
   // learning
   logic [1:0]  last_mode;
   int          sample_count [10];
   int          sample_in    [10][SAMPLES];
   int          sample_out   [10][SAMPLES];
 
-  initial begin
+  initial
+    restart();
+
+  // start values, also for the next test of a list
+  task automatic restart();
     last_source    = 1'b0;
     last_valid     = 1'b0;
     in_run         = 1'b0;
@@ -102,7 +109,10 @@ module top_lane_checker #(
       learned_gain[j]   = 0;
       sample_count[j]   = 0;
     end
-  end
+    expected_data.delete();
+    expected_index.delete();
+    expected_time.delete();
+  endtask
 
   // ---------------------------------------------------------------------------
   // Correction as the specification gives it
@@ -453,7 +463,8 @@ module top_lane_checker #(
       if (fits != 1) begin
         errors++;
         $display("BENCH FAIL lane %0d sub-ADC %0d: %0d offset and gain pairs fit its bus words", LANE, j, fits);
-        $error("lane %0d correction", LANE);
+        if (raise_errors)
+          $error("lane %0d correction", LANE);
       end
     end
   endtask
@@ -470,7 +481,8 @@ module top_lane_checker #(
                expected_data.size());
       $display("  previous bus word %h, index %h", last_word,
                expected_index.size() > 0 ? expected_index[0] : 32'h0);
-      $error("lane %0d bus word", LANE);
+      if (raise_errors)
+        $error("lane %0d bus word", LANE);
     end
   endtask
 
@@ -504,7 +516,8 @@ module top_lane_checker #(
       errors++;
       if (unknowns <= 3) begin
         $display("BENCH FAIL lane %0d unknown on the bus at %0.3f ns: valid %b", LANE, $realtime, dsp_valid);
-        $error("lane %0d bus unknown", LANE);
+        if (raise_errors)
+          $error("lane %0d bus unknown", LANE);
       end
       return;
     end
