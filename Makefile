@@ -6,6 +6,11 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 BUILD       := build
 
+# The layout is implemented at the 10 GS/s grade, whose constraints are the
+# tighter in every setup check; sign-off judges the one layout at both grades.
+# The constraints read the grade from the environment (9 or 10 GS/s).
+export SPEED_GRADE ?= 10
+
 
 .PHONY: signoff checks check-latency check-vt-final check-switch-final targets-lane-routed \
         check-clock-tree-final

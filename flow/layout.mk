@@ -54,7 +54,7 @@ chains-lane:
 # Constraints first, then one session a corner; the LEF comes with the first.
 # Views from a stage after the clock tree (VIEWS_STAGE=4_cts and later) time
 # the tree as built.
-LANE_VIEW_CLOCKS := ADC_HI clk_hi 888.89 ADC_LO clk_lo 1333.33 SCAN_CLK scan_clk 10000.0
+LANE_VIEW_CLOCKS := ADC_HI clk_hi $(if $(filter 10,$(SPEED_GRADE)),800.00,888.89) ADC_LO clk_lo 1333.33 SCAN_CLK scan_clk 10000.0
 VIEWS_CLOCK_TREE  = $(if $(filter 1_% 2_% 3_%,$(VIEWS_STAGE)),0,1)
 VIEWS_ROUTED      = $(if $(filter 5_2% 5_3% 6_%,$(VIEWS_STAGE)),1,0)
 

@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------------------
-# tiadc_lane.toml  Sign-off configuration of the calibration lane
+# tiadc_lane.toml  Sign-off of the calibration lane at 1.125 GHz, the specification's grade
 # ------------------------------------------------------------------------------
-include = "signoff/tiadc_lane.limits.toml"
+include = ["signoff/tiadc_lane.limits.toml", "signoff/tiadc_lane.common.toml"]
 design  = "designs/tiadc_lane.json"
 
 [files]
@@ -12,20 +12,25 @@ gds   = "build/tiadc_lane/final/tiadc_lane.gds"
 # ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
+# SPEED_GRADE sets the grade's periods, budgets and crossing bounds in the
+# constraints.
 [[mode]]
 name = "func_hi"
 sdc  = ["constraints/tiadc_lane/func_hi.sdc"]
+vars = { SPEED_GRADE = "9" }
 
 [[mode]]
 name = "func_lo"
 sdc  = ["constraints/tiadc_lane/func_lo.sdc"]
+vars = { SPEED_GRADE = "9" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/tiadc_lane/shift.sdc"]
+vars = { SPEED_GRADE = "9" }
 
 # ------------------------------------------------------------------------------
-# Port budgets beyond the locked ones
+# Port budgets of the grade
 # ------------------------------------------------------------------------------
 # The lane-to-top outputs leave on the forwarded clock out_clk, at most
 # half a period after it, so the top's FIFO write side keeps the
@@ -53,72 +58,7 @@ modes     = ["func_lo"]
 output_ns = [0.0, 0.6666]
 
 [[timing.port]]
-name      = ["out_data", "out_valid", "out_rst_n", "adc_index", "adc_trim", "scan_out"]
-modes     = ["shift"]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name     = ["adc_data", "scan_in"]
-modes    = ["shift"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
 name      = ["scan_in"]
 modes     = ["func_hi", "func_lo"]
 input_ns  = [0.0, 0.4444]
 optional  = true
-
-[[timing.port]]
-name    = "*"
-driver  = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
-
-# ------------------------------------------------------------------------------
-# Crossings
-# ------------------------------------------------------------------------------
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-reason = "lane reset, asserted asynchronously and released through reset_sync on each clock"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["rate_lo", "enable", "cfg_req"]
-reason = "quasi-static DSP-domain controls and the request level of the four-phase handshake"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["cfg_write", "cfg_addr", "cfg_wdata"]
-reason = "request payload, held stable by the requester while cfg_req is high"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_clock_switch.rel_a", "u_clock_switch.rel_b"]
-reason = "clock switch token toggles, each taken by two flops on the other source"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_clock_switch.own_a", "u_clock_switch.sel_a_sync", "u_clock_switch.own_b", "u_clock_switch.sel_b_sync"]
-reason = "clock switch status into the switched domain: the flops of the idle source change only while their own source is stopped or at least two edges before it restarts, since the token returns through two flops, so they are steady whenever the running source samples them"
-
-[[crossing]]
-scheme = "static"
-from   = ["lane_id"]
-reason = "tied to a constant at each lane instance"
-
-# ------------------------------------------------------------------------------
-# Scan
-# ------------------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched into four chains after global placement, so the synthesized netlist has neither; scan_en is held low for the functional comparison"
-
-# ------------------------------------------------------------------------------
-# Structure
-# ------------------------------------------------------------------------------
-[[allow]]
-what   = "unread_input"
-names  = ["cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
-reason = "no lane register is wider than 28 bits; the interface specification has the unlisted bits ignore writes"

@@ -1,26 +1,11 @@
 # ------------------------------------------------------------------------------
-# tiadc_top.common.toml  Top settings shared with the ECO configuration
+# tiadc_top.common.toml  Top settings shared by both speed grades
 # ------------------------------------------------------------------------------
 
 # The constraint audit of each mode runs in one thread. On the ECO's first
 # whole run, beside other runs, the func_hi audit at SS had not finished after
 # the default time-out of 60 minutes, so the time-outs are longer.
 patience = 5
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-[[mode]]
-name = "func_hi"
-sdc  = ["constraints/tiadc_top/func_hi.sdc"]
-
-[[mode]]
-name = "func_lo"
-sdc  = ["constraints/tiadc_top/func_lo.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/tiadc_top/shift.sdc"]
 
 # ------------------------------------------------------------------------------
 # Port budgets beyond the locked ones

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# tiadc_top.toml  Sign-off configuration of the converter back end
+# tiadc_top.toml  Sign-off of the converter back end at 1.125 GHz, the specification's grade
 # ------------------------------------------------------------------------------
 include = ["signoff/tiadc_top.limits.toml", "signoff/tiadc_top.common.toml"]
 design  = "designs/tiadc_top.json"
@@ -8,3 +8,23 @@ design  = "designs/tiadc_top.json"
 synth = "build/tiadc_top/synth/tiadc_top.v"
 def   = "build/tiadc_top/final/tiadc_top.def"
 gds   = "build/tiadc_top/final/tiadc_top.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+# SPEED_GRADE sets the grade's periods, budgets and crossing bounds in the
+# constraints.
+[[mode]]
+name = "func_hi"
+sdc  = ["constraints/tiadc_top/func_hi.sdc"]
+vars = { SPEED_GRADE = "9" }
+
+[[mode]]
+name = "func_lo"
+sdc  = ["constraints/tiadc_top/func_lo.sdc"]
+vars = { SPEED_GRADE = "9" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tiadc_top/shift.sdc"]
+vars = { SPEED_GRADE = "9" }

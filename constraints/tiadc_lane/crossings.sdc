@@ -7,7 +7,7 @@
 # latency, and has no hold check. The bound keeps each crossing within one
 # cycle of the fastest receiving clock, which the synchronisers and the
 # handshakes below assume.
-set crossing_bound 888.89
+set crossing_bound $hi_period
 
 # ----------------------------------------------------------------------------
 # Reset

@@ -17,19 +17,15 @@ set_load 5.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 set registers [at_mean_arrival $lane_clock]
 
-switch $sdc_mode {
-  func_hi {
-    set converter_in  356.0
-    set converter_out 400.0
-  }
-  func_lo {
-    set converter_in  533.0
-    set converter_out 600.0
-  }
-  shift {
-    set converter_in  4000.0
-    set converter_out 4000.0
-  }
+# Shares of the mode's period, to the nearest ps: converter data in 40%,
+# indices and trim out 45%
+if {$sdc_mode eq "shift"} {
+  set converter_in  4000.0
+  set converter_out 4000.0
+} else {
+  set mode_period   [get_property [get_clocks $lane_clock] period]
+  set converter_in  [expr {round(0.40 * $mode_period)}]
+  set converter_out [expr {round(0.45 * $mode_period)}]
 }
 
 # converter

@@ -4,11 +4,26 @@
 # Times in ps. Read through a mode file, which sets sdc_mode.
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# SPEED_GRADE is the lane's sample rate in GS/s: 9 for the specification's
+# 1.125 GHz high rate, 10 for the 1.25 GHz grade. The high-rate period is
+# eight samples; the low rate stays at 750 MHz in both grades. Budgets and
+# crossing bounds follow from the periods.
+set speed_grade 9
+if {[info exists ::env(SPEED_GRADE)]} {
+  set speed_grade $::env(SPEED_GRADE)
+}
+if {$speed_grade ni {9 10}} {
+  error "SPEED_GRADE is $speed_grade, not 9 or 10"
+}
+
+# ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
 # Each lane takes both converter clocks, and the DSP switch both synthesizer
 # clocks, so all are defined in both functional modes.
-set hi_period   888.89
+set hi_period   [format %.2f [expr {8000.0 / $speed_grade}]]
 set lo_period   1333.33
 set apb_period  10000.0
 set scan_period 10000.0

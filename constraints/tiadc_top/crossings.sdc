@@ -7,7 +7,7 @@
 # check. The bound is one high-rate period, which keeps each crossing within
 # one cycle of the fastest receiving clock, as the synchronisers, handshakes
 # and FIFOs below assume; responses into PCLK take one PCLK period.
-set crossing_bound 888.89
+set crossing_bound $hi_period
 
 # Read data and acknowledges into PCLK: one PCLK period (see Handshakes)
 set response_bound 10000.0

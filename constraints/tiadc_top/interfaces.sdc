@@ -29,22 +29,17 @@ proc registers_of {clock} {
   return $::clock_references($clock)
 }
 
-switch $sdc_mode {
-  func_hi {
-    set converter_in  356.0
-    set converter_out 400.0
-    set dsp_out       444.0
-  }
-  func_lo {
-    set converter_in  533.0
-    set converter_out 600.0
-    set dsp_out       667.0
-  }
-  shift {
-    set converter_in  4000.0
-    set converter_out 4000.0
-    set dsp_out       4000.0
-  }
+# Shares of the mode's period, to the nearest ps: converter data in 40%,
+# indices and trim out 45%, DSP bus out 50%
+if {$sdc_mode eq "shift"} {
+  set converter_in  4000.0
+  set converter_out 4000.0
+  set dsp_out       4000.0
+} else {
+  set mode_period   [expr {$rate eq "HI" ? $hi_period : $lo_period}]
+  set converter_in  [expr {round(0.40 * $mode_period)}]
+  set converter_out [expr {round(0.45 * $mode_period)}]
+  set dsp_out       [expr {round(0.50 * $mode_period)}]
 }
 
 # converters, each on its own lane clock

@@ -1,0 +1,30 @@
+# ------------------------------------------------------------------------------
+# tiadc_top_10g.toml  Sign-off of the converter back end at 1.25 GHz, the 10 GS/s grade
+# ------------------------------------------------------------------------------
+include = ["signoff/tiadc_top_10g.limits.toml", "signoff/tiadc_top.common.toml"]
+design  = "designs/tiadc_top.json"
+
+[files]
+synth = "build/tiadc_top/synth/tiadc_top.v"
+def   = "build/tiadc_top/final/tiadc_top.def"
+gds   = "build/tiadc_top/final/tiadc_top.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+# SPEED_GRADE sets the grade's periods, budgets and crossing bounds in the
+# constraints.
+[[mode]]
+name = "func_hi"
+sdc  = ["constraints/tiadc_top/func_hi.sdc"]
+vars = { SPEED_GRADE = "10" }
+
+[[mode]]
+name = "func_lo"
+sdc  = ["constraints/tiadc_top/func_lo.sdc"]
+vars = { SPEED_GRADE = "10" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tiadc_top/shift.sdc"]
+vars = { SPEED_GRADE = "10" }
