@@ -63,7 +63,7 @@ $(8)/inputs.sha256: FORCE
 	@mkdir -p $(8)
 	@new=$$$$(mktemp $$@.XXXXXX); \
 	{ sha256sum $(3) $(dir $(4))*.sdc $(7) tools/synth.tcl; \
-	  echo "$(1) $(2) $(4) $(5) $(6) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(TOOL_VERSIONS)"; } \
+	  echo "$(1) $(2) $(4) $(5) $(6) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(TOOL_VERSIONS) $(SPEED_GRADE)"; } \
 	  | sha256sum > $$$$new; \
 	cmp -s $$$$new $$@ && rm -f $$$$new || mv $$$$new $$@
 
@@ -159,11 +159,13 @@ flow_results   = $(CURDIR)/$(BUILD)/$(1)/flow/results/asap7/$(1)/base
 
 define layout_flow
 	@if ! cmp -s $(2) $(call flow_results,$(1))/1_2_yosys.v \
-	   || ! cmp -s constraints/$(1)/func_hi.sdc $(call flow_results,$(1))/1_2_yosys.sdc; then \
+	   || ! cmp -s constraints/$(1)/func_hi.sdc $(call flow_results,$(1))/1_2_yosys.sdc \
+	   || [ "$$(cat $(call flow_results,$(1))/speed_grade 2>/dev/null)" != "$(SPEED_GRADE)" ]; then \
 	  rm -rf $(BUILD)/$(1)/flow; \
 	  mkdir -p $(call flow_results,$(1)); \
 	  cp $(2) $(call flow_results,$(1))/1_2_yosys.v; \
 	  cp constraints/$(1)/func_hi.sdc $(call flow_results,$(1))/1_2_yosys.sdc; \
+	  echo "$(SPEED_GRADE)" > $(call flow_results,$(1))/speed_grade; \
 	fi
 	$(MAKE) -j 1 -S -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
