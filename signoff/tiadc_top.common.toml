@@ -2,10 +2,10 @@
 # tiadc_top.common.toml  Top settings shared by both speed grades
 # ------------------------------------------------------------------------------
 
-# The constraint audit of each mode runs in one thread. On the ECO's first
-# whole run, beside other runs, the func_hi audit at SS had not finished after
-# the default time-out of 60 minutes, so the time-outs are longer.
-patience = 5
+# The constraint audit of each mode runs in one thread. At release 1.3 the
+# func_hi audit at SS took 98 minutes beside other runs, against the 100 that
+# patience = 5 allows, so the time-outs get a margin of at least 60%.
+patience = 8
 
 # ------------------------------------------------------------------------------
 # Port budgets beyond the locked ones
