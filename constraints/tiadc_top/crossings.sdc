@@ -175,6 +175,20 @@ set_max_delay -ignore_clock_latency $crossing_bound -from $fifo_entries -to $fif
 # FIFO words: qualified by the synchronised write pointer; unread in shift
 set_false_path -hold -from $fifo_entries -to $fifo_readers
 
+# The Gray write pointers cross between the same two branches of scan_clk in
+# shift. Every first stage of their synchronisers is a scan flop whose scan
+# enable is scan_en, so none takes its D input while shifting, which the scan
+# shift simulation shows as for the words. They keep the bound without a hold
+# check, where the functional modes already have them under Synchronisers.
+if {$sdc_mode eq "shift"} {
+  set pointer_sources [get_cells g_align*.u_fifo.write_gray*]
+  set pointer_stages  [get_cells g_align*.u_fifo.u_pointer_sync.meta*]
+  # write pointers in shift: bounded as the words
+  set_max_delay -ignore_clock_latency $crossing_bound -from $pointer_sources -to $pointer_stages
+  # write pointers in shift: D unread while scan_en is 1
+  set_false_path -hold -from $pointer_sources -to $pointer_stages
+}
+
 # ----------------------------------------------------------------------------
 # Test ports in the functional modes
 # ----------------------------------------------------------------------------
