@@ -444,3 +444,231 @@ top bench (``+test=`` names) or the check that covers each.
      - minor
      - The claim is limited to the functional modes and the scan chain table gives the new length.
      - top ``capture_post_zero``
+
+Findings G1 to G16 come from a review of the 10 GS/s grade, in which the high-rate clocks of the lanes and the DSP
+domain run at 1.25 GHz (0.8 ns) on the same layout as the 1.125 GHz grade. The grade was reviewed before it was
+built, against the requirements, the specification and the figures of release 1.3. The function is unchanged,
+so the locked benches run at the 1.125 GHz periods and check the cycle behaviour, while timing at 1.25 GHz rests
+on static timing, flat timing and the switch simulation. The benches do not run clean at 0.8 ns for reasons of
+their own, because the lane's clock checker holds ``out_clk`` to the 400 ps phase of the 1.125 GHz grade, the
+top's ``fifo_drift`` drifts a fixed 844 ps, and both benches make the low rate 1.5 high-rate periods.
+
+The lane's figures at 800 ps come from a sign-off timing run of release 1.3's routed lane against the 10 GS/s
+limits (called "release 1.3's routed lane at 800 ps" below), and those at 889 ps from the same netlist against
+the 1.125 GHz limits. Release 1.3's top was not timed at 800 ps. Its figures are those of release 1.3's sign-off
+run at 889 ps, moved by the shorter period, the 24 ps uncertainty and the grade's port budgets (86.2 ps less
+for a path within one clock, 88.9 ps less for a crossing bound), and are marked as estimates. Synthesis figures
+come from the first synthesis at 800 ps, by synthesis's own estimate with ideal clocks and before any repair.
+The top's timing reports of that synthesis ended at a constraint error in both functional modes and were not
+used. The findings are listed below with the check, run or testbench run (``+test=`` name) that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The budget per cycle of section 8.1 leaves 537 ps for logic at 800 ps, against 619 ps at 889 ps. Of the
+       period, 24 ps go to setup uncertainty (3% of 800 ps, which both levels' constraints derive as 24.00 ps),
+       80 ps to skew and 32 ps to setup, and the 664 ps left are 1.05 (95 + L). Release 1.3's routed lane at
+       800 ps misses setup in func_hi at SS by up to 51.3 ps at 103 endpoints (1,885 ps in all), where it met
+       with +34.9 ps at 889 ps, and 113 more endpoints lie within 20 ps. The first synthesis at 800 ps
+       estimates -18.2 ps (749 ps in all).
+     - serious
+     - Section 8.1 gets a column for 800 ps, and every one-cycle unit is sized to 0.54 ns. A stage cannot be
+       added, because the locked benches check a latency of exactly 6 cycles, so units that miss are
+       restructured between their existing registers (G2 to G6), sized, or given SLVT cells (2.67% of the
+       lane's cells in release 1.3, against 32%).
+     - sign-off of tiadc_lane_10g (slack setup/func_hi/SS and setup/func_lo/SS), ``make check-latency``,
+       ``make check-vt``, lane ``vectors`` and ``workload``
+   * - G2
+     - The eight-slot idle chain keeps +1.7 ps in release 1.3's routed lane at 800 ps, from the choice bit of
+       slot 0 (``u_select.lfsr[7]``) through the eight selects to ``adc_index[30]`` (+88.0 ps at 889 ps). A
+       rebuilt layout has no margin to spend there, and the chain cannot take two cycles, because its last carry
+       closes the loop into the next word.
+     - moderate
+     - The chain is written as a priority select. The carry after slot s is the freed sub-ADC of the last slot
+       k up to s whose choice bit is 1, or the old carry if there is none, and slot s takes the carry before it
+       in the same way. The choice bits come from flops, so eight select levels become three, with the same
+       registers and the same words.
+     - sign-off of tiadc_lane_10g (slack setup/func_hi/SS), equivalence, lane ``vectors`` and ``workload`` (the
+       converter model fails on any busy choice)
+   * - G3
+     - The switch's status reaches the selector through ``switching`` and ``force_idle`` at every lane edge.
+       From the idle source's flops this is a crossing bounded to 0.8 ns without clock latency. Release 1.3's
+       routed lane at 800 ps misses it by 38.3 ps in func_hi (``sel_b_sync`` to ``adc_index[5]``, 839.9 ps,
+       18 endpoints in the selector) and by 18.5 ps in func_lo (``sel_a_sync``, 10 endpoints). The shared net
+       holds 19 hold buffers, 503.5 ps at SS. They are far more than hold asks, because at FF the running
+       source's path from ``sel_a_sync`` to ``adc_index[5]`` keeps +207.1 ps of hold with them (214.4 ps of
+       buffers at FF), so one buffer would do.
+     - serious
+     - The surplus hold buffers are removed and the repair step that placed them is traced in the run record.
+       With the one buffer that hold needs, the path takes about 360 ps at SS against the 0.8 ns bound. No RTL
+       change is needed.
+     - sign-off of tiadc_lane_10g (slack setup/func_hi/SS, setup/func_lo/SS, ``hold/*/FF``),
+       ``make check-switch`` at 1.25 GHz, lane ``switch``, ``switch_reset``
+   * - G4
+     - Each sub-ADC's sort-and-accumulate misses in release 1.3's routed lane at 800 ps. ``u_estimate.restart``
+       drives the operand select of all 750 accumulator bits ahead of a 21-bit add, and the accumulators miss
+       by up to 50.8 ps (``error_sum`` 17 endpoints, ``magnitude_sum`` 15, ``after_sum`` 10, ``before_sum`` 5).
+       The sum of the observed slots into stage 2 misses by 51.3 ps (``sign_1`` to ``level_sum_2``), because
+       the four second sign bits enter an eight-row sum, and stage 3 keeps 2.5 ps. The first synthesis at
+       800 ps gives +3.3 ps from ``restart`` before its fan-out is buffered.
+     - serious
+     - The restart select moves behind the adder (restart ? term : sum + term, the same value), so the adder
+       starts from flops and ``restart`` drives only the last select. The four second sign bits are counted in
+       stage 1, where ``sign_1`` keeps +546.3 ps, so stage 2 sums five rows. The accumulation edge and the block
+       timing at the ports do not move.
+     - sign-off of tiadc_lane_10g (slack setup/func_hi/SS), equivalence, lane ``vectors`` (bit for bit
+       against the model), ``converge``
+   * - G5
+     - The engine's one-cycle steps miss in release 1.3's routed lane at 800 ps. The saturating add of pass 1
+       (``work_offset[0]`` to ``work_offset[9]``) misses by 24.3 ps at 12 endpoints, the trim shift of pass 2
+       (``trim_mean`` to ``work_trim``) by 10.7 ps, the skew step by 8.3 ps and the dead-band compare
+       (``pass1_ending`` to ``skew_late``) by 7.3 ps, while the gain step and the division digits of the gain
+       and trim means keep 0.4 to 2.4 ps. The configuration read (``address_held`` to ``cfg_rdata``) misses by
+       8.5 ps. The schedule of section 3.5 (D_COMMIT of 30 cycles) gives each step one cycle.
+     - moderate
+     - Sizing and placement first. Where they do not close a step, its saturation is decided from the adder's
+       top carries instead of a compare of the 32-bit sum, within the engine's registers, so that the schedule
+       and the commit edge stay as they are.
+     - sign-off of tiadc_lane_10g (slack setup/func_hi/SS), equivalence, lane ``converge``, ``vectors``,
+       ``registers``
+   * - G6
+     - The output stage's final sum misses in release 1.3's routed lane at 800 ps by 40.5 ps at 18 endpoints
+       (``corrected[87]`` to ``out_data`` and ``estimate_data``). The first synthesis at 800 ps has its worst
+       path there as well, a ripple of 14 full adders and the saturation, at -18.2 ps. The latency is exactly 6
+       cycles (section 3.3), so the stage cannot be split.
+     - serious
+     - Stage 4 of the correction keeps +140.0 ps (``row_3`` to ``corrected``), so part of the carry-propagate
+       add moves there and the output stage adds fewer bits before the saturation. Both registers keep their
+       cycle, and the words at the ports do not change.
+     - sign-off of tiadc_lane_10g (slack setup/func_hi/SS), equivalence, ``make check-latency``, lane
+       ``vectors``, ``workload``
+   * - G7
+     - Checked: the lane outputs to the top's FIFOs on ``out_clk`` at half a period, 400 ps where it was
+       444 ps. Release 1.3's routed lane at 800 ps keeps +41.4 ps on ``out_valid`` (+83.2 ps at 889 ps),
+       +62.3 ps on ``out_data`` and +72.3 ps on ``out_rst_n``. At the top the FIFO entries keep +335.8 ps of
+       setup at 889 ps, about +249.6 ps at 800 ps (estimate), and their hold at FF (+16.9 ps) does not depend
+       on the period.
+     - holds
+     - No change is needed. ``out_valid`` keeps the least margin, as R23 found, so the port buffer of
+       ``out_clk`` is not made larger.
+     - sign-off of tiadc_lane_10g (output setup against ADC_HI_OUT), sign-off of tiadc_top_10g (slack
+       setup/func_hi/SS), ``make check-flat``
+   * - G8
+     - Checked: the converter port budgets of 320 and 360 ps. Release 1.3's routed lane at 800 ps keeps
+       +220.0 ps at ``adc_data`` (+270.2 ps at 889 ps), +233.9 ps at ``adc_index`` and +260.8 ps at
+       ``adc_trim``. At the top, the sign-off rows that count these budgets from the port's clock (``tool:`` in
+       signoff/pending) grow from -69.9 to about -116.2 ps at ``adc_index`` (the lane view's arc of 532.2 ps
+       against 416 ps) and from -43.2 to about -89.4 ps at ``adc_trim`` (estimate). The pending rows name the
+       400 ps budget and are keyed to tiadc_top only.
+     - minor
+     - The 10 GS/s top gets pending rows of its own with the figures of its first whole run, and flat timing
+       judges the budgets from the lanes' registers at 320 and 360 ps.
+     - sign-off of tiadc_lane_10g (input and output setup), sign-off of tiadc_top_10g (slack
+       output_setup/func_hi/SS, ``hold/func_hi/*``), ``make check-flat``, ``make check-converter-ports``
+   * - G9
+     - The crossings between the DSP domain and the lanes do not all fit 0.8 ns. In release 1.3's top,
+       ``rate_lo`` reaches lane 7 in func_lo at 604.4 ps through an inverter and eight buffers from the DSP
+       registers at the die's centre, and the lane view adds 213.6 ps to its synchroniser on the low source, so
+       +70.9 ps at 889 ps become about -18.0 ps at 800 ps (estimate). ``out_rst_n`` into the DSP side's lane
+       reset synchroniser keeps +96.2 ps, about +7.3 ps at 800 ps (estimate), behind 6 or 7 hold buffers on
+       seven of the lanes (46 in all, about 200 ps at SS). Only the shift mode's hold check asks for them, and
+       they leave it +107.5 ps at FF.
+     - serious
+     - ``rate_lo`` and ``enable`` are repaired against the 0.8 ns bound with the lane's part counted, by larger
+       repeaters on upper metal. The lane reset synchronisers' first stages take no D input while ``scan_en``
+       is 1, so in shift they keep the functional bound without a hold check, as in G10, and their hold buffers
+       go.
+     - sign-off of tiadc_top_10g (slack setup/func_lo/SS, setup/func_hi/SS, hold/shift/FF),
+       ``make check-flat``, ``make check-hold-buffers``, ``make check-scan``, top ``rate``, ``lane_reset``
+   * - G10
+     - Checked, with the open finding of release 1.2: the FIFO crossings at a bound of 0.8 ns. In release 1.3's
+       top the FIFO words keep +554.7 ps and the Gray write pointers into their synchronisers +307.4 ps at
+       889 ps, about +465.8 and +218.5 ps at 800 ps (estimate). The pointer paths carry 313 hold buffers in
+       the synchronisers' D inputs, 4 to 11 on each of the 40 bits, which only the shift mode's hold check asks
+       for. With them that check keeps +93.4 to +148.7 ps at FF, so they are more than it needs as well.
+     - moderate
+     - The synchronisers' first stages take no D input while ``scan_en`` is 1, as the FIFO read registers do,
+       so in shift the pointers keep the functional bound without a hold check, with the scan shift simulation
+       as the proof, and the 313 buffers go. The bound keeps the spread between pointer bits under one write
+       period, so at most one Gray bit is in transition at a read-side edge.
+     - ``make check-hold-buffers`` (write-pointer synchronisers, before and after), ``make check-scan``, sign-off
+       of tiadc_top_10g (slack hold/shift/FF, setup/func_hi/SS), top ``fifo_drift``, ``fifo_slip``
+   * - G11
+     - Checked, with a fault in the DSP logic: the 768-bit bus past the SRAMs and around the keep-out. In
+       release 1.3's top the FIFO read registers reach the output registers at the north edge with +586.5 ps
+       and the bus ports keep +156.4 ps at 889 ps, about +500.3 ps and +114.2 ps against 400 ps at 800 ps
+       (estimate). The 16-entry read multiplexer keeps about +48.7 ps and the capture's word select about
+       +67.4 ps. The DSP logic would miss by about 20.8 ps in the post-trigger count (``post_remaining``, 3
+       endpoints), which the ECO placed around release 1.2's cells, and by about 0.8 ps at the rate switch's
+       ``hold`` register, which drives every alignment unit and which the first synthesis at 800 ps puts up to
+       4.7 ps short at two of its endpoints.
+     - moderate
+     - The rebuilt top places the post-trigger count with the capture control. ``hold`` is repaired as a
+       fan-out across the die, or each alignment unit gets a copy of it with the same cycle.
+     - sign-off of tiadc_top_10g (slack setup/func_hi/SS, output_setup/func_hi/SS), ``make check-flat``, top
+       ``rate``, ``capture_post_count``
+   * - G12
+     - Checked: SRAM timing on the typical-only views with their 10% derate. In release 1.3's top the SRAM
+       inputs keep +131.3 ps (``addr_in``), +176.5 ps (``ce_in``), +182.0 ps (``we_in``) and +210.9 ps
+       (``wd_in``), and the read data into ``u_capture.read_data`` +148.3 ps at 889 ps, about +45.1, +90.3,
+       +95.7, +124.7 and +62.1 ps at 800 ps (estimate). The first synthesis at 800 ps reports -537.0 ps at every
+       ``addr_in``, from ``u_capture.running`` through one INVx1 that drives 40 loads (85.7 fF) before any
+       repair. The macro's shortest clock period is 157 ps.
+     - holds
+     - No change is needed. Placement repair buffers the address select, as it did at 889 ps. The figures rest
+       on a typical view and are marked as estimates wherever they are given.
+     - sign-off of tiadc_top_10g (slack setup/func_hi/SS), ``make check-flat``, top ``capture_oneshot``,
+       ``capture_continuous``
+   * - G13
+     - The thin hold margin at FF (+3.0 ps in flat timing at release 1.2) matches sign-off's least hold at FF,
+       which lies at the SRAM data inputs. In release 1.3's top ``u_capture.word[180]`` reaches ``wd_in[52]``
+       of bank 3, column 2 with +3.1 ps at FF in every mode, through an inverter and a buffer (54.8 ps),
+       against a hold time of 50 ps from the typical view, and 11 such endpoints lie under 10 ps. The SRAM's
+       clock arrives 7.3 ps after the word register's. At FF the cells are fastest, and the grade's repair for
+       setup can put faster cells on the capture side. In the lane the least hold at FF is +8.7 ps, on scan hops
+       between neighbouring flops.
+     - moderate
+     - The flow's hold repair keeps 20 ps more at every SRAM input, as it does at the scan inputs, so the
+       margin does not rest on the typical view's hold time alone. Any hold path that moves between the layouts
+       is traced to its cause in the run record.
+     - sign-off of tiadc_top_10g (slack ``hold/*/FF``), ``make check-flat`` (FF hold), ``make check-hold-buffers``,
+       ``make check-vt``
+   * - G14
+     - Checked: the clock switch pulses at 1.25 GHz. The source's half period is 400 ps against the limit of
+       360 ps. The switch simulation runs a netlist without delays, so it sees whole source pulses of 400 ps
+       and none of the duty-cycle distortion of the gates, the merge, the test multiplexer and the tree.
+       Static timing of release 1.3's routed lane at 800 ps at SS (rise and fall arrivals) gives a high phase of
+       404.1 to 407.1 ps at the switch output and up to 410.6 ps at the output registers, so the shortest phase
+       there is 389.4 ps. The DSP registers see about 388 ps (estimate, from release 1.3's top). Sign-off's
+       pulse-width check holds the flops only to their Liberty limits of about 40 ps.
+     - minor
+     - The clock tree check reports the high and low phase at the switch output and at ``out_clk`` from static
+       timing and fails under 360 ps. The integration notes give the duty cycle that the converter and
+       synthesizer clocks must keep at 1.25 GHz, because 29 ps of source error would use the margin.
+     - ``make check-switch`` at 1.25 GHz, ``make check-clock-tree-final``, sign-off of tiadc_lane_10g and
+       tiadc_top_10g (slack pulse width)
+   * - G15
+     - Checked: static IR drop at the higher power. Release 1.3 gives 0.31% and 0.33% in the lane against its
+       1.0% share and 0.68% and 0.76% in the top against 1.5%, with 3 mW for each SRAM. Every current scaled by
+       1.25/1.125 gives at most 0.37% and 0.84%, and 3.33 mW for each SRAM add 4 mW to the row's 36 mW.
+     - holds
+     - No change is needed.
+     - sign-off of tiadc_lane_10g and tiadc_top_10g (ir)
+   * - G16
+     - Sign-off's power check takes the workload's activity with the clock of the most registers at the SDC's
+       period, within 1%. The 10 GS/s configurations read the design files whose benches run ``clk_hi`` at
+       0.889 ns, 11.1% slower than the 0.8 ns of their constraints, so the power check, and the IR check at that
+       power, cannot pass as configured, and a power figure from these runs is 1.125 GHz activity.
+     - moderate
+     - The 10 GS/s configurations name a power run of their own, the workload with ``+period_ns=0.8`` given
+       ahead of the period that sign-off appends (the bench reads the first). If the locked bench cannot serve
+       it, the check stays in signoff/pending, and the documents give the 10 GS/s power as an estimate from the
+       named run at 1.125 GHz.
+     - sign-off of tiadc_lane_10g and tiadc_top_10g (power, ir), lane ``workload``, top ``workload``
