@@ -15,7 +15,7 @@ export SPEED_GRADE ?= 10
 .PHONY: signoff checks check-latency check-vt-final check-switch-final targets-lane-routed \
         check-clock-tree-final
 .PHONY: all synth synth-lane synth-top synth-timing place-lane place-top layout-top \
-        gate-lane equiv-lane targets-lane function-lane function-top \
+        gate-lane equiv-lane targets-lane function-lane function-top function-lane-10g function-top-10g \
         early-lane early-top model test bench bench-lane bench-top ci clean
 all: synth
 
@@ -175,14 +175,47 @@ targets-lane-routed:
 # Own checks of the targets that the sign-off command does not measure
 # ----------------------------------------------------------------------------
 # They read the final layouts and the sign-off runs' own outputs (netlists,
-# parasitics, bench logs), so they follow the whole sign-off runs.
-SIGNOFF_LANE_OUT := $(BUILD)/signoff/tiadc_lane
-SIGNOFF_TOP_OUT  := $(BUILD)/signoff/tiadc_top
+# parasitics, bench logs), so they follow the whole sign-off runs. Each grade
+# has its own runs of the one layout: SIGNOFF_LANE_OUT and SIGNOFF_TOP_OUT at
+# 1.125 GHz, the two _10G folders at 10 GS/s.
+SIGNOFF_LANE_OUT     := $(BUILD)/signoff/tiadc_lane
+SIGNOFF_TOP_OUT      := $(BUILD)/signoff/tiadc_top
+SIGNOFF_LANE_OUT_10G := $(BUILD)/signoff/tiadc_lane_10g
+SIGNOFF_TOP_OUT_10G  := $(BUILD)/signoff/tiadc_top_10g
+
+# The checks whose figures follow the clock period run once for each grade,
+# against that grade's runs and into build/checks/g9 or g10, so that the two
+# grades can run side by side:
+#   make checks-grade SPEED_GRADE=9
+#   make checks-grade SPEED_GRADE=10
+# The other checks read the one layout and no clock period. They run once,
+# in build/checks/common, and their results stand for both grades:
+#   make checks-common
+# A lock on that folder holds a second call until the first is done. make
+# checks runs the common checks and then both grades.
+GRADE_CHECKS  := check-flat-final check-clock-tree-final check-switch-final check-latency
+COMMON_CHECKS := targets-lane-routed check-xcheck check-xcheck-netlist check-vt-final check-scan-final \
+                 check-converter-ports check-hold-buffers proofs
+
+grade_lane_out_9  = $(SIGNOFF_LANE_OUT)
+grade_lane_out_10 = $(SIGNOFF_LANE_OUT_10G)
+grade_top_out_9   = $(SIGNOFF_TOP_OUT)
+grade_top_out_10  = $(SIGNOFF_TOP_OUT_10G)
+GRADE_LANE_OUT   ?= $(grade_lane_out_$(SPEED_GRADE))
+GRADE_TOP_OUT    ?= $(grade_top_out_$(SPEED_GRADE))
+
+# The scan shift simulation takes the routed netlists of the 1.125 GHz runs;
+# both grades' runs export them from the same DEFs.
+COMMON_LANE_OUT ?= $(SIGNOFF_LANE_OUT)
+COMMON_TOP_OUT  ?= $(SIGNOFF_TOP_OUT)
+
+.PHONY: checks-grade checks-common checks-common-locked check-flat-final check-scan-final
 
 check-latency:
-	python3 checks/latency_report.py \
-	  --lane "$(SIGNOFF_LANE_OUT)/bench/run.test=workload.log" "$(SIGNOFF_LANE_OUT)/bench/run.test=rate_lo.log" \
-	  --top "$(SIGNOFF_TOP_OUT)/bench/run.test=workload.log" "$(SIGNOFF_TOP_OUT)/bench/run.test=rate.log"
+	@$(call check_grade,latency across lanes)
+	python3 checks/latency_report.py --grade $(SPEED_GRADE) \
+	  --lane "$(GRADE_LANE_OUT)/bench/run.test=workload.log" "$(GRADE_LANE_OUT)/bench/run.test=rate_lo.log" \
+	  --top "$(GRADE_TOP_OUT)/bench/run.test=workload.log" "$(GRADE_TOP_OUT)/bench/run.test=rate.log"
 
 check-vt-final:
 	$(MAKE) check-vt VT_DESIGN=$(BUILD)/tiadc_lane/final/tiadc_lane.def
@@ -195,20 +228,64 @@ check-clock-tree-final:
 	  CLOCK_TREE_LIBS='$(LANE_VIEWS)/tiadc_lane_CORNER.lib $(sram_lib)'
 
 check-switch-final:
-	$(MAKE) check-switch SWITCH_NETLIST=$(SIGNOFF_LANE_OUT)/layout/final.v
+	$(MAKE) check-switch SWITCH_NETLIST=$(GRADE_LANE_OUT)/layout/final.v
 
-# -k: every check runs and reports, and any failure fails the target
+check-flat-final:
+	$(MAKE) check-flat FLAT_TOP_NETLIST=$(GRADE_TOP_OUT)/layout/final.v FLAT_LANE_NETLIST=$(GRADE_LANE_OUT)/layout/final.v \
+	  FLAT_TOP_SPEF_DIR=$(GRADE_TOP_OUT)/parasitics FLAT_LANE_SPEF_DIR=$(GRADE_LANE_OUT)/parasitics
+
+check-scan-final:
+	$(MAKE) check-scan SCAN_LANE_NETLIST=$(COMMON_LANE_OUT)/layout/final.v \
+	  SCAN_TOP_NETLIST=$(COMMON_TOP_OUT)/layout/final.v
+
+# run_checks FOLDER,CHECKS: every check runs as a make call of its own, with
+# its output in FOLDER/CHECK.log and its verdict in FOLDER/summary.txt, and
+# any failure fails the target.
+define run_checks
+	@mkdir -p $(1) && rm -f $(1)/summary.txt
+	@failed=0; \
+	for check in $(2); do \
+	  echo "checks: $$check"; \
+	  if $(MAKE) --no-print-directory $$check 2>&1 | tee $(1)/$$check.log; then result=PASS; \
+	  else result=FAIL; failed=1; fi; \
+	  echo "$$result  $$check" >> $(1)/summary.txt; \
+	done; \
+	echo; cat $(1)/summary.txt; exit $$failed
+endef
+
+checks-grade:
+	@$(call check_grade,checks-grade)
+	@echo "checks: grade $(SPEED_GRADE), sign-off runs $(GRADE_LANE_OUT) and $(GRADE_TOP_OUT)"
+	$(call run_checks,$(CHECK_GRADE_DIR),$(GRADE_CHECKS))
+
+checks-common:
+	@mkdir -p $(CHECK_COMMON_DIR)
+	@flock $(CHECK_COMMON_DIR).lock $(MAKE) --no-print-directory checks-common-locked
+
+checks-common-locked:
+	$(call run_checks,$(CHECK_COMMON_DIR),$(COMMON_CHECKS))
+
 checks:
-	$(MAKE) -k targets-lane-routed check-switch-final check-xcheck check-xcheck-netlist check-vt-final \
-	  check-clock-tree-final check-scan check-flat check-latency check-converter-ports check-hold-buffers \
-	  proofs
+	@failed=0; \
+	$(MAKE) --no-print-directory checks-common || failed=1; \
+	for grade in 9 10; do $(MAKE) --no-print-directory checks-grade SPEED_GRADE=$$grade || failed=1; done; \
+	exit $$failed
 
-# Converter window of the integration notes, from the lane's views; RUN names
-# their run
+# Converter window of the integration notes, from the lane's views, against
+# the grade's port budgets; RUN names the run of the views
+converter_window_limits_9  = signoff/tiadc_lane.limits.toml
+converter_window_limits_10 = signoff/tiadc_lane_10g.limits.toml
+converter_window_out_9     = doc/generated/converter_window.rst
+converter_window_out_10    = doc/generated/converter_window_10g.rst
+CONVERTER_WINDOW_VIEWS    ?= $(BUILD)/tiadc_lane/abstract
+CONVERTER_WINDOW_OUT      ?= $(converter_window_out_$(SPEED_GRADE))
+
 .PHONY: converter-window
 converter-window:
+	@$(call check_grade,converter-window)
 	@test -n "$(RUN)" || { echo "converter-window: RUN must name the run of the lane views"; exit 1; }
-	python3 checks/converter_window.py --run $(RUN) $(BUILD)/tiadc_lane/abstract doc/generated/converter_window.rst
+	python3 checks/converter_window.py --run $(RUN) --limits $(converter_window_limits_$(SPEED_GRADE)) \
+	  $(CONVERTER_WINDOW_VIEWS) $(CONVERTER_WINDOW_OUT)
 
 # ----------------------------------------------------------------------------
 # Sign-off runs
@@ -235,6 +312,18 @@ FUNCTION_TOP_CORES ?= 8
 function-top: SIGNOFF_CORES = $(FUNCTION_TOP_CORES)
 function-top:
 	@$(call signoff_run,signoff/tiadc_top.toml,--only $(FUNCTION_CHECKS),$(FUNCTION_TOP_OUT))
+
+# Sources and testbench under the 10 GS/s configurations, whose benches run
+# at the 1.125 GHz periods (specification, 2.5)
+FUNCTION_10G_CHECKS   := lock,design,bench
+FUNCTION_LANE_10G_OUT ?= $(BUILD)/signoff/tiadc_lane_10g.function
+FUNCTION_TOP_10G_OUT  ?= $(BUILD)/signoff/tiadc_top_10g.function
+
+function-lane-10g:
+	@$(call signoff_run,signoff/tiadc_lane_10g.toml,--only $(FUNCTION_10G_CHECKS),$(FUNCTION_LANE_10G_OUT))
+
+function-top-10g:
+	@$(call signoff_run,signoff/tiadc_top_10g.toml,--only $(FUNCTION_10G_CHECKS),$(FUNCTION_TOP_10G_OUT))
 
 # Constraints and taps before routing: the lane as placed, the top as
 # synthesized
@@ -280,25 +369,41 @@ endef
 # ----------------------------------------------------------------------------
 # Sign-off of every level from a clean checkout
 # ----------------------------------------------------------------------------
-# Each level is built to GDS and judged by a whole sign-off run, the lane
-# first (its views and GDS go into the top), then the project's own checks.
-# The lane's run goes on beside the top's layout, which reads only the lane's
-# views and GDS. A level that fails does not stop the others; the target fails
-# at the end.
-SIGNOFF_TOP_CORES ?= $(SIGNOFF_CORES)
-SIGNOFF_TOP_ARGS  ?=
+# Each level is built once to GDS, and the one layout is judged at both
+# grades by a whole sign-off run of each configuration, then by the project's
+# own checks at each grade. The two lane runs go beside the top's layout,
+# which reads only the lane's views and GDS; the two top runs, which read the
+# lane runs' verdicts, go side by side after them. Cores and order follow the
+# runs' measured peaks on a machine of 15 cores and 47 GB; each run's peak
+# memory and time go to build/signoff/measured.csv. A level that fails does
+# not stop the others; the target fails at the end.
+SIGNOFF_TOP_CORES ?= 6
+SIGNOFF_MEASURED  := $(BUILD)/signoff/measured.csv
+SIGNOFF_LANES     := tiadc_lane tiadc_lane_10g
+SIGNOFF_TOPS      := tiadc_top tiadc_top_10g
+
+# signoff_whole NAME,CORES: a whole run of signoff/NAME.toml in the
+# background, with a sampler of its memory beside it
+signoff_whole = signoff run signoff/$(1).toml -j $(2) --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff/$(1).log 2>&1 & \
+                python3 flow/common/measure_run.py --pid $$! --name $(1) --out $(SIGNOFF_MEASURED) --interval 10 &
+
+# signoff_verdicts NAMES: prints each run's verdict, and fails unless all pass
+signoff_verdicts = for run in $(1); do \
+                     echo "$$run: $$(tail -n 1 $(BUILD)/signoff/$$run.log)"; \
+                     grep -q "^SIGNOFF PASS" $(BUILD)/signoff/$$run.log || failed=1; \
+                   done
 
 signoff:
-	@failed=0; mkdir -p $(dir $(SIGNOFF_LANE_OUT)); \
+	@failed=0; mkdir -p $(BUILD)/signoff; rm -f $(SIGNOFF_MEASURED); \
 	$(MAKE) layout-lane && $(MAKE) views-lane VIEWS_STAGE=6_final || failed=1; \
-	signoff run signoff/tiadc_lane.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_LANE_OUT) > $(SIGNOFF_LANE_OUT).log 2>&1 & \
-	lane_run=$$!; \
+	$(foreach run,$(SIGNOFF_LANES),$(call signoff_whole,$(run),$(SIGNOFF_CORES))) \
 	$(MAKE) layout-top || failed=1; \
-	wait $$lane_run; \
-	tail -n 1 $(SIGNOFF_LANE_OUT).log; grep -q "^SIGNOFF PASS" $(SIGNOFF_LANE_OUT).log || failed=1; \
-	signoff run signoff/tiadc_top.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_TOP_ARGS) --out $(SIGNOFF_TOP_OUT) \
-	  > $(SIGNOFF_TOP_OUT).log 2>&1; \
-	tail -n 1 $(SIGNOFF_TOP_OUT).log; grep -q "^SIGNOFF PASS" $(SIGNOFF_TOP_OUT).log || failed=1; \
+	wait; \
+	$(call signoff_verdicts,$(SIGNOFF_LANES)); \
+	$(foreach run,$(SIGNOFF_TOPS),$(call signoff_whole,$(run),$(SIGNOFF_TOP_CORES))) \
+	wait; \
+	$(call signoff_verdicts,$(SIGNOFF_TOPS)); \
+	cat $(SIGNOFF_MEASURED); \
 	$(MAKE) checks || failed=1; \
 	exit $$failed
 
@@ -311,7 +416,7 @@ signoff:
 # steps rebuild them at once, and fails unrun when its earlier step failed.
 CI_DIR   := $(BUILD)/ci
 CI_JOBS  ?= 5
-CI_STEPS := test function-lane function-top synth-lane synth-top place-lane \
+CI_STEPS := test function-lane function-top function-lane-10g function-top-10g synth-lane synth-top place-lane \
             gate-lane equiv-lane early-lane early-top targets-lane
 CI_FIRST := synth-lane place-lane function-top function-lane synth-top test
 
@@ -342,6 +447,10 @@ ci-function-lane:
 	$(call ci_step,function-lane,$(MAKE) function-lane FUNCTION_LANE_OUT=$(BUILD)/signoff/ci_lane_function)
 ci-function-top:
 	$(call ci_step,function-top,$(MAKE) function-top FUNCTION_TOP_OUT=$(BUILD)/signoff/ci_top_function)
+ci-function-lane-10g:
+	$(call ci_step,function-lane-10g,$(MAKE) function-lane-10g FUNCTION_LANE_10G_OUT=$(BUILD)/signoff/ci_lane_10g_function)
+ci-function-top-10g:
+	$(call ci_step,function-top-10g,$(MAKE) function-top-10g FUNCTION_TOP_10G_OUT=$(BUILD)/signoff/ci_top_10g_function)
 ci-synth-lane:
 	$(call ci_step,synth-lane,$(MAKE) synth-lane)
 ci-synth-top:

@@ -10,6 +10,7 @@
 #   CLOCK_TREE_LIBS     optional Liberty files of blocks and macros for this corner
 #   CLOCK_TREE_LEFS     optional LEF files of blocks and macros, for a DEF
 #   CLOCK_TREE_SDC      optional constraints in place of the level's for the mode
+#   SPEED_GRADE         9 or 10, read by the level's constraints
 #
 # Insertion is the rising arrival at a register's clock pin, from the clock's
 # source port through the clock switch, with no derate. Skew is the spread of
@@ -111,6 +112,15 @@ if {[string match *.odb $layout]} {
 set ::env(CONSTRAINTS_DIR) [file join $project_dir constraints]
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+
+# The level's constraints set speed_grade from SPEED_GRADE; other files may not
+set grade "-"
+if {[info exists ::speed_grade]} {
+  set grade $::speed_grade
+  if {[info exists ::env(SPEED_GRADE)] && $grade ne $::env(SPEED_GRADE)} {
+    fail_run "the constraints are at grade $grade, SPEED_GRADE is $::env(SPEED_GRADE)"
+  }
+}
 unset_timing_derate
 
 source [file join $platform_dir setRC.tcl]
@@ -129,7 +139,7 @@ if {$spef ne "none"} {
 # ------------------------------------------------------------------------------
 # Domains
 # ------------------------------------------------------------------------------
-puts "level $level  corner $corner  mode $mode  parasitics $parasitics"
+puts "level $level  corner $corner  mode $mode  grade $grade  parasitics $parasitics"
 puts [format "%-18s %7s %9s %9s %9s %9s %9s  %s" clock sinks min_ps max_ps skew_ps skew_lim ins_lim verdict]
 
 set failed  0

@@ -6,7 +6,8 @@
 # FLAT_TOP_SPEF, FLAT_LANE_SPEF, FLAT_LANES (instance names), FLAT_MODE,
 # FLAT_SDC, FLAT_LANE_SDC, FLAT_CORNER, FLAT_CHECK (setup or hold) and
 # FLAT_CLOCKS (propagated or ideal). FLAT_TOP_SPEF=none times the top's own
-# nets without parasitics, for a top that is not routed yet.
+# nets without parasitics, for a top that is not routed yet. FLAT_GRADE, 9 or
+# 10, must be the grade that the constraints take from SPEED_GRADE.
 
 set failures {}
 proc fail { message } {
@@ -28,7 +29,7 @@ proc judge_and_exit {} {
 # Inputs
 # ------------------------------------------------------------------------------
 foreach name {FLAT_LEFS FLAT_LIBS FLAT_TOP_NETLIST FLAT_LANE_NETLIST FLAT_TOP_SPEF FLAT_LANE_SPEF
-              FLAT_LANES FLAT_MODE FLAT_SDC FLAT_LANE_SDC FLAT_CORNER FLAT_CHECK FLAT_CLOCKS} {
+              FLAT_LANES FLAT_MODE FLAT_SDC FLAT_LANE_SDC FLAT_CORNER FLAT_CHECK FLAT_CLOCKS FLAT_GRADE} {
   if { ![info exists ::env($name)] || [string trim $::env($name)] eq "" } {
     fail "$name is not set"
   }
@@ -49,6 +50,12 @@ foreach file $files {
 }
 if { $::env(FLAT_CHECK) ni {setup hold} || $::env(FLAT_CLOCKS) ni {propagated ideal} } {
   fail "FLAT_CHECK must be setup or hold, FLAT_CLOCKS propagated or ideal"
+}
+if { $::env(FLAT_GRADE) ni {9 10} } {
+  fail "FLAT_GRADE must be 9 or 10"
+}
+if { [info exists ::env(SPEED_GRADE)] && $::env(SPEED_GRADE) ne $::env(FLAT_GRADE) } {
+  fail "FLAT_GRADE is $::env(FLAT_GRADE), but the constraints read SPEED_GRADE $::env(SPEED_GRADE)"
 }
 if { [llength $failures] > 0 } {
   judge_and_exit
@@ -75,6 +82,7 @@ if { $top_spef ne "none" && [spef_design $top_spef] ne "tiadc_top" } {
 }
 
 puts "inputs"
+puts [format "  %-14s %s" "grade" "$::env(FLAT_GRADE) GS/s"]
 puts [format "  %-14s %s" "corner" $::env(FLAT_CORNER)]
 puts [format "  %-14s %s" "mode" "$::env(FLAT_MODE) ($::env(FLAT_SDC), $::env(FLAT_LANE_SDC))"]
 puts [format "  %-14s %s" "top netlist" $::env(FLAT_TOP_NETLIST)]
@@ -280,6 +288,17 @@ read_sdc $::env(FLAT_LANE_SDC)
 if { $::env(FLAT_CLOCKS) eq "propagated" } {
   set_propagated_clock [all_clocks]
 }
+
+# The project's constraints set speed_grade; the high-rate clocks show it
+if { [info exists speed_grade] && $speed_grade ne $::env(FLAT_GRADE) } {
+  fail "the constraints are at grade $speed_grade, not $::env(FLAT_GRADE)"
+  judge_and_exit
+}
+set high_rate [lsort -unique [lmap clock [get_clocks -quiet {ADC_HI* DSP_HI}] { format %.2f [get_property $clock period] }]]
+if { [llength $high_rate] == 0 } {
+  set high_rate "none in this mode"
+}
+puts "constraints grade $::env(FLAT_GRADE), high-rate period (ps) [join $high_rate {, }]"
 
 # ------------------------------------------------------------------------------
 # Paths

@@ -4,16 +4,20 @@
 # ------------------------------------------------------------------------------
 """Compare a level's timing on its hand-off views with its sign-off.
 
-Usage: handoff_timing.py --signoff DIR --timing DIR --views DIR --level NAME
+Usage: handoff_timing.py --signoff DIR --timing DIR --views DIR --level NAME --grade 9|10
                          [--modes M ...] [--corners C ...] [--lane-views DIR]
 
---signoff is the sign-off's output folder (report.json, timing/, parasitics/),
---timing holds MODE_CORNER/slacks.tsv of flow/common/handoff_timing.tcl, and
---views the level's hand-off views. For every mode and corner the worst setup
-and hold slack must come within 0.5 ps or 1% of sign-off's figure. A missing
-figure, file or line, or a line that cannot be read, fails. Endpoint slacks,
-parasitics, reference pins, the layout and the lane views are then compared
-with what sign-off read, to show where a difference comes from.
+--signoff is the sign-off's output folder (report.json, timing/, parasitics/)
+of the grade, --timing holds MODE_CORNER/slacks.tsv of
+flow/common/handoff_timing.tcl, and --views the level's hand-off views, whose
+constraints are LEVEL_<grade>g_MODE_CORNER.sdc. Both the sign-off run and the
+timing on the views must hold the grade's high-rate period in every mode that
+has a high-rate clock, or the comparison fails. For every mode and corner the
+worst setup and hold slack must come within 0.5 ps or 1% of sign-off's
+figure. A missing figure, file or line, or a line that cannot be read, fails.
+Endpoint slacks, parasitics, reference pins, the layout and the lane views
+are then compared with what sign-off read, to show where a difference comes
+from.
 """
 
 import argparse
@@ -31,6 +35,8 @@ SRAM_CELL = "fakeram_256x64"
 TYPICAL_CORNER = "TT"
 SHOWN = 3
 REFERENCE = re.compile(r"-clock \[get_clocks \{([^}]+)\}\].*-reference_pin \[get_pins \{([^}]+)\}\]")
+HIGH_RATE_CLOCK = re.compile(r"^create_clock -name \{?((?:ADC_HI|DSP_HI)\w*)\}? -period ([\d.]+)")
+GRADES = (9, 10)
 
 
 class ReadError(Exception):
@@ -114,6 +120,45 @@ def through_sram(report):
         return False
     paths = Path(report).read_text().split("Startpoint:")
     return len(paths) > 1 and f"({SRAM_CELL})" in paths[1]
+
+
+def high_rate_periods(path):
+    """The periods in ns of the high-rate clocks of an effective.sdc, by name."""
+    found = {}
+    with open(path) as handle:
+        for line in handle:
+            match = HIGH_RATE_CLOCK.match(line)
+            if match:
+                found[match.group(1)] = float(match.group(2))
+    return found
+
+
+# ------------------------------------------------------------------------------
+# Grade
+# ------------------------------------------------------------------------------
+def check_grade(args):
+    """Faults where sign-off or the views' timing is not at the grade's period."""
+    period_ns = 8.0 / args.grade
+    faults = []
+    for who, folder in (("sign-off", args.signoff / "timing"), ("hand-off timing", args.timing)):
+        judged = 0
+        for mode in args.modes:
+            for corner in args.corners:
+                path = folder / mode / corner / "effective.sdc" if who == "sign-off" \
+                    else folder / f"{mode}_{corner}" / "effective.sdc"
+                try:
+                    periods = high_rate_periods(path)
+                except OSError:
+                    continue
+                judged += bool(periods)
+                wrong = {name: value for name, value in periods.items() if abs(value - period_ns) > 0.0005}
+                if wrong:
+                    name, value = sorted(wrong.items())[0]
+                    faults.append(f"{who} {mode} {corner}: {name} has a period of {value:.5f} ns, "
+                                  f"grade {args.grade} needs {period_ns:.5f} ns ({path})")
+        if judged == 0:
+            faults.append(f"{who}: no high-rate clock in any effective.sdc under {folder}, so its grade is unknown")
+    return faults
 
 
 # ------------------------------------------------------------------------------
@@ -260,7 +305,7 @@ def compare_references(args):
     for mode in args.modes:
         for corner in args.corners:
             sta_file = args.signoff / "timing" / mode / corner / "sta.tsv"
-            sdc = args.views / f"{args.level}_{mode}_{corner}.sdc"
+            sdc = args.views / f"{args.level}_{args.grade}g_{mode}_{corner}.sdc"
             missing = [str(path) for path in (sdc, sta_file) if not path.exists()]
             if missing:
                 notes.append(("reference pins", False, f"reference pins {mode} {corner}: not compared, no {missing[0]}"))
@@ -334,6 +379,7 @@ def main():
     parser.add_argument("--timing", type=Path, required=True)
     parser.add_argument("--views", type=Path, required=True)
     parser.add_argument("--level", required=True)
+    parser.add_argument("--grade", type=int, choices=GRADES, required=True, help="speed grade, GS/s")
     parser.add_argument("--modes", nargs="+", default=["func_hi", "func_lo", "shift"])
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     parser.add_argument("--lane-views", type=Path)
@@ -346,6 +392,12 @@ def main():
         print(f"FAIL: cannot read sign-off's figures: {error}")
         return 1
 
+    print(f"Grade {args.grade} GS/s: high-rate period {8.0 / args.grade:.5f} ns, sign-off run {args.signoff}")
+    grade_faults = check_grade(args)
+    for fault in grade_faults:
+        print(f"  FAIL {fault}")
+    print()
+
     rows, failed = compare_figures(args, figures)
     print_figures(rows)
     compare_endpoints(args)
@@ -356,7 +408,8 @@ def main():
 
     print()
     passed = len(rows) - failed
-    print(f"handoff timing {args.level}: {passed} passed, {failed} failed")
+    failed += len(grade_faults)
+    print(f"handoff timing {args.level} at {args.grade} GS/s: {passed} passed, {failed} failed")
     return 1 if failed else 0
 
 

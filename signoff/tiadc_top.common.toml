@@ -133,12 +133,6 @@ reason = "scan inputs of the lanes' chains, read only while shifting, when every
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
-[[macro]]
-name = "tiadc_lane"
-lef  = "build/tiadc_lane/abstract/tiadc_lane.lef"
-gds  = "build/tiadc_lane/final/tiadc_lane.gds"
-lib  = { slow = "build/tiadc_lane/abstract/tiadc_lane_SS.lib", typical = "build/tiadc_lane/abstract/tiadc_lane_TT.lib", fast = "build/tiadc_lane/abstract/tiadc_lane_FF.lib" }
-
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------

@@ -28,3 +28,15 @@ vars = { SPEED_GRADE = "9" }
 name = "shift"
 sdc  = ["constraints/tiadc_top/shift.sdc"]
 vars = { SPEED_GRADE = "9" }
+
+# ------------------------------------------------------------------------------
+# Hardened lane
+# ------------------------------------------------------------------------------
+# One lane layout and one set of views serve both grades; levels reads the
+# lane's whole run at this grade.
+[[macro]]
+name   = "tiadc_lane"
+lef    = "build/tiadc_lane/abstract/tiadc_lane.lef"
+gds    = "build/tiadc_lane/final/tiadc_lane.gds"
+lib    = { slow = "build/tiadc_lane/abstract/tiadc_lane_SS.lib", typical = "build/tiadc_lane/abstract/tiadc_lane_TT.lib", fast = "build/tiadc_lane/abstract/tiadc_lane_FF.lib" }
+report = "build/signoff/tiadc_lane/report.json"

@@ -3,8 +3,8 @@
 # ------------------------------------------------------------------------------
 
 # Set HANDOFF_DB, HANDOFF_LIBS (one corner, with the macros' views),
-# HANDOFF_CORNER, HANDOFF_DIR and HANDOFF_MODES. Reads the LEF and that
-# corner's Liberty model, SPEF and constraints. Exits 1 when reading a view
+# HANDOFF_CORNER, HANDOFF_DIR, HANDOFF_MODES and HANDOFF_GRADES. Reads the LEF
+# and that corner's Liberty model, SPEF and constraints of every grade. Exits 1 when reading a view
 # gives an error or a warning (in the constraints, one about a name that
 # matches nothing), when the ports of a view differ from those of the layout,
 # or when a driver that has a load lacks parasitics.
@@ -21,9 +21,9 @@ set failures 0
 
 proc report_item { what passed detail } {
   if { $passed } {
-    puts [format "ok    %-18s %s" $what $detail]
+    puts [format "ok    %-22s %s" $what $detail]
   } else {
-    puts [format "FAIL  %-18s %s" $what $detail]
+    puts [format "FAIL  %-22s %s" $what $detail]
     incr ::failures
   }
 }
@@ -162,9 +162,12 @@ if { [llength $unwired] > 0 } {
 # Names that match nothing fail. Other warnings, such as an exception that
 # cuts only some of its paths, come from the mode's own constraints and are
 # listed.
-foreach mode $::env(HANDOFF_MODES) {
-  read_view "SDC $mode $corner" { read_sdc -mode $mode $directory/${design}_${mode}_$corner.sdc } \
-    {not found|does nothing}
+foreach grade $::env(HANDOFF_GRADES) {
+  foreach mode $::env(HANDOFF_MODES) {
+    read_view "SDC ${grade}g $mode $corner" \
+      { read_sdc -mode ${mode}_${grade}g $directory/${design}_${grade}g_${mode}_$corner.sdc } \
+      {not found|does nothing}
+  }
 }
 
 if { $failures > 0 } {

@@ -8,19 +8,24 @@ module switch_tb;
   // --------------------------------------------------------------------------
   // Limits and run size
   // --------------------------------------------------------------------------
-  localparam real HI_PERIOD_NS   = 0.88889;
   localparam real LO_PERIOD_NS   = 1.33333;
-  localparam real MIN_PULSE_NS   = 0.400;
   localparam int  SWITCH_CYCLES  = 4;
 
   // The low source runs 150 ppm slow, so that the phase between the two
   // sources sweeps through every value over the run, as a slow drift does.
   localparam real LO_DRIFT       = 150.0e-6;
+  localparam real WAIT_NS        = 200.0;
+
+  // +grade (9 or 10 GS/s) sets the high rate to eight samples. The shortest
+  // allowed out_clk phase is 90% of the high rate's half period: 400 ps at
+  // 1.125 GHz, 360 ps at 1.25 GHz.
+  int  grade;
+  real hi_period_ns;
+  real min_pulse_ns;
 
   // A reversed or reset switch has no cycle limit of its own. It must settle
   // within a whole switch away and back, 8 cycles of each source.
-  localparam real SETTLE_NS      = 8.0 * (HI_PERIOD_NS + LO_PERIOD_NS);
-  localparam real WAIT_NS        = 200.0;
+  real settle_limit_ns;
 
   localparam int  SOURCE_NONE    = -1;
   localparam int  SOURCE_HI      = 0;
@@ -41,6 +46,15 @@ module switch_tb;
       reversed_switches = 12;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("grade=%d", grade) || !(grade inside {9, 10})) begin
+      $display("BENCH FAIL +grade must be 9 or 10");
+      $finish;
+    end
+    hi_period_ns    = 8.0 / real'(grade);
+    min_pulse_ns    = 0.9 * hi_period_ns / 2.0;
+    settle_limit_ns = 8.0 * (hi_period_ns + LO_PERIOD_NS);
+    $display("SETUP grade %0d hi_period_ps %0.1f lo_period_ps %0.1f min_pulse_ps %0.1f",
+             grade, hi_period_ns * 1000.0, LO_PERIOD_NS * 1000.0, min_pulse_ns * 1000.0);
     void'($urandom(seed));
     seeded = 1'b1;
   end
@@ -83,7 +97,7 @@ module switch_tb;
         hi_times[hi_rises] = now_ns;
       end
       clk_hi  = ~clk_hi;
-      next_ns = next_ns + HI_PERIOD_NS / 2.0;
+      next_ns = next_ns + hi_period_ns / 2.0;
     end
   end
 
@@ -173,6 +187,13 @@ module switch_tb;
   int  edge_count    = 0;
   int  source_changes = 0;
 
+  // Every out_clk edge is kept, numbered from 1, so that a switch is judged
+  // from the whole record. A task that polls the monitor can miss an edge
+  // that comes 1 ps after an edge of the other source.
+  real edge_times   [int];
+  int  edge_sources [int];
+  int  edge_indices [int];
+
   // outside a switch, every edge must come from this source
   int  expected      = SOURCE_NONE;
 
@@ -188,7 +209,7 @@ module switch_tb;
     if (armed && fall_ns >= 0.0) begin
       if (now_ns - fall_ns < min_low_ns)
         min_low_ns = now_ns - fall_ns;
-      if (now_ns - fall_ns < MIN_PULSE_NS)
+      if (now_ns - fall_ns < min_pulse_ns)
         fail($sformatf("out_clk low for %0.0f ps", (now_ns - fall_ns) * 1000.0));
     end
     rise_ns = now_ns;
@@ -215,6 +236,9 @@ module switch_tb;
     edge_source = source;
     edge_index  = (source == SOURCE_HI) ? hi_rises : lo_rises;
     edge_count++;
+    edge_times[edge_count]   = now_ns;
+    edge_sources[edge_count] = source;
+    edge_indices[edge_count] = edge_index;
   end
 
   always @(negedge out_clk) begin
@@ -223,7 +247,7 @@ module switch_tb;
     if (armed && rise_ns >= 0.0) begin
       if (now_ns - rise_ns < min_high_ns)
         min_high_ns = now_ns - rise_ns;
-      if (now_ns - rise_ns < MIN_PULSE_NS)
+      if (now_ns - rise_ns < min_pulse_ns)
         fail($sformatf("out_clk high for %0.0f ps", (now_ns - rise_ns) * 1000.0));
     end
     fall_ns = now_ns;
@@ -289,28 +313,31 @@ module switch_tb;
     int  old_cycles;
     int  new_cycles;
     real request_ns;
-    bit  seen;
+    int  first_edge;
+    int  new_edge;
 
     old_source     = 1 - target;
     old_at_request = (old_source == SOURCE_HI) ? hi_rises : lo_rises;
     request_ns     = $realtime;
+    first_edge     = edge_count + 1;
+    new_edge       = 0;
     last_old_index = old_at_request;
     last_old_ns    = request_ns;
     expected       = SOURCE_NONE;
     source_changes = 0;
     rate_lo        = (target == SOURCE_LO);
 
-    // follow the old source's edges until the new one shows
+    // wait for the new source's first edge, then read the old source's last
+    // edge before it from the record
     forever begin
       real now_ns;
       @(posedge out_clk or posedge clk_hi or posedge clk_lo);
       #0.001;
       now_ns = $realtime;
-      if (rise_ns > now_ns - 0.002 && edge_source == old_source) begin
-        last_old_index = edge_index;
-        last_old_ns    = rise_ns;
-      end
-      if (rise_ns > now_ns - 0.002 && edge_source == target)
+      for (int i = first_edge; i <= edge_count && new_edge == 0; i++)
+        if (edge_sources[i] == target)
+          new_edge = i;
+      if (new_edge != 0)
         break;
       if (now_ns - request_ns > WAIT_NS) begin
         fail($sformatf("switch %0d to %s: no edge of the new source %0.0f ns after the request",
@@ -320,10 +347,16 @@ module switch_tb;
       end
     end
 
+    for (int i = first_edge; i < new_edge; i++)
+      if (edge_sources[i] == old_source) begin
+        last_old_index = edge_indices[i];
+        last_old_ns    = edge_times[i];
+      end
+
     // New-source edges at the same time as the last old edge do not count.
     new_at_stop = count_before(target, last_old_ns);
     old_cycles = last_old_index - old_at_request;
-    new_cycles = edge_index - new_at_stop;
+    new_cycles = edge_indices[new_edge] - new_at_stop;
     expected   = target;
 
     $display("SWITCH %0d %s_to_%s request_ns %0.3f old_cycles %0d new_cycles %0d",
@@ -366,16 +399,16 @@ module switch_tb;
     expected       = SOURCE_NONE;
     source_changes = 0;
     rate_lo        = (target == SOURCE_LO);
-    reverse_ns     = random_ns(0.05, 4.0 * LO_PERIOD_NS + 4.0 * HI_PERIOD_NS);
+    reverse_ns     = random_ns(0.05, 4.0 * LO_PERIOD_NS + 4.0 * hi_period_ns);
     #(reverse_ns);
     rate_lo        = (old_source == SOURCE_LO);
-    settle(old_source, SETTLE_NS, settled_ns);
+    settle(old_source, settle_limit_ns, settled_ns);
     $display("REVERSED %0d %s_to_%s request_ns %0.3f reversed_after_ns %0.3f settled_ns %0.3f changes %0d",
              switch_number, (old_source == SOURCE_HI) ? "hi" : "lo", (target == SOURCE_HI) ? "hi" : "lo",
              request_ns, reverse_ns, settled_ns, source_changes);
-    if (settled_ns < 0.0 || settled_ns > SETTLE_NS)
+    if (settled_ns < 0.0 || settled_ns > settle_limit_ns)
       fail($sformatf("reversed switch %0d: %s not running alone %0.1f ns after the reversal",
-                     switch_number, source_name(old_source), SETTLE_NS));
+                     switch_number, source_name(old_source), settle_limit_ns));
     if (settled_ns > worst_settle_ns)
       worst_settle_ns = settled_ns;
     if (source_changes > 2)
@@ -397,7 +430,7 @@ module switch_tb;
     request_ns     = $realtime;
     expected       = SOURCE_NONE;
     rate_lo        = (target == SOURCE_LO);
-    reset_ns       = random_ns(0.05, 4.0 * LO_PERIOD_NS + 4.0 * HI_PERIOD_NS);
+    reset_ns       = random_ns(0.05, 4.0 * LO_PERIOD_NS + 4.0 * hi_period_ns);
     hold_ns        = random_ns(0.3, 12.0);
     #(reset_ns);
     reset_low_ns = $realtime;
@@ -406,13 +439,13 @@ module switch_tb;
     rst_n = 1'b1;
     source_changes = 0;
     edge_source    = SOURCE_NONE;
-    settle(target, SETTLE_NS, settled_ns);
+    settle(target, settle_limit_ns, settled_ns);
     $display("RESET %0d %s_to_%s request_ns %0.3f reset_after_ns %0.3f held_ns %0.3f settled_ns %0.3f",
              switch_number, (old_source == SOURCE_HI) ? "hi" : "lo", (target == SOURCE_HI) ? "hi" : "lo",
              request_ns, reset_ns, hold_ns, settled_ns);
-    if (settled_ns < 0.0 || settled_ns > SETTLE_NS)
+    if (settled_ns < 0.0 || settled_ns > settle_limit_ns)
       fail($sformatf("reset in switch %0d: %s not running alone %0.1f ns after the release",
-                     switch_number, source_name(target), SETTLE_NS));
+                     switch_number, source_name(target), settle_limit_ns));
     if (settled_ns > worst_settle_ns)
       worst_settle_ns = settled_ns;
     if (source_changes > 0)

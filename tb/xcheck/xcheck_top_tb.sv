@@ -5,6 +5,8 @@
 
 module xcheck_top_tb;
 
+  // The RTL and the netlists run without delays, so the period sets no
+  // figure and one run serves both speed grades.
   localparam real HI_PERIOD_NS   = 0.88889;
   localparam real LO_PERIOD_NS   = 1.33333;
   localparam real PCLK_PERIOD_NS = 10.0;
