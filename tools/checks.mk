@@ -9,6 +9,22 @@ BUILD          ?= build
 CHECK_THREADS  ?= 4
 CHECK_TIMEOUT  ?= 1800
 
+# ----------------------------------------------------------------------------
+# Speed grade and output folders
+# ----------------------------------------------------------------------------
+# The Makefile exports SPEED_GRADE; alone, these checks take the constraints'
+# own default, the specification's 9 GS/s. Checks whose figures follow the
+# clock period write under the grade's folder, so that both grades can run
+# side by side. The others read the one layout and no period, and write
+# under the common folder.
+export SPEED_GRADE ?= 9
+CHECK_GRADE_DIR    ?= $(BUILD)/checks/g$(SPEED_GRADE)
+CHECK_COMMON_DIR   ?= $(BUILD)/checks/common
+
+# check_grade NAME: fails the recipe unless SPEED_GRADE is 9 or 10
+check_grade = case "$(SPEED_GRADE)" in 9|10) ;; \
+                *) echo "FAIL  $(1): SPEED_GRADE is '$(SPEED_GRADE)', not 9 or 10"; exit 1;; esac
+
 # Netlists run from X with the kit's cell models and no specify paths, so
 # every cell is zero-delay and the bench times edges against its sources.
 CHECK_SIM_NETLIST = timeout $(CHECK_TIMEOUT) $(POPPY) sim -nospecify --threads $(CHECK_THREADS)
@@ -23,27 +39,32 @@ check_rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open
 # Clock switch simulation on a lane netlist
 # ----------------------------------------------------------------------------
 # The netlist is copied first, so that a rebuild during the run changes
-# nothing. SWITCH_NETLIST takes the routed netlist as well.
+# nothing. SWITCH_NETLIST takes the routed netlist as well. The bench runs
+# the high rate of SPEED_GRADE against the low rate of 750 MHz.
 SWITCH_NETLIST ?= $(BUILD)/tiadc_lane/synth/tiadc_lane.v
-SWITCH_DIR     ?= $(BUILD)/checks/switch
+SWITCH_DIR     ?= $(CHECK_GRADE_DIR)/switch
 SWITCH_SEED    ?= 1
 SWITCH_COUNT   ?= 50
 
 check-switch:
+	@$(call check_grade,clock switch simulation)
 	@mkdir -p $(SWITCH_DIR) && rm -f $(SWITCH_DIR)/netlist.v $(SWITCH_DIR)/cells.v $(SWITCH_DIR)/switch.log
 	@cp $(SWITCH_NETLIST) $(SWITCH_DIR)/netlist.v
 	@python3 checks/cell_models.py --out $(SWITCH_DIR)/cells.v $(SWITCH_DIR)/netlist.v
 	@$(CHECK_SIM_NETLIST) --top switch_tb --seed $(SWITCH_SEED) $(SWITCH_DIR)/cells.v $(SWITCH_DIR)/netlist.v \
-	  tb/switch/switch_tb.sv +seed=$(SWITCH_SEED) +switches=$(SWITCH_COUNT) > $(SWITCH_DIR)/switch.log 2>&1; \
-	  python3 checks/switch_report.py --status $$? --switches $(SWITCH_COUNT) $(SWITCH_DIR)/switch.log
+	  tb/switch/switch_tb.sv +seed=$(SWITCH_SEED) +switches=$(SWITCH_COUNT) +grade=$(SPEED_GRADE) \
+	  > $(SWITCH_DIR)/switch.log 2>&1; \
+	  python3 checks/switch_report.py --status $$? --grade $(SPEED_GRADE) --switches $(SWITCH_COUNT) \
+	  $(SWITCH_DIR)/switch.log
 
 # ----------------------------------------------------------------------------
 # Four-state reset simulation, RTL and netlists
 # ----------------------------------------------------------------------------
 # The RTL runs with the bench's models of the LVT wrapper cells, a netlist
 # with the kit's models of every cell it uses. The top's netlist takes the
-# lane's netlist for each of its eight lanes.
-XCHECK_DIR          ?= $(BUILD)/checks/xcheck
+# lane's netlist for each of its eight lanes. The cells are zero-delay, so
+# the benches' clock periods set no figure and the check serves both grades.
+XCHECK_DIR          ?= $(CHECK_COMMON_DIR)/xcheck
 XCHECK_LANE_FILES   ?= $(call check_rtl_files,tiadc_lane)
 XCHECK_TOP_FILES    ?= $(call check_rtl_files,tiadc_top)
 XCHECK_LANE_NETLIST ?= $(BUILD)/tiadc_lane/synth/tiadc_lane.v
@@ -91,7 +112,8 @@ check-vt:
 # The latest database of the level is taken unless CLOCK_TREE_DB names one.
 # The layout tool reads its own .odb, and a DEF with the kit's LEFs.
 # CLOCK_TREE_LIBS may hold the word CORNER, which is replaced by each corner
-# in turn (for the lane's timing views at the top).
+# in turn (for the lane's timing views at the top). The limits are the same at
+# both grades; the constraints are read at SPEED_GRADE.
 CLOCK_TREE_LEVEL   ?= tiadc_lane
 CLOCK_TREE_RESULTS ?= $(BUILD)/$(CLOCK_TREE_LEVEL)/flow/results/asap7/$(CLOCK_TREE_LEVEL)/base
 CLOCK_TREE_DB      ?= $(firstword $(wildcard $(addprefix $(CLOCK_TREE_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb)))
@@ -101,9 +123,10 @@ CLOCK_TREE_LEFS    ?=
 CLOCK_TREE_SDC     ?=
 CLOCK_TREE_CORNERS ?= SS TT FF
 CLOCK_TREE_MODES   ?= func_hi func_lo shift
-CLOCK_TREE_DIR     ?= $(BUILD)/checks/clock_tree/$(CLOCK_TREE_LEVEL)
+CLOCK_TREE_DIR     ?= $(CHECK_GRADE_DIR)/clock_tree/$(CLOCK_TREE_LEVEL)
 
 check-clock-tree:
+	@$(call check_grade,clock tree)
 	@test -n "$(CLOCK_TREE_DB)" || { echo "FAIL  clock tree: no database with a clock tree in $(CLOCK_TREE_RESULTS)"; exit 1; }
 	@mkdir -p $(CLOCK_TREE_DIR) && rm -f $(CLOCK_TREE_DIR)/*.log
 	@failed=0; \

@@ -9,6 +9,12 @@ CHECK_THREADS  ?= 4
 CHECK_TIMEOUT  ?= 1800
 FLOW_HOME      ?= /opt/orfs/flow
 
+# The constraints take the grade from SPEED_GRADE, 9 or 10 GS/s, and each
+# grade's runs go to a folder of their own. Alone, the check takes the
+# constraints' own default, 9 GS/s.
+export SPEED_GRADE ?= 9
+CHECK_GRADE_DIR    ?= $(BUILD)/checks/g$(SPEED_GRADE)
+
 .PHONY: check-flat
 
 # ----------------------------------------------------------------------------
@@ -17,6 +23,8 @@ FLOW_HOME      ?= /opt/orfs/flow
 # Netlists and parasitics of both levels come from their sign-off runs.
 # FLAT_TOP_SPEF_DIR=none times the top's own nets without parasitics, for a
 # top that is not routed yet. FLAT_CLOCKS=ideal leaves out every clock tree.
+# Both grades read the same netlists and parasitics, from the sign-off runs
+# of either grade.
 FLAT_TOP_NETLIST   ?= $(BUILD)/signoff/tiadc_top/layout/final.v
 FLAT_LANE_NETLIST  ?= $(BUILD)/signoff/tiadc_lane/layout/final.v
 FLAT_TOP_SPEF_DIR  ?= $(BUILD)/signoff/tiadc_top/parasitics
@@ -26,7 +34,7 @@ FLAT_MODES         ?= func_hi func_lo shift
 FLAT_SDC_DIR       ?= constraints/tiadc_top
 FLAT_LANE_SDC      ?= checks/flat_lanes.sdc
 FLAT_CLOCKS        ?= propagated
-FLAT_DIR           ?= $(BUILD)/flat/run
+FLAT_DIR           ?= $(CHECK_GRADE_DIR)/flat
 
 # Setup at the slow corner, hold at the fast one
 FLAT_RUNS ?= SS:setup FF:hold
@@ -45,6 +53,8 @@ flat_libs     = $(filter-out %FAKE.lib %_250407.lib.gz,$(foreach vt,LVT RVT SLVT
 # The inputs are copied first, because a sign-off run empties its folder.
 # Each mode and corner is a session of its own.
 check-flat:
+	@case "$(SPEED_GRADE)" in 9|10) ;; \
+	  *) echo "FAIL  flat timing: SPEED_GRADE is '$(SPEED_GRADE)', not 9 or 10"; exit 1;; esac
 	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)/inputs
 	@failed=0; \
 	for file in $(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST); do \
@@ -71,7 +81,7 @@ check-flat:
 	    FLAT_TOP_SPEF=$(if $(filter none,$(FLAT_TOP_SPEF_DIR)),none,$(FLAT_DIR)/inputs/top_$$corner.spef) \
 	    FLAT_LANE_SPEF=$(FLAT_DIR)/inputs/lane_$$corner.spef FLAT_LANES='$(FLAT_LANES)' \
 	    FLAT_MODE=$$mode FLAT_SDC=$(FLAT_SDC_DIR)/$$mode.sdc FLAT_LANE_SDC=$(FLAT_LANE_SDC) \
-	    FLAT_CORNER=$$corner FLAT_CHECK=$$check FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	    FLAT_CORNER=$$corner FLAT_CHECK=$$check FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_GRADE=$(SPEED_GRADE) \
 	      timeout $(CHECK_TIMEOUT) $(LAYPNR) -no_init -threads $(CHECK_THREADS) -exit checks/flat_timing.tcl \
 	      > $$log 2>&1 || failed=1; \
 	    grep -E "^(FAIL|NOTE|PASS)|^  (top|lane|crossing) " $$log || tail -n 5 $$log; \

@@ -7,9 +7,10 @@ ifndef SYNTH_CELL_LIBS
 include tools/tools.mk
 endif
 
-BUILD        ?= build
-PROOF_DIR    ?= $(BUILD)/proofs
-PROOF_BUDGET ?= 900
+BUILD            ?= build
+CHECK_COMMON_DIR ?= $(BUILD)/checks/common
+PROOF_DIR        ?= $(CHECK_COMMON_DIR)/proofs
+PROOF_BUDGET     ?= 900
 
 proof_lane_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tiadc_lane.json"))["files"]))')
 
@@ -27,7 +28,9 @@ proofs: proof-word-count
 # counters), so the proof is taken unit by unit: lane_estimate against the
 # netlist of its mutant, from one reset edge, with every other lane source
 # unchanged byte for byte. The lane's outputs are then the same in every cycle
-# after its reset. WORD_COUNT_PATCH takes another change for a trial run.
+# after its reset. WORD_COUNT_PATCH takes another change for a trial run. The
+# proof holds at any clock period, so it serves both grades; the period given
+# to synthesis only steers its choice of cells.
 WORD_COUNT_PATCH ?= tests/cases/proofs/word_count_bit3.patch
 WORD_COUNT_DIR   ?= $(PROOF_DIR)/word_count
 

@@ -14,14 +14,17 @@ CHECK_TIMEOUT  ?= 1800
 # Settings per level
 # ----------------------------------------------------------------------------
 # The routed netlists come from the sign-off runs. The top's netlist takes the
-# lane's netlist for each of its eight lanes, and the RAM's model.
+# lane's netlist for each of its eight lanes, and the RAM's model. Shift
+# runs on the scan clock alone, whose period is the same at both grades, so
+# one run serves both.
 SCAN_LANE_NETLIST ?= $(BUILD)/signoff/tiadc_lane/layout/final.v
 SCAN_TOP_NETLIST  ?= $(BUILD)/signoff/tiadc_top/layout/final.v
 SCAN_RAM_MODEL    ?= tb/models/fakeram_256x64.sv
 SCAN_LANE_EXPECT  ?=
 SCAN_TOP_EXPECT   ?=
 SCAN_TOP_ONLY     ?=
-SCAN_DIR          ?= $(BUILD)/checks/scan
+CHECK_COMMON_DIR  ?= $(BUILD)/checks/common
+SCAN_DIR          ?= $(CHECK_COMMON_DIR)/scan
 
 # ----------------------------------------------------------------------------
 # Trace, simulate, judge
