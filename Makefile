@@ -379,12 +379,14 @@ endef
 # not stop the others; the target fails at the end.
 SIGNOFF_TOP_CORES ?= 6
 SIGNOFF_MEASURED  := $(BUILD)/signoff/measured.csv
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_ARGS      ?=
 SIGNOFF_LANES     := tiadc_lane tiadc_lane_10g
 SIGNOFF_TOPS      := tiadc_top tiadc_top_10g
 
 # signoff_whole NAME,CORES: a whole run of signoff/NAME.toml in the
 # background, with a sampler of its memory beside it
-signoff_whole = signoff run signoff/$(1).toml -j $(2) --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff/$(1).log 2>&1 & \
+signoff_whole = signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff/$(1).log 2>&1 & \
                 python3 flow/common/measure_run.py --pid $$! --name $(1) --out $(SIGNOFF_MEASURED) --interval 10 &
 
 # signoff_verdicts NAMES: prints each run's verdict, and fails unless all pass
