@@ -18,24 +18,33 @@ on any layer. The die outline, pin order and supply pins (M7) are in the block's
 ---------------------
 
 The chip must provide the clocks below. Each must be defined at the block's port with the name given, because
-the block's constraints and timing views use these names.
+the block's constraints and timing views use these names. The block is signed off at two speed grades on one
+layout (specification, section 2.5), and only the high-rate clocks differ between them.
 
-=====================  =================  ===========  =========================================================
-port                   SDC clock          period (ns)  source and condition
-=====================  =================  ===========  =========================================================
-``adc<i>_clk_hi``      ``ADC_HI_<i>``     0.88889      converter i, 9 GS/s / 8, runs whenever lane i is out of reset
-``adc<i>_clk_lo``      ``ADC_LO_<i>``     1.33333      converter i, 6 GS/s / 8, runs while lane i is on or switches to the low rate
-``dsp_clk_hi``         ``DSP_HI``         0.88889      chip synthesizer, runs whenever ``dsp_rst_n`` is high
-``dsp_clk_lo``         ``DSP_LO``         1.33333      chip synthesizer, runs while the DSP is on or switches to the low rate
-``pclk``               ``PCLK``           10           APB clock
-``scan_clk``           ``SCAN_CLK``       10           scan shift, defined in the shift mode only
-=====================  =================  ===========  =========================================================
+==================  ==============  ===========  ===========  ======================================================
+port                SDC clock       period (ns)  period (ns)  source and condition
+                                    1.125 GHz    10 GS/s
+==================  ==============  ===========  ===========  ======================================================
+``adc<i>_clk_hi``   ``ADC_HI_<i>``  0.88889      0.8          converter i, the grade's sample rate / 8, runs
+                                                              whenever lane i is out of reset
+``adc<i>_clk_lo``   ``ADC_LO_<i>``  1.33333      1.33333      converter i, 6 GS/s / 8, runs while lane i is on or
+                                                              switches to the low rate
+``dsp_clk_hi``      ``DSP_HI``      0.88889      0.8          chip synthesizer, runs whenever ``dsp_rst_n`` is high
+``dsp_clk_lo``      ``DSP_LO``      1.33333      1.33333      chip synthesizer, runs while the DSP is on or
+                                                              switches to the low rate
+``pclk``            ``PCLK``        10           10           APB clock
+``scan_clk``        ``SCAN_CLK``    10           10           scan shift, defined in the shift mode only
+==================  ==============  ===========  ===========  ======================================================
 
-The high-rate clocks must have a duty cycle between 45% and 55%, because a clock switch passes whole source
-pulses and the specification allows no pulse under 400 ps (45% of 0.889 ns). The high-rate sources must run
-during and after every reset, because each clock switch starts from its high-rate side. A source that is
-selected, or to which a switch is made, must keep running while it is in use. A lane or DSP clock that stops
-while its domain is out of reset leaves an APB transfer to that domain waiting with ``pready`` low.
+A clock switch passes whole source pulses, so the high-rate sources set the shortest pulse of the switched clocks.
+At the 1.125 GHz grade the specification allows no pulse under 400 ps, so the high-rate clocks must have a duty
+cycle between 45% and 55% (400 ps is 45% of 0.889 ns). At the 10 GS/s grade the floor is 360 ps, which is 45% of
+0.8 ns. Timed at 800 ps, release 1.3's routed lane shortened a 400 ps phase to 389.4 ps at its output registers
+(review finding G14), so at that grade each phase of the high-rate sources must be at least 371 ps, a duty cycle
+between 46.4% and 53.6%. The release 2.0 layout's shortest phase at 1.25 GHz is pending. The high-rate sources must
+run during and after every reset, because each clock switch starts from its high-rate side. A source that is
+selected, or to which a switch is made, must keep running while it is in use. A lane or DSP clock that stops while
+its domain is out of reset leaves an APB transfer to that domain waiting with ``pready`` low.
 
 2.2 Frequency lock
 ------------------
@@ -44,17 +53,18 @@ Each lane clock must be frequency-locked to the DSP clock of the same rate, for 
 converter clocks and the DSP clocks from one reference. A lane cannot be stalled and its alignment FIFO absorbs
 phase only. The conditions below follow from the FIFO's fill window (specification, section 4.2).
 
-=======================================  ===================  ===================  ===================================
-quantity                                 func_hi              func_lo              reason
-=======================================  ===================  ===================  ===================================
-frequency offset, lane to DSP clock      0                    0                    a lane cannot be stalled
-phase drift after an alignment, no flag  1 DSP cycle either   1 DSP cycle either   seen fill window of 3 to 7 entries
-                                         way (889 ps)         way (1,333 ps)       covers a start phase in (-1, 3]
-time to drift one cycle at 1 ppm         0.89 ms              1.33 ms              1 / (offset x frequency)
-drift from a flag to a lost word         at least 4 entries   at least 4 entries   window centred in (-7, 9)
-``dsp_valid[i]`` low at a realignment    at least 19 DSP      at least 19 DSP      STOP_CYCLES + READ_START
-                                         cycles               cycles
-=======================================  ===================  ===================  ===================================
+=======================================  ==================  ==================  ==================  =========================
+quantity                                 func_hi, 1.125 GHz  func_hi, 1.25 GHz   func_lo             reason
+=======================================  ==================  ==================  ==================  =========================
+frequency offset, lane to DSP clock      0                   0                   0                   a lane cannot be stalled
+phase drift after an alignment, no flag  1 DSP cycle either  1 DSP cycle either  1 DSP cycle either  seen fill window of 3 to
+                                         way (889 ps)        way (800 ps)        way (1,333 ps)      7 entries covers a start
+                                                                                                     phase in (-1, 3]
+time to drift one cycle at 1 ppm         0.89 ms             0.8 ms              1.33 ms             1 / (offset x frequency)
+drift from a flag to a lost word         at least 4 entries  at least 4 entries  at least 4 entries  window centred in (-7, 9)
+``dsp_valid[i]`` low at a realignment    at least 19 DSP     at least 19 DSP     at least 19 DSP     STOP_CYCLES + READ_START
+                                         cycles              cycles              cycles
+=======================================  ==================  ==================  ==================  =========================
 
 A lane whose seen fill leaves the window sets its bit of STATUS[7:0], raises the interrupt if IRQ_EN[0] is set
 and is realigned alone. The words of the realignment are lost. The block detects each slip before a word is
@@ -77,6 +87,27 @@ mode          setting
 The lane clocks reach the top's FIFO registers through the lane's ``out_clk`` pin, as a generated clock of the
 lane clock. The lane's Liberty view carries the arcs from ``clk_hi``, ``clk_lo`` and ``scan_clk`` to ``out_clk``
 at every corner.
+
+2.4 Port budgets
+----------------
+
+The chip's side of every port must meet the budgets below, which count from the mean arrival of the port's clock
+at the block's registers on that clock (specification, section 8.2, and interface document, section 7). The
+high-rate budgets are shares of the grade's period, converter data in 40%, indices and trim out 45% and the DSP
+bus out 50%. The low-rate and APB budgets are the same at both grades, and the minimum external delay is 0 on
+every port.
+
+==========================================  ===============  ===============  =====================================
+ports                                       1.125 GHz grade  10 GS/s grade    chip's part
+                                            (hi / lo)        (hi / lo)
+==========================================  ===============  ===============  =====================================
+``adc<i>_data`` (in)                        356 / 533 ps     320 / 533 ps     converter output delay
+``adc<i>_index``, ``adc<i>_trim`` (out)     400 / 600 ps     360 / 600 ps     converter setup and its wires
+``dsp_data``, ``dsp_valid`` (out)           444 / 667 ps     400 / 667 ps     down-converters' setup and wires
+APB inputs and outputs                      4 ns             4 ns             APB master
+==========================================  ===============  ===============  =====================================
+
+The hand-off SDC of each mode and grade holds these budgets (section 10).
 
 3 Converter interface
 =====================
@@ -107,20 +138,25 @@ times give when each word changes at the pin. The converter then has the period 
 setup, and the earliest time for its hold.
 
 The specification's budgets (section 8.2) count from the mean arrival of the lane clock at the lane's registers,
-not from the pin. To compare the two, that arrival is added to the budget. The lane's sign-off run in the release
-(lane_r7) measured it at 323 ps (SS), 237 ps (TT) and 190 ps (FF) in func_hi, the mean of the register clock pins
-in its timing reports, so at SS the specification places the converter data at the pin 323 to 679 ps after the
-edge, inside that run's window of 248 to 976 ps. The setup times from ``clk_hi`` and ``clk_lo`` differ by about 2
+not from the pin. To compare the two, that arrival is added to the budget. The lane's sign-off run of release 1.2
+(lane_r7, kept in release 1.3) measured it at 323 ps (SS), 237 ps (TT) and 190 ps (FF) in func_hi, the mean of
+the register clock pins in its timing reports, so at SS the 1.125 GHz grade places the converter data at the pin
+323 to 679 ps after the edge, inside that run's window of 248 to 976 ps. The setup times from ``clk_hi`` and ``clk_lo`` differ by about 2
 ps, where the two clocks' setup uncertainties differ by 13 ps, so the views appear to hold no clock uncertainty
 and the chip adds its own.
 
-The tables are written again from rebuilt views with the command below, where RUN names the run that the views
-come from. The command fails, and leaves the table as it was, when a view, pin, arc or table is missing or
-cannot be read.
+The tables are written again from rebuilt views with the commands below, one for each grade, where RUN names
+the run that the views come from. The second reads the 10 GS/s grade's budgets from that grade's limits. Each
+command fails, and leaves its table as it was, when a view, pin, arc or table is missing or cannot be read.
 
 .. code-block:: text
 
    python3 checks/converter_window.py --run RUN build/tiadc_lane/abstract doc/generated/converter_window.rst
+   python3 checks/converter_window.py --run RUN --limits signoff/tiadc_lane_10g.limits.toml \
+     build/tiadc_lane/abstract doc/generated/converter_window_10g.rst
+
+The tables below are those of lane_r7 at the 1.125 GHz grade. The release 2.0 lane is a new layout, and its
+tables at both grades are pending.
 
 .. include:: generated/converter_window.rst
 
@@ -212,14 +248,17 @@ enabled. The lane then sends real words on the new clock at once after its switc
 follow the rule of the testbench's converter model, which changes its rate at the first all-15 word that it
 reads after the change of ``rate_lo``. That read comes one old period after the lane's last edge on the old
 clock, and the lane's first edge on the new clock comes at least three new periods later. A converter that
-waits for a second all-15 word has no margin on a switch from the low to the high rate, because two low periods
-equal three high periods.
+waits for a second all-15 word has no margin on a switch from the low to the high rate at the 1.125 GHz grade,
+because two low periods equal three high periods. At the 10 GS/s grade it is late, because two low periods
+(2.67 ns) are longer than three high periods (2.4 ns).
 
 5.2 Timing
 ----------
 
 Each clock switch hands over through synchronisers on both sources (specification, section 2.3). Its timing, and
-that of the register side, is given below, with T_old and T_new the periods of the two sources.
+that of the register side, is given below, with T_old and T_new the periods of the two sources. Where a bound is
+worked out, the first figure is that of the 1.125 GHz grade and the second, in parentheses, that of the 10 GS/s
+grade.
 
 =====================================================  ====================================  ==================
 interval                                               bound                                 source
@@ -228,19 +267,23 @@ change of ``rate_lo`` to the last old edge of a lane   at most 3 T_old, plus the
                                                        time of the first synchroniser flop
 last old falling edge to the first new edge            at most 4 T_new                       specification 2.3
 lane clock low between the two                         at least 3 T_new - T_old / 2, which   specification 2.3
-                                                       is 2.0 ns to high and 3.6 ns to low
+                                                       is 2.0 ns (1.7 ns) to high and
+                                                       3.6 ns (3.6 ns) to low
 change of ``rate_lo`` to the first new edge            at most 3.5 T_old + 4 T_new, about    the two bounds
-                                                       8.4 ns to low and 8.2 ns to high      above
+                                                       8.4 ns (8.1 ns) to low and 8.2 ns     above
+                                                       (7.9 ns) to high
 lane accesses that end with PSLVERR                    from the CTRL write until the DSP     interface 6
                                                        clock has run 16 cycles on its new
                                                        source, then 2 to 3 PCLK cycles
 ``dsp_valid[i]`` low after the switch                  at least 19 DSP cycles                interface 6
 =====================================================  ====================================  ==================
 
-The netlist simulation of the routed lane of lane_r7 (``make check-switch-final`` in the release run) made 52
-switches to the low rate and 50 to the high rate at random phase, with 12 resets and 12 reversals of the select
-during a switch. Its shortest pulse was 444 ps, and the old clock stopped within 3 of its cycles and the new one
-ran within 4. After a reversal or a reset release the selected source ran alone again within 7.95 ns.
+At the 1.125 GHz grade, the netlist simulation of the routed lane of lane_r7 (``make check-switch-final`` in the
+release 1.2 run) made 52 switches to the low rate and 50 to the high rate at random phase, with 12 resets and 12
+reversals of the select during a switch. Its shortest pulse was 444 ps, and the old clock stopped within 3 of its
+cycles and the new one ran within 4. After a reversal or a reset release the selected source ran alone again
+within 7.95 ns. The simulation of the release 2.0 lane at both grades, with the high source at 1.25 GHz for the
+10 GS/s grade and a floor of 360 ps, is pending.
 
 6 Capture buffer
 ================
@@ -267,7 +310,7 @@ A capture runs as follows:
 
 Parts 0 to 2 of a word hold lane A's eight samples and parts 3 to 5 lane B's, slot s in bits 12s+11:12s of the
 lane's 96 bits. A one-shot capture fills the buffer in 1,024 DSP cycles with both lanes valid, 0.91 us at the
-high rate and 1.37 us at the low rate. Every CAP_DATA read is a handshake transfer to the DSP domain of about
+high rate of the 1.125 GHz grade, 0.82 us at 1.25 GHz and 1.37 us at the low rate. Every CAP_DATA read is a handshake transfer to the DSP domain of about
 8 PCLK cycles (the handshake itself ends about 6 PCLK cycles after the request rises), so reading the whole buffer
 takes roughly 0.5 ms at 100 MHz. That figure is estimated from the handshake, not measured.
 
@@ -275,8 +318,8 @@ Note the following cases. A CAP_DATA read while the capture runs ends with PSLVE
 was. A realignment of a chosen lane skips cycles, so the words are not contiguous in time across it, and a
 chosen lane that is disabled stops the capture from advancing, also during the post-trigger count. A second
 trigger during the count stops the capture at once and keeps its words, which is the way out when a chosen lane
-no longer delivers words. ``dsp_rst_n`` stops a capture and clears done but keeps the SRAM contents. The SRAMs' timing and power views are typical only, so every capture figure that rests
-on them is an estimate.
+no longer delivers words. ``dsp_rst_n`` stops a capture and clears done but keeps the SRAM contents. The SRAMs'
+timing and power views are typical only, so every capture figure that rests on them is an estimate.
 
 7 Tie-offs and static inputs
 ============================
@@ -296,16 +339,18 @@ on that lane's ``out_clk``, and two on the DSP root, the first of which passes t
 lockup latch. Inside a chain the flops behind one clock gate follow each other. No chain is longer than the
 longest lane chain.
 
-==============  =======================  ===========  ====================  ==========================================
-chains          ``scan_in``,             count        flops a chain         clock root in shift
-                ``scan_out`` bits
-==============  =======================  ===========  ====================  ==========================================
-lane i          ``[4i+3:4i]``            4 a lane     1,843 to 1,845        lane i's clock switch
-FIFO i          ``[32+i]``               1 a lane     1,564                 lane i's ``out_clk``
-DSP west, PCLK  ``[40]``                 1            1,274                 DSP clock switch, then PCLK multiplexer
-DSP east        ``[41]``                 1            1,124                 DSP clock switch
-block           ``[41:0]``               42           longest 1,845         one load takes 18.5 us at 100 MHz
-==============  =======================  ===========  ====================  ==========================================
+==============  ==================  ========  ==================  ==================  =================================
+chains          ``scan_in``,        count     flops a chain,      flops a chain,      clock root in shift
+                ``scan_out`` bits             release 1.3         release 2.0
+==============  ==================  ========  ==================  ==================  =================================
+lane i          ``[4i+3:4i]``       4 a lane  1,843 to 1,845      pending             lane i's clock switch
+FIFO i          ``[32+i]``          1 a lane  1,564               pending             lane i's ``out_clk``
+DSP west, PCLK  ``[40]``            1         1,296               pending             DSP clock switch, then PCLK
+                                                                                      multiplexer
+DSP east        ``[41]``            1         1,124               pending             DSP clock switch
+block           ``[41:0]``          42        longest 1,845       longest pending     one load of 1,845 flops takes
+                                                                                      18.5 us at 100 MHz
+==============  ==================  ========  ==================  ==================  =================================
 
 In the shift mode ``test_mode`` = 1 selects ``scan_clk`` at every clock root and ``scan_en`` = 1 shifts, at up to
 100 MHz. The scan outputs are tied to 0 in the RTL and are connected when the chains are stitched in the layout
@@ -321,9 +366,10 @@ clock at 0, while every other input, resets included, takes new random values at
 is timed and simulated. Capture is not a mode of this block: no capture pattern was generated and the capture
 cycle (``test_mode`` = 1, ``scan_en`` = 0) is not timed as such, so the block's fault coverage is not known.
 The shift mode's hold checks on D inputs within one clock root stand for a capture cycle on that root. Between
-roots they are kept except for the FIFO words, which cross from the lanes' ``out_clk`` to the DSP root and
-are bounded without a hold check, so a capture cycle must not capture across the FIFOs (for example, pulse
-the DSP root and the lanes' roots in separate capture cycles, or mask the FIFO read registers).
+roots they are kept except for the FIFO words and, from release 2.0, the FIFO write pointers into the first
+stages of their synchronisers. Both cross from the lanes' ``out_clk`` to the DSP root and are bounded without a
+hold check, so a capture cycle must not capture across the FIFOs (for example, pulse the DSP root and the lanes'
+roots in separate capture cycles, or mask the FIFO read registers).
 
 9 Power and IR drop
 ===================
@@ -331,73 +377,80 @@ the DSP root and the lanes' roots in separate capture cycles, or mask the FIFO r
 9.1 Power
 ---------
 
-The power of each level comes from its whole sign-off run, on the routed netlist with extracted parasitics at
-TT (0.7 V), with the activity of the testbench's ``workload`` run at the high rate. That run is simulated
-without cell delays, so glitch power is left out. The figures are given below.
+The power of each level comes from its whole sign-off run at each grade, on the routed netlist with extracted
+parasitics at TT (0.7 V). The 1.125 GHz grade takes the activity of the testbench's ``workload`` run at the high
+rate, which is simulated without cell delays, so glitch power is left out. The 10 GS/s grade takes the activity
+of pending, and its figures are estimates unless that run clocks the high rate at 1.25 GHz (specification,
+section 2.5). The figures of release 2.0 are given below.
 
-=============================  ==========  ==============================================  ===============
-item                           power (mW)  content                                         run
-=============================  ==========  ==============================================  ===============
-lane, each                     25.75       internal 17.13, switching 8.60, leakage 0.03,   lane_r7
-                                           clock network 4.11
-top's own cells                23.99       clock network 4.03, sequential 9.86,            top-route-7
-                                           combinational 10.11
-12 capture SRAMs (estimate)    73.79       37.79 from the SRAM's typical-only view, and    top-route-7
-                                           36.00 added as 3 mW a macro by the limits
-8 lanes in the top (estimate)  206.04      8 x 25.75, each lane at its own run's figure    top-route-7
-                                                                                           with lane_r7
-block (estimate)               303.82      top's own cells, SRAMs and 8 lanes              top-route-7
-=============================  ==========  ==============================================  ===============
+=============================  ==========  ==========  ======================================================
+item                           1.125 GHz   10 GS/s     content
+                               (mW)        (mW)
+=============================  ==========  ==========  ======================================================
+lane, each                     pending     pending     internal, switching and leakage, clock network among
+                                                       them
+top's own cells                pending     pending     clock network, sequential and combinational
+12 capture SRAMs (estimate)    pending     pending     the SRAM's typical-only view, and 3 mW a macro at
+                                                       1.125 GHz or 3.33 mW at 10 GS/s added by the limits
+8 lanes in the top (estimate)  pending     pending     8 times the lane's figure of its own run at the grade
+block (estimate)               pending     pending     top's own cells, SRAMs and 8 lanes
+=============================  ==========  ==========  ======================================================
 
-The top's run reads each lane as a block at the 25.75 mW of the lane's own workload, not at the activity of the
-top's workload, and counts each SRAM at its Liberty power plus the 3 mW of the limits file. Both rest on
-abstract or typical-only views, so the top's figure is an estimate. The top-route-7 figures are those of the
-release 1.2 run, whose record check compared them with ``runs/signoff.csv``.
+The top's run reads each lane as a block at the power of the lane's own workload, not at the activity of the
+top's workload, and counts each SRAM at its Liberty power plus the macro power of the limits file. Both rest on
+abstract or typical-only views, so the top's figures are estimates. At release 1.3 the 1.125 GHz grade gave
+25.75 mW a lane (lane_r7) and 303.82 mW for the block (top-route-7, estimate).
 
 9.2 IR drop
 -----------
 
 The drops of the two levels add, so the specification's static limit of 2.5% per rail is shared out as 1.0% for
-the lane and 1.5% for the top, in the limits files of the two levels. The top's analysis feeds its grid at its
-M7 supply pins and counts each lane and SRAM at its power above, and the lane's analysis feeds the lane's grid at
-its M6 pins. The drop of the chip's own grid up to the top's pins is not part of either. The shares and the
-measured static drops, at the power above with ideal supplies, are given below.
+the lane and 1.5% for the top at both grades, in the limits files of the two levels. The top's analysis feeds its
+grid at its M7 supply pins and counts each lane and SRAM at its power above, and the lane's analysis feeds the
+lane's grid at its M6 pins. The drop of the chip's own grid up to the top's pins is not part of either. The
+shares and the measured static drops of release 2.0, at the power above with ideal supplies, are given below.
 
-=========  =================  =================  =================  ===============================
-level      share of 2.5%      VDD                VSS                run
-=========  =================  =================  =================  ===============================
-lane       1.0% (7.0 mV)      0.31% (2.16 mV)    0.33% (2.28 mV)    lane_r7
-top        1.5% (10.5 mV)     0.68% (4.79 mV)    0.76% (5.31 mV)    top-route-7, estimate
-sum        2.5% (17.5 mV)     0.99% (6.95 mV)    1.09% (7.59 mV)
-=========  =================  =================  =================  ===============================
+=========  ===============  ===========  ===========  ===========  ===========
+level      share of 2.5%    VDD,         VSS,         VDD,         VSS,
+                            1.125 GHz    1.125 GHz    10 GS/s      10 GS/s
+=========  ===============  ===========  ===========  ===========  ===========
+lane       1.0% (7.0 mV)    pending      pending      pending      pending
+top        1.5% (10.5 mV)   pending      pending      pending      pending
+sum        2.5% (17.5 mV)   pending      pending      pending      pending
+=========  ===============  ===========  ===========  ===========  ===========
 
-Only static drop at TT was analysed. Dynamic drop, drop at SS and FF, and electromigration limits were not
-checked.
+The top's drops are estimates, because they rest on the lane and SRAM power above. At release 1.3 the 1.125 GHz
+grade gave 0.31% (VDD) and 0.33% (VSS) in the lane (lane_r7) and 0.68% and 0.76% in the top (top-route-7,
+estimate). Only static drop at TT was analysed. Dynamic drop, drop at SS and FF, and electromigration limits were
+not checked.
 
 10 Hand-off views
 =================
 
-Each level (``tiadc_lane`` and ``tiadc_top``) is handed over with the views below. ``make handoff`` builds them
-from the final layouts into ``build/handoff/<level>``, reads each one back, and writes a manifest with a hash of
-every file.
+Each level (``tiadc_lane`` and ``tiadc_top``) is handed over with the views below. The one layout serves both
+grades, so only the constraints are written once a grade. ``make handoff`` builds the views from the final
+layouts into ``build/handoff/<level>``, reads each one back, and writes a manifest with a hash of every file.
 
-==================  ======================================================================
+==================  ==========================================================================================
 view                contents
-==================  ======================================================================
+==================  ==========================================================================================
 GDS                 layout with the lanes merged into the top
 LEF                 outline, pins and obstructions, supply pins on M6 (lane) and M7 (top)
-Liberty             timing views at SS, TT and FF, written from the routed layout
+Liberty             timing views at SS, TT and FF, written from the routed layout with the 10 GS/s
+                    constraints, for both grades
 netlist             routed netlist with scan stitched
 SPEF                parasitics, one file a corner; the kit has one set of extraction rules, so the three
                     hold the same extraction
-SDC                 constraints of ``func_hi``, ``func_lo`` and ``shift``, one file a mode and corner,
-                    with the port budgets' reference pins resolved for that corner
-==================  ======================================================================
+SDC                 constraints of ``func_hi``, ``func_lo`` and ``shift`` at both grades, one file a mode,
+                    corner and grade (``<level>_9g_<mode>_<corner>.sdc`` at the 1.125 GHz grade and
+                    ``<level>_10g_<mode>_<corner>.sdc`` at the 10 GS/s grade), with the port budgets'
+                    reference pins resolved for that corner
+==================  ==========================================================================================
 
-For release 1.3 the top's views come from the ECO's final layout. ``make handoff-eco`` writes them into
-``build/handoff_eco/tiadc_top`` with the same files and checks, timed with the lane's views of ``make
-handoff-lane``, which the ECO does not change, and ``make handoff-timing-eco`` sets their timing beside the ECO's
-sign-off run.
+Of the arcs of the Liberty views, only the minimum period of each clock pin holds a constraint, the setup
+uncertainty of the 10 GS/s grade, so the views serve the 1.125 GHz grade as well. ``make handoff-timing`` times
+each level on its views at both grades, with the SDC of the grade, and sets the result beside that grade's
+sign-off run. On release 2.0 it gave pending.
 
 The converter window of section 3.2 comes from the lane views in ``build/tiadc_lane/abstract``. For lane_r7 the
 hand-off views in ``build/handoff/tiadc_lane`` give the same table to the last digit.
@@ -405,20 +458,23 @@ hand-off views in ``build/handoff/tiadc_lane`` give the same table to the last d
 11 Status
 =========
 
+Release 2.0 adds the 10 GS/s grade. The lane and the top are built once more from the sources of release 1.3, with
+the post-trigger count now in the RTL, at the 10 GS/s constraints, and the one layout is judged at both grades by
+``make signoff``. The release run was made on commit pending, recorded in pending. Its verdicts are pending, and
+its figures and open items are in the README and ``signoff/pending``.
+
 Release 1.3 (tag ``v1.3``) is release 1.2 with the post-trigger count of continuous capture, made as an ECO on
-release 1.2's routed top (specification, 9). The ECO changes only the capture unit and the DSP register read-back,
-and no port, pin, lane or SRAM, so every figure of these notes that names a release 1.2 run holds for release 1.3.
-The ECO top's whole sign-off run ends as release 1.2's top does, SIGNOFF OPEN at the converter ports only
-(``runs/eco-1.rst``).
+release 1.2's routed top (specification, section 9.2). The ECO changed only the capture unit and the DSP register
+read-back, and no port, pin, lane or SRAM. Its top's whole sign-off run ended as release 1.2's top did, SIGNOFF
+OPEN at the converter ports only (eco-1).
 
-Release 1.2 (tag ``v1.2``) was made by one ``make signoff`` run on commit 4317849 (``runs/release-1.2.rst``).
-The lane passes its whole sign-off run (lane_r7). The top's whole sign-off run (top-route-7) ends SIGNOFF OPEN
-and misses only at the converter ports, where the sign-off command counts the port budgets from the top's own
-registers and finds none behind these ports. Flat timing across both levels, which counts from the lanes'
-registers, meets those budgets and every other setup and hold check in all three modes. In shift at SS the
-top's own registers see the scan clock 565 to 602 ps after the port, against a limit of 350 ps; every FIFO
-write side meets its 595 ps. The figures and open items are in the README and ``signoff/pending``.
+Release 1.2 (tag ``v1.2``) was made by one ``make signoff`` run on commit 4317849. The lane passed its whole
+sign-off run (lane_r7). The top's whole sign-off run (top-route-7) ended SIGNOFF OPEN and missed only at the
+converter ports, where the sign-off command counts the port budgets from the top's own registers and finds none
+behind these ports. Flat timing across both levels, which counts from the lanes' registers, met those budgets and
+every other setup and hold check in all three modes. In shift at SS the top's own registers saw the scan clock 565
+to 602 ps after the port, against a limit of 350 ps, and every FIFO write side met its 595 ps.
 
-For these notes the converter window generator was run on the lane views of lane_r7, the release runs' lane. Every
-other figure is read from the reports and logs of the run named beside it, and no timing, power, IR or simulation
-run was made for these notes.
+For these notes the converter window generator was run on the lane views of lane_r7, the lane of releases 1.2 and
+1.3. Every other figure is read from the reports and logs of the run named beside it, and no timing, power, IR or
+simulation run was made for these notes. The figures of release 2.0 come from its release run.

@@ -347,3 +347,74 @@ case marked "order free" has two legal outcomes, and a testbench must accept eit
      - No effect on that access.
    * - A lane register is accessed while the lane is disabled
      - The access completes normally. The lane clock runs while the lane is disabled.
+
+7 Port timing
+=============
+
+7.1 Clocks and margins
+----------------------
+
+The ports are timed against the clocks of the specification, section 2.1, at one of two speed grades
+(specification, section 2.5). The clocks and their margins at both grades are given below. Only the high-rate
+clocks and their setup uncertainty differ.
+
+==============================================  ==================  ==================
+clock                                           1.125 GHz grade     10 GS/s grade
+==============================================  ==================  ==================
+``ADC_HI_<i>``, ``DSP_HI`` (lane ``ADC_HI``)    0.88889 ns          0.8 ns
+``ADC_LO_<i>``, ``DSP_LO`` (lane ``ADC_LO``)    1.33333 ns          1.33333 ns
+``PCLK``, ``SCAN_CLK``                          10 ns               10 ns
+setup uncertainty, high rate                    26.67 ps            24 ps
+setup uncertainty, low rate                     40 ps               40 ps
+setup uncertainty, PCLK and SCAN_CLK            300 ps              300 ps
+hold uncertainty                                8 ps                8 ps
+==============================================  ==================  ==================
+
+7.2 Top ports
+-------------
+
+The external delays of the top's ports count from the mean arrival of the port's clock at the block's registers
+on that clock (specification, section 8.2). The minimum external delay is 0 on every port. The maximum external delays of
+each mode and grade are given below. In the shift mode every port is timed on SCAN_CLK.
+
+=================================  ==================  ===========  ===========  ===========  ===========
+ports                              clock               func_hi,     func_hi,     func_lo,     shift
+                                                       1.125 GHz    1.25 GHz     both grades
+=================================  ==================  ===========  ===========  ===========  ===========
+``adc<i>_data`` (in)               ``ADC_HI_<i>`` or   356 ps       320 ps       533 ps       4 ns
+                                   ``ADC_LO_<i>``
+``adc<i>_index``, ``adc<i>_trim``  ``ADC_HI_<i>`` or   400 ps       360 ps       600 ps       4 ns
+(out)                              ``ADC_LO_<i>``
+``dsp_data``, ``dsp_valid`` (out)  ``DSP_HI`` or       444 ps       400 ps       667 ps       4 ns
+                                   ``DSP_LO``
+APB inputs and outputs             ``PCLK``            4 ns         4 ns         4 ns         4 ns
+=================================  ==================  ===========  ===========  ===========  ===========
+
+The resets (``presetn``, ``dsp_rst_n``, ``adc_rst_n``) are asynchronous and bounded by one PCLK period without a
+hold check, at both grades. In the functional modes ``scan_in`` and ``scan_out`` are bounded by one scan period
+without a hold check, because the chains are read only while shifting. Every input is driven by a BUFx4, the
+converter outputs drive 5 fF and every other output 10 fF.
+
+7.3 Lane ports
+--------------
+
+The lane's own constraints count the converter ports from the mean arrival of the lane clock at the lane's
+registers, and the outputs to the top from the forwarded clock at ``out_clk``. The minimum external delay is 0 on
+every port. The maximum external delays are given below.
+
+=====================================  =============  ===========  ===========  ===========  ===========
+ports                                  counted from   func_hi,     func_hi,     func_lo,     shift
+                                                      1.125 GHz    1.25 GHz     both grades
+=====================================  =============  ===========  ===========  ===========  ===========
+``adc_data`` (in)                      lane clock     356 ps       320 ps       533 ps       4 ns
+``adc_index``, ``adc_trim`` (out)      lane clock     400 ps       360 ps       600 ps       4 ns
+``out_data``, ``out_valid``,           ``out_clk``    444 ps       400 ps       667 ps       4 ns
+``out_rst_n`` (out)
+``scan_in`` (in), ``scan_out`` (out)   lane clock     444 ps       400 ps       667 ps       4 ns
+=====================================  =============  ===========  ===========  ===========  ===========
+
+``rst_n``, ``rate_lo``, ``enable``, ``lane_id``, the configuration request and its payload (``cfg_req``,
+``cfg_write``, ``cfg_addr``, ``cfg_wdata``), and the acknowledge and read data (``cfg_ack``, ``cfg_rdata``) are
+asynchronous to the lane clock. Each is bounded by one high-rate period without a hold check, 0.889 ns at the
+1.125 GHz grade and 0.8 ns at the 10 GS/s grade. Every lane input is driven by a BUFx4 and every output drives
+5 fF.

@@ -32,18 +32,19 @@ integration notes cover what the chip must provide.
 2.1 Clocks
 ----------
 
-The clocks below reach the design. Every name is the SDC name.
+The clocks below reach the design. Every name is the SDC name. The high-rate clocks depend on the speed grade
+(section 2.5), and the others are the same at both grades.
 
-=====================  =================  ============  ===========  ===========
-SDC clock              top port           lane port     period (ns)  frequency
-=====================  =================  ============  ===========  ===========
-``ADC_HI_<i>``         ``adc<i>_clk_hi``  ``clk_hi``    0.88889      1.125 GHz
-``ADC_LO_<i>``         ``adc<i>_clk_lo``  ``clk_lo``    1.33333      750 MHz
-``DSP_HI``             ``dsp_clk_hi``                   0.88889      1.125 GHz
-``DSP_LO``             ``dsp_clk_lo``                   1.33333      750 MHz
-``PCLK``               ``pclk``                         10           100 MHz
-``SCAN_CLK``           ``scan_clk``       ``scan_clk``  10           100 MHz
-=====================  =================  ============  ===========  ===========
+=====================  =================  ============  ======================  ======================
+SDC clock              top port           lane port     1.125 GHz grade         10 GS/s grade
+=====================  =================  ============  ======================  ======================
+``ADC_HI_<i>``         ``adc<i>_clk_hi``  ``clk_hi``    0.88889 ns, 1.125 GHz   0.8 ns, 1.25 GHz
+``ADC_LO_<i>``         ``adc<i>_clk_lo``  ``clk_lo``    1.33333 ns, 750 MHz     1.33333 ns, 750 MHz
+``DSP_HI``             ``dsp_clk_hi``                   0.88889 ns, 1.125 GHz   0.8 ns, 1.25 GHz
+``DSP_LO``             ``dsp_clk_lo``                   1.33333 ns, 750 MHz     1.33333 ns, 750 MHz
+``PCLK``               ``pclk``                         10 ns, 100 MHz          10 ns, 100 MHz
+``SCAN_CLK``           ``scan_clk``       ``scan_clk``  10 ns, 100 MHz          10 ns, 100 MHz
+=====================  =================  ============  ======================  ======================
 
 In the lane's own constraints the lane clocks are named ``ADC_HI`` and ``ADC_LO``. A generated clock (a switch
 output, the forwarded ``out_clk``) takes a name that begins with its master's name, such as ``ADC_HI_OUT`` on
@@ -51,8 +52,8 @@ the lane's ``out_clk`` port, so that the limits of the master bind it too.
 
 The lanes are asynchronous to each other, to the DSP clock and to PCLK. The block works only when each lane
 clock is frequency-locked to the DSP clock of the same rate, because a lane cannot be stalled and its FIFO
-absorbs phase only. At 1 ppm of offset one entry slips every 0.89 ms. A slip is detected and the lane is
-realigned (section 4.2), but data is lost at each slip.
+absorbs phase only. At 1 ppm of offset one entry slips every 0.89 ms at 1.125 GHz and every 0.8 ms at 1.25 GHz.
+A slip is detected and the lane is realigned (section 4.2), but data is lost at each slip.
 
 2.2 Modes
 ---------
@@ -106,13 +107,17 @@ sources.
   synchroniser edges and one to clear ``own_x``), plus the resolution time of the first synchroniser flop.
 * The new source has its first rising edge at the output at most 4 ``T_new`` after the last falling edge of the
   old source (two synchroniser edges for the token, one to set ``own_x``, one for the ICG latch).
-* The output stays low for at least 3 ``T_new`` minus half of ``T_old`` between the two, which is 2.0 ns for a
-  switch to the high source and 3.6 ns for a switch to the low one.
-* Every high pulse is a whole source pulse (444 ps at the high rate and 667 ps at the low rate with a
-  50% duty cycle), so no pulse is shorter than 400 ps.
+* The output stays low for at least 3 ``T_new`` minus half of ``T_old`` between the two. A switch to the low
+  source takes 3.6 ns at both grades, and a switch to the high source 2.0 ns at 1.125 GHz and 1.7 ns at
+  1.25 GHz.
+* Every high pulse is a whole source pulse, so no pulse is shorter than the source's own high phase. With a
+  50% duty cycle that is 444 ps at 1.125 GHz, 400 ps at 1.25 GHz and 667 ps at 750 MHz.
 
-The specification's limit is 4 cycles of each clock and no pulse under 400 ps, checked by a netlist
-simulation of 50 switches each way at random phase, with resets at random times during switching.
+The specification's limit is 4 cycles of each clock and no pulse under 400 ps at the 1.125 GHz grade. The
+10 GS/s grade keeps the 4 cycles and takes 360 ps, 90% of its 400 ps half period, which is the ratio of 400 ps
+to 444 ps at the 1.125 GHz grade. Both are checked by a netlist simulation of 50 switches each way at random
+phase, with resets at random times during switching, with the high source at the grade's frequency and the low
+source at 750 MHz.
 
 The switch has two status outputs. ``switching`` is 1 from the edge at which the running side sees a change of
 the select until the new source runs, and is synchronous to the running source. ``active_b`` is 1 while the low
@@ -128,23 +133,26 @@ of that lane's FIFO. A chain that passes from one root to the next does so throu
 the flop before it.
 
 Shift time is set by the longest chain, so no chain of the top is longer than the longest lane chain (1,845
-flops). The top's own 14,910 scan flops (14,932 in release 1.3) would need at least nine such chains, but nine would cut across lane
-roots. Ten chains follow the roots instead: one for each FIFO write side, and two for the DSP root, split by
-location, with the PCLK flops behind the west half through the only lockup latch. The chains of the placed
-layouts are listed below, with ``scan_out`` on the same bit as ``scan_in``. The 22 registers of the
-post-trigger count (section 4.4) join the DSP west chain in release 1.3, ahead of the capture's done register,
-which that chain already holds. They feed the capture's stop and so the SRAM write enables, so as flops off the
-chains they would be unknown to a test program and would hide the faults of the capture control. The chain
-stays shorter than a lane chain, so shift time does not change.
+flops in release 1.3). The top's own scan flops (14,932 in release 1.3) would need at least nine such chains, but
+nine would cut across lane roots. Ten chains follow the roots instead: one for each FIFO write side, and two for the DSP root,
+split by location, with the PCLK flops behind the west half through the only lockup latch. The 22 registers of
+the post-trigger count (section 4.4) are scan flops of the DSP root like the others. They feed the capture's stop
+and so the SRAM write enables, so as flops off the chains they would be unknown to a test program and would hide
+the faults of the capture control. The chains of the placed layouts are listed below, with ``scan_out`` on the
+same bit as ``scan_in``.
 
-=======================  ==================  ==============================  ================
-chains                   ``scan_in`` bits    clock root                      flops
-=======================  ==================  ==============================  ================
-lane i, four chains      4i + 3 to 4i        clock switch of lane i          1,843 to 1,845
-FIFO write side, lane i  32 + i              ``out_clk`` of lane i           1,564
-DSP west and PCLK        40                  DSP switch, then PCLK           1,296 (1,274 in 1.2)
-DSP east                 41                  DSP switch                      1,124
-=======================  ==================  ==============================  ================
+=======================  ================  ========================  ======================  ==================
+chains                   ``scan_in`` bits  clock root                flops, release 1.3      flops, release 2.0
+=======================  ================  ========================  ======================  ==================
+lane i, four chains      4i + 3 to 4i      clock switch of lane i    1,843 to 1,845          pending
+FIFO write side, lane i  32 + i            ``out_clk`` of lane i     1,564                   pending
+DSP west and PCLK        40                DSP switch, then PCLK     1,296 (1,274 in 1.2)    pending
+DSP east                 41                DSP switch                1,124                   pending
+=======================  ================  ========================  ======================  ==================
+
+In release 1.3 the ECO placed the count's registers on the DSP west chain, ahead of the capture's done register
+(section 9.2). From release 2.0 they are part of the RTL and are stitched by location with the rest of the DSP
+root.
 
 While ``scan_en`` is 1 the scan flops do not select their D inputs, so no functional input reaches a chain.
 Flat timing of the shift mode can therefore drop hold checks from the converter data ports into the lanes' input
@@ -154,8 +162,85 @@ with new random values in every shift cycle, and each chain must return its patt
 Capture is not a mode of the block. The shift mode's hold checks on D inputs within one clock root stand for a
 capture cycle on that root. The FIFO words cross from each lane's ``out_clk`` to the DSP root, so in shift they
 keep the bound of the functional crossing without a hold check, and a capture cycle must not capture across the
-FIFOs: the DSP root and the lanes' roots are pulsed in separate capture cycles, or the FIFO read registers are
+FIFOs. The DSP root and the lanes' roots are pulsed in separate capture cycles, or the FIFO read registers are
 masked.
+
+From release 2.0 the Gray write pointers are treated in the same way. In shift they keep the crossing bound into
+the first stages of their synchronisers on the DSP root without a hold check, because those stages are scan
+flops that take no D input while ``scan_en`` is 1, as the scan shift simulation shows. This removes the hold
+buffers that the flow's hold repair had put on these paths for the shift mode alone (313 at release 1.2, 178 on
+the first layout at 800 ps).
+
+2.5 Speed grades
+----------------
+
+One layout is signed off at two speed grades. The specification's grade runs the high-rate clocks of the lanes
+and the DSP domain at 1.125 GHz (9 GS/s a lane), and the 10 GS/s grade, added in release 2.0, runs them at
+1.25 GHz. The function, the low rate, PCLK, the scan clock, the outline, the utilization, the routing layers,
+the channels, the SLVT share and the IR shares are the same at both. The items that differ, and those that
+verification reads at each grade, are given below.
+
+==================================  ================================  ================================
+item                                1.125 GHz grade (specification)   10 GS/s grade
+==================================  ================================  ================================
+ADC_HI, DSP_HI                      1.125 GHz (0.88889 ns)            1.25 GHz (0.8 ns)
+ADC_LO, DSP_LO                      750 MHz                           750 MHz
+PCLK, SCAN_CLK                      100 MHz                           100 MHz
+setup uncertainty, high rate        26.67 ps (3% of the period)       24 ps (3% of the period)
+setup uncertainty, 750 MHz          40 ps                             40 ps
+hold uncertainty                    8 ps                              8 ps
+converter data in, hi / lo          356 / 533 ps                      320 / 533 ps
+indices and trim out, hi / lo       400 / 600 ps                      360 / 600 ps
+DSP bus out, hi / lo                444 / 667 ps                      400 / 667 ps
+lane outputs at ``out_clk``         444 / 667 ps                      400 / 667 ps
+APB                                 4 ns each way                     4 ns each way
+skew, clock switch included         80 ps, 100 ps into the FIFOs      80 ps, 100 ps into the FIFOs
+insertion, clock switch included    350 ps, 595 ps into the FIFOs     350 ps, 595 ps into the FIFOs
+crossing bound                      0.889 ns                          0.8 ns
+latency, converter port to output   at most 7 cycles, equal across    6 cycles, equal across lanes,
+                                    lanes (6 by design)               as the testbenches check
+clock switch simulation             no pulse under 400 ps, each       no pulse under 360 ps, each
+                                    switch within 4 cycles            switch within 4 cycles
+SRAM power for IR                   3 mW a macro                      3.33 mW a macro
+sign-off configurations             ``tiadc_lane``, ``tiadc_top``     ``tiadc_lane_10g``,
+                                                                      ``tiadc_top_10g``
+==================================  ================================  ================================
+
+No minimum-pulse-width or clock-gating violation is allowed at any clock switch, in any mode, at either grade.
+The SRAM power of the 10 GS/s grade is the specification's 3 mW scaled with the clock.
+
+The constraints take the grade from the environment variable ``SPEED_GRADE``, which is 9 for the 1.125 GHz
+grade and 10 for the 10 GS/s grade. Without it they take the 1.125 GHz grade, and any other value stops them
+with an error. The high-rate period is 8 ns divided by the grade. The other figures are derived from the
+periods as follows, so one set of constraints a mode serves both grades.
+
+* The setup uncertainty is 3% of the clock's period, rounded up to 0.01 ps.
+* The port budgets are shares of the mode's period. Converter data in takes 40%, indices and trim out 45% and
+  the DSP bus out 50%, each rounded to the nearest ps, and the lane outputs at ``out_clk`` take half a period.
+* The crossings that section 5.5 bounds by one period of the fastest clock take one high-rate period.
+
+Each sign-off configuration sets ``SPEED_GRADE`` in every mode and includes the locked limits of its grade, and
+the settings that do not depend on the grade are kept in one file a level that both configurations include. The
+build sets ``SPEED_GRADE`` to 10 unless it is given, so the layout is synthesised, placed, routed and repaired
+against the 10 GS/s constraints, which are the tighter in every setup check. The one layout is then judged at
+both grades, by the whole sign-off runs of the four configurations and by the project's own checks at each
+grade.
+
+The testbenches are the same at both grades, and the 10 GS/s configurations run them at the 1.125 GHz periods
+(0.889 ns and 1.333 ns). With a high-rate period of 0.8 ns they do not run clean, for reasons in the testbenches
+rather than in the design:
+
+* the lane's clock checker holds ``out_clk`` to the 400 ps phase of the 1.125 GHz grade,
+* the top's ``fifo_drift`` test drifts a fixed 844 ps, which is 0.95 of a 0.889 ns cycle and more than a whole
+  0.8 ns cycle,
+* both testbenches make the low-rate period 1.5 high-rate periods, which gives 1.2 ns instead of 1.333 ns.
+
+The testbench runs of the 10 GS/s configurations therefore check the cycle behaviour, which does not depend on
+the grade, at the 1.125 GHz periods. Timing at 1.25 GHz rests on static timing in every mode at SS and FF,
+flat timing across both levels and the clock switch simulation at 1.25 GHz.
+
+The power of the 10 GS/s grade is computed from the activity of pending. A power figure of the 10 GS/s grade is
+marked as an estimate unless that run clocks the high rate at 1.25 GHz (review finding G16).
 
 3 Lane
 ======
@@ -236,8 +321,8 @@ n+9    output     ``y_s`` saturated to [-2048, 2047] on ``out_data``, ``out_vali
 =====  =========  ===================================================================================
 
 The data of W(n) is on the converter port after edge n+3 and on ``out_data`` after edge n+9, so the latency
-from the converter port to the lane output is exactly 6 cycles in both modes (the specification's limit is 7).
-It is the same in every lane because all lanes are one netlist.
+from the converter port to the lane output is exactly 6 cycles in both modes and at both grades (the
+specification's limit is 7). It is the same in every lane because all lanes are one netlist.
 
 ``out_valid`` is 1 exactly for the words of real index words. After a forced period (reset, disable or rate
 switch) the first real word W(n) brings ``out_valid`` high after edge n+9, 9 edges after the first real
@@ -601,8 +686,8 @@ with the arm taking priority over every other request. N is taken only by an arm
 is not a trigger, so a late trigger cannot change the N of a capture that has ended. The cases in which
 requests meet are listed in the interface document, section 6.
 
-Release 1.3 adds the count as an ECO on release 1.2's routed top (section 9). Release 1.2's RTL describes the
-capture without it, and the ECO's RTL change is kept as a patch beside it.
+Release 1.3 added the count as an ECO on release 1.2's routed top (section 9.2). From release 2.0 the count is
+part of the RTL, the testbench and the model.
 
 5 Resets and crossings
 ======================
@@ -730,8 +815,9 @@ Three crossing schemes are used.
 * FIFO pointers cross in Gray code, and the FIFO words are qualified by them.
 
 Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``. The bound is
-0.889 ns, one period of the fastest clock, so that at most one Gray pointer bit is in transition at a capture
-edge and a payload has settled before the synchronised request or acknowledge that qualifies it is seen.
+one period of the fastest clock, 0.889 ns at the 1.125 GHz grade and 0.8 ns at the 10 GS/s grade, so that at
+most one Gray pointer bit is in transition at a capture edge and a payload has settled before the synchronised
+request or acknowledge that qualifies it is seen.
 
 6 Floorplan
 ===========
@@ -823,7 +909,8 @@ and M5 and M6 straps over the SRAM row to reach the SRAMs' M4 supply pins. M5 an
 M6 straps join them over the SRAMs. The top's supply pins are on M7.
 
 The drops of the two levels add, so the specification's static IR limit of 2.5% per rail is shared out as
-1.0% for the lane (7 mV at 0.7 V) and 1.5% for the top (10.5 mV). Each SRAM counts 3 mW, 36 mW for the row.
+1.0% for the lane (7 mV at 0.7 V) and 1.5% for the top (10.5 mV), at both grades. Each SRAM counts 3 mW at the
+1.125 GHz grade, 36 mW for the row, and 3.33 mW at the 10 GS/s grade, 39.96 mW for the row.
 
 8 Timing budgets
 ================
@@ -832,55 +919,62 @@ The drops of the two levels add, so the specification's static IR limit of 2.5% 
 -------------------
 
 The logic depth of each one-cycle unit is sized to the time left at SS (0.63 V, 100 C) after the fixed costs of
-a scan flop to scan flop path. The budget is given below in ps.
+a scan flop to scan flop path. The budget is given below in ps for the high rate of each grade and for the low
+rate, which is the same at both.
 
-==================================  ========  ========
-item                                func_hi   func_lo
-==================================  ========  ========
-period                              889       1,333
-setup uncertainty (3%)              27        40
-clock skew                          80        80
-setup time (SDFHx1)                 32        32
-clock-to-output (SDFHx1)            95        95
-derate, 5% of the data path         36        56
-left for logic                      619       1,030
-==================================  ========  ========
+==================================  ===============  ===============  ========
+item                                func_hi,         func_hi,         func_lo
+                                    1.125 GHz        1.25 GHz
+==================================  ===============  ===============  ========
+period                              889              800              1,333
+setup uncertainty (3%)              27               24               40
+clock skew                          80               80               80
+setup time (SDFHx1)                 32               32               32
+clock-to-output (SDFHx1)            95               95               95
+derate, 5% of the data path         36               32               56
+left for logic                      619              537              1,030
+==================================  ===============  ===============  ========
 
-The logic left L follows from ``1.05 (95 + L) = period - uncertainty - skew - setup``. The high rate binds,
-so every unit is designed for 0.62 ns.
+The logic left L follows from ``1.05 (95 + L) = period - uncertainty - skew - setup``. The high rate binds. Every
+unit was designed for 0.62 ns up to release 1.3, and from release 2.0, whose layout is built at the 10 GS/s
+grade, for 0.54 ns.
 
 8.2 Ports
 ---------
 
 Port budgets count from the mean clock arrival at the port registers, and the registers of a port group lie
 within 30 ps of that mean (the sign-off's bar for ASAP7, 5% of the period or 30 ps). The external delays
-are the specification's. The time left inside the block is given below for the high rate, after the setup
-uncertainty (3% of the period, 300 ps for PCLK), the setup time or the clock-to-output of the port register and
-5% derate.
+are the specification's at the 1.125 GHz grade and the same shares of the period at the 10 GS/s grade (section
+2.5), given for the high and the low rate. The time left inside the block is given below for the high rate of
+each grade, after the setup uncertainty (3% of the period, 300 ps for PCLK), the setup time or the
+clock-to-output of the port register and 5% derate.
 
-============================  ===============  ==============  =============================================
-ports                         external delay   inside (ps)     registered at
-============================  ===============  ==============  =============================================
-``adc_data`` (in)             356 / 533 ps     about 450       lane input stage, south edge
-``adc_index``, ``adc_trim``   400 / 600 ps     about 345       lane selector and trim registers, south edge
-``dsp_data``, ``dsp_valid``   444 / 667 ps     about 300       top output stage, north edge
-APB inputs and outputs        4 ns             about 5,300     ``top_apb``
-============================  ===============  ==============  =============================================
+============================  ==============  ==============  ===========  ===========  ==============================
+ports                         external delay  external delay  inside (ps)  inside (ps)  registered at
+                              1.125 GHz       1.25 GHz        1.125 GHz    1.25 GHz
+============================  ==============  ==============  ===========  ===========  ==============================
+``adc_data`` (in)             356 / 533 ps    320 / 533 ps    about 450    about 400    lane input stage, south edge
+``adc_index``, ``adc_trim``   400 / 600 ps    360 / 600 ps    about 345    about 300    lane selector and trim
+                                                                                        registers, south edge
+``dsp_data``, ``dsp_valid``   444 / 667 ps    400 / 667 ps    about 300    about 260    top output stage, north edge
+APB inputs and outputs        4 ns            4 ns            about 5,300  about 5,300  ``top_apb``
+============================  ==============  ==============  ===========  ===========  ==============================
 
 The minimum external delay is 0 on every port, so hold at the port registers needs only the hold time, the
 8 ps hold uncertainty and the 30 ps spread of the registers. ``adc_index`` and ``adc_trim`` drive 5 fF, the top's
 other outputs 10 fF, and every input is driven by a BUFx4.
 
 Between the levels, ``out_data``, ``out_valid`` and ``out_rst_n`` change no earlier than ``out_clk`` at the
-lane's pins and settle within half a lane period after it (444 ps in func_hi, 667 ps in func_lo). The top clocks
-its FIFO write registers from the ``out_clk`` pin through its own tree, and repairs hold in the FIFO channel.
+lane's pins and settle within half a lane period after it (444 ps in func_hi at 1.125 GHz, 400 ps at 1.25 GHz,
+and 667 ps in func_lo). The top clocks its FIFO write registers from the ``out_clk`` pin through its own tree,
+and repairs hold in the FIFO channel.
 
 8.3 Clock insertion and skew
 ----------------------------
 
 The specification allows 350 ps of insertion and 80 ps of skew in each domain, and 595 ps of insertion and
-100 ps of skew for a lane clock at the top FIFO registers, clock switch included. The 595 ps are shared as
-below.
+100 ps of skew for a lane clock at the top FIFO registers, clock switch included. The limits are the same at
+both grades. The 595 ps are shared as below.
 
 =====================================================  ==========
 segment                                                budget
@@ -890,8 +984,9 @@ lane clock port through the switch to ``out_clk`` pin  250 ps
 =====================================================  ==========
 
 In shift every root takes ``scan_clk`` from the west edge, and the same limits are read against the scan port.
-The insertion then has the parts given below, with the figures of the rebuilt layouts (lane_r7, top-route-7) at
-SS.
+The insertion then has the parts given below, with the figures at SS of release 1.2's layouts (lane_r7,
+top-route-7), which release 1.3 kept. The scan clock runs at 100 MHz at both grades. Release 2.0's figures are
+given in the README.
 
 =========================================================  ==============  =====================================
 segment                                                    SS (ps)         set by
@@ -913,8 +1008,8 @@ only a shorter path from the scan port to the lane pins or a shorter lane tree w
 root drives three ways of 184 um on M6 and M7, to both halves of the lane row and to the core branch; a BUFx24
 there and BUFx16f at the three branch points took 12 to 13 ps off the way to the lane pins, where repeaters
 every 100 um or 60 um on those ways added 10 to 56 ps (top-route-7). A lane tree of four levels with clusters
-of 64 registers came to the same 192 to 199 ps as lane_r7's five levels. The top's own registers see 565 to
-602 ps, with 36.5 ps of skew.
+of 64 registers came to the same 192 to 199 ps as lane_r7's five levels. In release 1.2 the top's own registers
+saw 565 to 602 ps, with 36.5 ps of skew.
 
 The DSP switch sits at the middle of the top, so its tree reaches FIFO 0 and FIFO 7 over about 300 um each
 way. In RVT the switch, this reach and two leaf levels were estimated at about 370 ps (review finding R9), so
@@ -929,14 +1024,15 @@ under 32% of the cells of each level. Clock switches, clock-tree cells and flops
 9 ECO
 =====
 
-9.1 Method
-----------
+9.1 ECO stage
+-------------
 
-Release 1.3 is release 1.2 with the post-trigger count of section 4.4, made as an ECO on release 1.2's routed
-top. Release 1.2's RTL, testbench, model and layout scripts are kept as they are, so the build still gives
-release 1.2's databases. The change to the RTL, the testbench and the model is a set of patches that the build
-applies to a copy (``eco/``). The patched RTL is synthesised with the release top's script and settings, and the
-ECO stage (``flow/eco``) works on release 1.2's routed database in these steps:
+A functional change to a released top can be made as an ECO on its routed database, so that the rest of the
+layout stays as it was signed off. The released RTL, testbench, model and layout scripts are kept as they are, so
+the build still gives the released databases. The ECO's change to the RTL, the testbench or the model is a set of
+patches in ``eco/``, which the ECO's make file applies to a copy. That make file synthesises the patched RTL with
+the top's script and settings and includes the rules of the ECO stage (``flow/eco``). The stage runs as a variant
+of the top's flow on the routed database, in these steps:
 
 1. The patched netlist is compared with the routed netlist by register name. A register is new when the routed
    netlist lacks it, and changed when its fan-in cone in the patched netlist reaches a new register. Every
@@ -944,35 +1040,28 @@ ECO stage (``flow/eco``) works on release 1.2's routed database in these steps:
 2. The cones of the new and changed registers are copied from the patched netlist, with their leaves on the
    outputs of the unchanged registers. Each changed register's data input moves to its new cone, and the old
    cone's cells that then drive nothing are removed.
-3. The new registers become scan flops. Each takes the clock leaf and the scan enable of the nearest register
-   of the DSP root that is not behind a clock gate. They join the chain of the capture's done register, ahead
-   of it, in an order that keeps each link short.
+3. The new registers become scan flops. All of them must be on one clock net that a changed register shares.
+   Each takes the clock leaf and the scan enable of the nearest register of that clock root that is not behind
+   a clock gate. They join the chain of that changed register, ahead of it, in an order that keeps each link
+   short.
 4. Each added cell starts at the mean position of the cells that it connects to. Fill cells near those points
    make room, every other cell is locked, and the added cells are legalised. Fill cells that no added cell
    covers go back as they were.
 5. The nets whose pins changed lose their wires and are routed again, globally and then in detail. Fill,
    supply connection, extraction and the GDS merge follow as in the release flow.
 
-The ECO has its own sign-off configuration, with the release top's limits, a frozen table whose start is
-release 1.2's routed top, and goals on the size of the change.
+The ECO has its own sign-off configuration for each grade. Each includes that grade's locked limits and adds a
+frozen table, whose start is the released routed top, and goals on the size of the change (cells added,
+removed, resized and moved, and nets rerouted). Release 2.0 has no ECO. Its databases are built with
+``SPEED_GRADE`` at 10, so the next ECO starts from the routed top of that grade and keeps the same setting.
 
-9.2 Change
-----------
+9.2 Release 1.3
+---------------
 
-The comparison finds the registers below. The figures come from the ECO stage of the release 1.3 run.
-
-=================================  =========  ===============================================================
-registers                          count      change
-=================================  =========  ===============================================================
-``u_capture.post_words``           10         new: N, taken from CAP_CTRL[29:20]
-``u_capture.post_remaining``       10         new: words still to be counted
-``u_capture.post_active``          1          new: count running, CAP_STATUS[13]
-``u_capture.post_wait``            1          new: trigger word still to come
-``u_capture.running``, ``done``    2          changed: stop at the count's end or a second trigger
-``u_dsp_regs.rdata`` 13, 20 to 29  11         changed: read back of CAP_STATUS[13] and CAP_CTRL[29:20]
-=================================  =========  ===============================================================
-
-The patch adds 211 cells (the 22 flops and 189 gates of their cones) and removes 23 (19 gates and 4 repair
-buffers of the old cones). No cell of release 1.2 moves. 184 fill cells give way to the added cells, the
-largest legalisation move is 7.9 um, and 332 nets change a pin. The ECO adds no clock buffer and no port,
-and leaves the lanes, the SRAMs, the pins and the outline as they are.
+Release 1.3 made the post-trigger count of section 4.4 in this way on release 1.2's routed top (run eco-1). The
+comparison found 22 new registers, the count, and 13 changed ones, the capture's running and done registers and
+11 bits of the DSP register read-back. The stage added 211 cells (the 22 flops and 189 gates of their cones) and
+removed 23 (19 gates and 4 repair buffers of the old cones). No cell of release 1.2 moved, no clock buffer or
+port was added, and 332 nets changed a pin. The new registers joined the DSP west chain ahead of the capture's
+done register. Release 2.0 folds the change into the RTL, the testbench and the model, and builds the top from
+them.
