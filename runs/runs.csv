@@ -27,3 +27,9 @@ top-route-5,tiadc_top,6_final,-69.9,-28100.0,-243.8,30,0,8207,lane_r7 views; ten
 top-route-6,tiadc_top,6_final,-69.9,-28100.0,-243.8,7,0,8086,hold repair to the 10 ps margin without the router's crosstalk padding; top's own scan inputs repaired with 30 ps more in the flow; hold buffers 1091 (2700 on top-route-5); slack misses only at the converter ports (tool rows); shift hold +2.7 ps at FF; runs/top-route-6.rst
 top-route-7,tiadc_top,6_final,-69.9,-28100.0,-243.8,5,0,8096,scan clock root BUFx24 and branch points BUFx16f (lane pins 12 ps earlier at SS); every scan input repaired with 50 ps more hold in shift in the flow; FIFO write sides in shift 560.4-582.5 ps (lane 7 had 598.4); own SCAN_CLK registers 565.2-601.8 ps (open); hold buffers 1438; slack misses only at the converter ports (tool rows); runs/top-route-7.rst
 eco-1,tiadc_top_eco,6_final,-69.9,-28100.0,-243.8,,0,8117,post-trigger count as an ECO on top-route-7: 211 cells added (22 flops on the DSP west chain) 23 removed 0 moved; 373 nets rerouted; 0 router violations; internal setup +65.4 ps at SS on the new count; slack misses only at the converter ports (tool rows); whole sign-off in the release 1.3 run; runs/eco-1.rst
+synth-g10,tiadc_lane,synth,2.0,,,,,4656,first synthesis at 800 ps (SPEED_GRADE=10); 29501 cells; synthesis estimate; runs/grade10-first.rst
+synth-g10,tiadc_top,synth,-19.0,,,,,14028,first synthesis at 800 ps; 27534 cells; synthesis estimate at dsp_valid[0]; runs/grade10-first.rst
+g10-1,tiadc_lane,5_1_grt,16.0,0.0,10.2,0,,,first layout at 800 ps; release 1.3 RTL and floorplan; runs/grade10-first.rst
+g10-1,tiadc_lane,6_final,28.0,0.0,9.0,0,0,,sign-off timing at 800 ps (tiadc_lane_10g): func_hi SS +28.0 ps; at 889 ps +90.5 ps; runs/grade10-first.rst
+g10-1,tiadc_top,5_1_grt,8.5,0.0,10.0,0,,,first top layout at 800 ps; u_dsp_regs.hold sets setup; runs/grade10-first.rst
+g10-1,tiadc_top,6_final,-100.0,,-221.8,0,0,,sign-off timing at 800 ps: own paths +38.1 ps; misses only at the converter ports (tool rows); 1485 hold buffers, 178 on FIFO pointer synchronisers; runs/grade10-first.rst
