@@ -12,10 +12,7 @@ down for the repository with ImageMagick::
 
     convert build/layout/pictures/tiadc_top_routed.png -resize 1200x doc/pictures/tiadc_top_routed.png
     convert build/layout/pictures/tiadc_lane_routed.png -resize x700 doc/pictures/tiadc_lane_routed.png
-    convert build/layout/pictures/tiadc_top_eco.png -resize 1000x doc/pictures/tiadc_top_eco.png
 
-``tiadc_top_routed.png`` shows the routed top of run top-route-7, and
-``tiadc_lane_routed.png`` the lane of run lane_r7. ``tiadc_top_eco.png`` is
-drawn by ``flow/eco/picture.tcl`` (``make picture-eco``) from the release 1.3
-ECO's final DEF: the cells that the ECO adds, in green, among the cells of
-the capture logic around them.
+``tiadc_top_routed.png`` shows the routed top and ``tiadc_lane_routed.png``
+the routed lane of release 2.0, built at the 10 GS/s grade (``make signoff``,
+runs/release-2.0.rst).
