@@ -326,12 +326,14 @@ function-top-10g:
 	@$(call signoff_run,signoff/tiadc_top_10g.toml,--only $(FUNCTION_10G_CHECKS),$(FUNCTION_TOP_10G_OUT))
 
 # Constraints and taps before routing: the lane as placed, the top as
-# synthesized
+# synthesized, under the grade that the layout is built at
+EARLY_GRADE_SUFFIX = $(if $(filter 10,$(SPEED_GRADE)),_10g)
+
 early-lane: $(LANE_PLACED_DEF)
-	@$(call signoff_run,signoff/tiadc_lane.toml,--early $(LANE_PLACED_DEF),$(EARLY_LANE_OUT))
+	@$(call signoff_run,signoff/tiadc_lane$(EARLY_GRADE_SUFFIX).toml,--early $(LANE_PLACED_DEF),$(EARLY_LANE_OUT))
 
 early-top: $(TOP_NETLIST)
-	@$(call signoff_run,signoff/tiadc_top.toml,--early $(TOP_NETLIST),$(EARLY_TOP_OUT))
+	@$(call signoff_run,signoff/tiadc_top$(EARLY_GRADE_SUFFIX).toml,--early $(TOP_NETLIST),$(EARLY_TOP_OUT))
 
 # ----------------------------------------------------------------------------
 # Model, tests and benches
