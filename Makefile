@@ -481,7 +481,7 @@ ci:
 	for step in $(CI_STEPS); do \
 	  result=fail; seconds=0; note="no result"; \
 	  [ -f $(CI_DIR)/$$step.result ] && read -r result seconds note < $(CI_DIR)/$$step.result; \
-	  printf "%-4s  %-14s %5s s  %s\n" "$$(echo $$result | tr a-z A-Z)" $$step $$seconds "$$note"; \
+	  printf "%-4s  %-17s %5s s  %s\n" "$$(echo $$result | tr a-z A-Z)" $$step $$seconds "$$note"; \
 	  if [ "$$result" = pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary.txt; \
