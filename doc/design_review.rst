@@ -405,7 +405,7 @@ top bench (``+test=`` names) or the check that covers each.
      - moderate
      - The 22 registers join the chain of the capture's own registers, on ``scan_in[40]`` (DSP west and PCLK),
        ahead of the register that holds done: 1,296 flops, under the longest lane chain (specification, 2.4).
-     - ``make checks-eco`` (scan shift simulation)
+     - scan shift simulation (``make check-scan``), run on the ECO layout at release 1.3
    * - E8
      - The draft named only the capture unit as changed, while the DSP read data register also changes in bits
        13 and 20 to 29, which were constant before.
@@ -672,3 +672,89 @@ used. The findings are listed below with the check, run or testbench run (``+tes
        it, the check stays in signoff/pending, and the documents give the 10 GS/s power as an estimate from the
        named run at 1.125 GHz.
      - sign-off of tiadc_lane_10g and tiadc_top_10g (power, ir), lane ``workload``, top ``workload``
+
+The grade was then built and judged in the release 2.0 run. The lane was laid out at 800 ps from release 1.3's
+RTL with no unit restructured, so the RTL fixes proposed in G2, G4, G5 and G6 were not needed and were not built.
+The outcome of each finding on the release layout is given below, with the run or check that gave each figure.
+
+.. list-table:: Outcome in release 2.0
+   :header-rows: 1
+   :widths: 5 65 30
+
+   * - id
+     - outcome on the release layout
+     - run or check
+   * - G1
+     - The lane meets setup at SS with +28.0 ps in func_hi and +69.9 ps in func_lo at 800 ps, where release
+       1.3's lane at 800 ps missed by 51.3 ps. SLVT cells are 1.79% of the lane's cells, and the latency is 6
+       cycles in both modes.
+     - tiadc_lane_10g, ``make check-vt-final``, ``make check-latency``
+   * - G2
+     - The idle chain is as in release 1.3 and lies within the lane's +28.0 ps at SS in func_hi.
+     - tiadc_lane_10g
+   * - G3
+     - The switch status paths meet their 0.8 ns bound within the lane's +28.0 ps (func_hi) and +69.9 ps
+       (func_lo) at SS, and the lane's hold at FF is +9.0 ps. The hold buffers on the shared net were not
+       counted on the release layout. The switch simulation at 1.25 GHz passed (shortest pulse 400 ps, old clock
+       within 3 cycles, new within 4).
+     - tiadc_lane_10g, ``make check-switch-final`` (10 GS/s)
+   * - G4
+     - The accumulators and the sum of stage 2 are as in release 1.3 and lie within the lane's +28.0 ps at SS.
+     - tiadc_lane_10g
+   * - G5
+     - The engine's steps are as in release 1.3 and lie within the lane's +28.0 ps at SS.
+     - tiadc_lane_10g
+   * - G6
+     - The output stage is as in release 1.3 and lies within the lane's +28.0 ps at SS. Flat timing gives the
+       lane +25.9 ps at SS in func_hi.
+     - tiadc_lane_10g, ``make check-flat`` (10 GS/s)
+   * - G7
+     - The lane's outputs to the FIFOs pass every output check of the lane's run, and flat timing keeps +76.1 ps
+       on the crossings and +44.9 ps inside the top at SS in func_hi.
+     - tiadc_lane_10g, ``make check-flat`` (10 GS/s)
+   * - G8
+     - The lane meets the 320 and 360 ps budgets. The top's ``tool:`` row, counted from the port's clock, is
+       -100.0 ps at 360 ps (896 of 1,749 endpoints), against an estimate of -116.2 ps, and -53.7 ps at 400 ps
+       (-69.9 ps at release 1.3). The 10 GS/s top has pending rows of its own, and all 1,872 converter ports
+       abut their lane pins.
+     - tiadc_lane_10g, tiadc_top_10g, tiadc_top, ``make check-converter-ports``
+   * - G9
+     - ``rate_lo`` reaches the lanes' pins with at least +190.2 ps in func_lo at SS (estimate -18.0 ps). ``out_rst_n`` into the
+       DSP side's lane reset synchronisers keeps +47.6 ps in func_hi at SS, the top's worst own path (estimate
+       +7.3 ps). The scan shift simulation passed every chain.
+     - tiadc_top_10g, ``make check-scan``
+   * - G10
+     - None of the top's 1,119 hold buffers (1,438 at release 1.3) is on the FIFO write-pointer synchronisers,
+       where the first 800 ps layout had 178 and release 1.2 had 313. The scan shift simulation returned every
+       chain's pattern, which shows that no first stage takes its D input while shifting.
+     - ``make check-hold-buffers``, trace of the closure step, ``make check-scan``
+   * - G11
+     - The DSP bus ports keep +123.1 ps against 400 ps at SS (estimate +114.2 ps), and the rate switch's
+       ``hold`` register reaches ``hold_count`` with +54.1 ps. Every other path of the DSP logic, the
+       post-trigger count among them, keeps at least the top's worst +47.6 ps.
+     - tiadc_top_10g
+   * - G12
+     - The worst SRAM input keeps +158.2 ps at SS in func_hi (``addr_in`` from ``u_capture.running``), an
+       estimate on the typical view.
+     - tiadc_top_10g
+   * - G13
+     - The least functional hold at FF is +6.6 ps in sign-off (``g_align[4].u_fifo.g_entry[5].stored[2]``) and
+       +6.6 ps in flat timing. The SRAM data inputs keep +7.2 ps at FF (``wd_in[53]`` of bank 3, column 0),
+       where release 1.3 kept +3.1 ps. The proposed 20 ps hold margin at the SRAM inputs was not built. In shift
+       at FF flat timing misses by 0.1 ps from ``scan_in[35]`` into lane 3's FIFO chain.
+     - tiadc_top, tiadc_top_10g, ``make check-flat`` (both grades)
+   * - G14
+     - The switch simulation at 1.25 GHz saw no pulse under 400 ps, the source's half period, since it has no
+       cell delays. The phase report proposed for the clock tree check was not built, so the shortest phase at
+       the lane's output registers was not measured on the release layout. Sign-off's pulse-width checks passed.
+     - ``make check-switch-final`` (10 GS/s), tiadc_lane_10g, tiadc_top_10g
+   * - G15
+     - At 1.125 GHz the drop is 0.36% (VDD) and 0.37% (VSS) in the lane and 1.09% and 0.85% in the top, where
+       release 1.3's top gave 0.68% and 0.76% at the same power. Scaled to 10 GS/s the top's VDD drop is about
+       1.21% (estimate), above the review's 0.84% and within the 1.5% share. The 10 GS/s runs gave no drop.
+     - tiadc_lane, tiadc_top, tiadc_lane_10g and tiadc_top_10g (ir)
+   * - G16
+     - Power and IR failed at both 10 GS/s levels as foreseen, and stand in signoff/pending. The locked lane
+       bench stops at 0.8 ns (out_clk high phase of 0.400 ns), so the 10 GS/s power is an estimate from the
+       1.125 GHz workload scaled by 1.25/1.125 (lane about 28.6 mW, block about 337 mW).
+     - tiadc_lane_10g, tiadc_top_10g (power, ir)

@@ -41,7 +41,9 @@ At the 1.125 GHz grade the specification allows no pulse under 400 ps, so the hi
 cycle between 45% and 55% (400 ps is 45% of 0.889 ns). At the 10 GS/s grade the floor is 360 ps, which is 45% of
 0.8 ns. Timed at 800 ps, release 1.3's routed lane shortened a 400 ps phase to 389.4 ps at its output registers
 (review finding G14), so at that grade each phase of the high-rate sources must be at least 371 ps, a duty cycle
-between 46.4% and 53.6%. The release 2.0 layout's shortest phase at 1.25 GHz is pending. The high-rate sources must
+between 46.4% and 53.6%. The switch simulation of the release 2.0 lane at 1.25 GHz (``make check-switch-final`` in
+the release run) saw no phase shorter than 400 ps, the source's own half period, because it simulates the netlist
+without cell delays. The duty cycle above therefore still rests on release 1.3's static timing. The high-rate sources must
 run during and after every reset, because each clock switch starts from its high-rate side. A source that is
 selected, or to which a switch is made, must keep running while it is in use. A lane or DSP clock that stops while
 its domain is out of reset leaves an APB transfer to that domain waiting with ``pready`` low.
@@ -155,10 +157,15 @@ command fails, and leaves its table as it was, when a view, pin, arc or table is
    python3 checks/converter_window.py --run RUN --limits signoff/tiadc_lane_10g.limits.toml \
      build/tiadc_lane/abstract doc/generated/converter_window_10g.rst
 
-The tables below are those of lane_r7 at the 1.125 GHz grade. The release 2.0 lane is a new layout, and its
-tables at both grades are pending.
+The tables below come from the views of the release 2.0 lane, written in the release run. The first pair holds
+the 1.125 GHz grade.
 
 .. include:: generated/converter_window.rst
+
+The second pair holds the 10 GS/s grade. It differs from the first only where the high-rate period enters, in
+the latest arrival of ``adc_data``, the time left to the converter's setup and the budgets.
+
+.. include:: generated/converter_window_10g.rst
 
 4 Resets
 ========
@@ -282,8 +289,10 @@ At the 1.125 GHz grade, the netlist simulation of the routed lane of lane_r7 (``
 release 1.2 run) made 52 switches to the low rate and 50 to the high rate at random phase, with 12 resets and 12
 reversals of the select during a switch. Its shortest pulse was 444 ps, and the old clock stopped within 3 of its
 cycles and the new one ran within 4. After a reversal or a reset release the selected source ran alone again
-within 7.95 ns. The simulation of the release 2.0 lane at both grades, with the high source at 1.25 GHz for the
-10 GS/s grade and a floor of 360 ps, is pending.
+within 7.95 ns. The same simulation of the release 2.0 lane in the release run made 52 switches to the low rate
+and 50 to the high rate at each grade, with 12 resets and 12 reversals. At the 1.125 GHz grade its shortest pulse
+was 444 ps against a floor of 400 ps, and at the 10 GS/s grade, with the high source at 1.25 GHz, 400 ps against
+a floor of 360 ps. At both grades the old clock stopped within 3 of its cycles and the new one ran within 4.
 
 6 Capture buffer
 ================
@@ -343,12 +352,12 @@ longest lane chain.
 chains          ``scan_in``,        count     flops a chain,      flops a chain,      clock root in shift
                 ``scan_out`` bits             release 1.3         release 2.0
 ==============  ==================  ========  ==================  ==================  =================================
-lane i          ``[4i+3:4i]``       4 a lane  1,843 to 1,845      pending             lane i's clock switch
-FIFO i          ``[32+i]``          1 a lane  1,564               pending             lane i's ``out_clk``
-DSP west, PCLK  ``[40]``            1         1,296               pending             DSP clock switch, then PCLK
+lane i          ``[4i+3:4i]``       4 a lane  1,843 to 1,845      1,843 to 1,845      lane i's clock switch
+FIFO i          ``[32+i]``          1 a lane  1,564               1,564               lane i's ``out_clk``
+DSP west, PCLK  ``[40]``            1         1,296               1,285               DSP clock switch, then PCLK
                                                                                       multiplexer
-DSP east        ``[41]``            1         1,124               pending             DSP clock switch
-block           ``[41:0]``          42        longest 1,845       longest pending     one load of 1,845 flops takes
+DSP east        ``[41]``            1         1,124               1,135               DSP clock switch
+block           ``[41:0]``          42        longest 1,845       longest 1,845       one load of 1,845 flops takes
                                                                                       18.5 us at 100 MHz
 ==============  ==================  ========  ==================  ==================  =================================
 
@@ -379,27 +388,30 @@ roots in separate capture cycles, or mask the FIFO read registers).
 
 The power of each level comes from its whole sign-off run at each grade, on the routed netlist with extracted
 parasitics at TT (0.7 V). The 1.125 GHz grade takes the activity of the testbench's ``workload`` run at the high
-rate, which is simulated without cell delays, so glitch power is left out. The 10 GS/s grade takes the activity
-of pending, and its figures are estimates unless that run clocks the high rate at 1.25 GHz (specification,
-section 2.5). The figures of release 2.0 are given below.
+rate, which is simulated without cell delays, so glitch power is left out. The 10 GS/s grade's runs could not
+measure power, because the locked lane bench does not run at 0.8 ns (specification, section 2.5). Its figures are
+therefore estimates, the 1.125 GHz figures with their dynamic part scaled by 1.25/1.125, their leakage unchanged
+and the SRAMs at 3.33 mW. The figures of release 2.0 are given below, from tiadc_lane and tiadc_top.
 
 =============================  ==========  ==========  ======================================================
 item                           1.125 GHz   10 GS/s     content
                                (mW)        (mW)
 =============================  ==========  ==========  ======================================================
-lane, each                     pending     pending     internal, switching and leakage, clock network among
+lane, each                     25.71       28.57       internal, switching and leakage, clock network among
                                                        them
-top's own cells                pending     pending     clock network, sequential and combinational
-12 capture SRAMs (estimate)    pending     pending     the SRAM's typical-only view, and 3 mW a macro at
-                                                       1.125 GHz or 3.33 mW at 10 GS/s added by the limits
-8 lanes in the top (estimate)  pending     pending     8 times the lane's figure of its own run at the grade
-block (estimate)               pending     pending     top's own cells, SRAMs and 8 lanes
+top's own cells                24.24       26.92       clock network, sequential and combinational
+12 capture SRAMs (estimate)    73.79       81.78       the SRAM's typical-only view (37.79 mW at 1.125 GHz),
+                                                       and 3 mW a macro at 1.125 GHz or 3.33 mW at 10 GS/s
+                                                       added by the limits
+8 lanes in the top (estimate)  205.70      228.54      8 times the lane's figure
+block (estimate)               303.74      337.24      top's own cells, SRAMs and 8 lanes
 =============================  ==========  ==========  ======================================================
 
 The top's run reads each lane as a block at the power of the lane's own workload, not at the activity of the
 top's workload, and counts each SRAM at its Liberty power plus the macro power of the limits file. Both rest on
-abstract or typical-only views, so the top's figures are estimates. At release 1.3 the 1.125 GHz grade gave
-25.75 mW a lane (lane_r7) and 303.82 mW for the block (top-route-7, estimate).
+abstract or typical-only views, so the top's figures are estimates. Every figure of the 10 GS/s column is an
+estimate. At release 1.3 the 1.125 GHz grade gave 25.75 mW a lane (lane_r7) and 303.82 mW for the block
+(top-route-7, estimate).
 
 9.2 IR drop
 -----------
@@ -414,12 +426,15 @@ shares and the measured static drops of release 2.0, at the power above with ide
 level      share of 2.5%    VDD,         VSS,         VDD,         VSS,
                             1.125 GHz    1.125 GHz    10 GS/s      10 GS/s
 =========  ===============  ===========  ===========  ===========  ===========
-lane       1.0% (7.0 mV)    pending      pending      pending      pending
-top        1.5% (10.5 mV)   pending      pending      pending      pending
-sum        2.5% (17.5 mV)   pending      pending      pending      pending
+lane       1.0% (7.0 mV)    0.36%        0.37%        0.40%        0.41%
+top        1.5% (10.5 mV)   1.09%        0.85%        1.21%        0.94%
+sum        2.5% (17.5 mV)   1.45%        1.22%        1.61%        1.35%
 =========  ===============  ===========  ===========  ===========  ===========
 
-The top's drops are estimates, because they rest on the lane and SRAM power above. At release 1.3 the 1.125 GHz
+The 1.125 GHz drops are those of tiadc_lane and tiadc_top. The 10 GS/s runs gave no drop, because their power was
+not known, so the 10 GS/s drops are the 1.125 GHz drops scaled by 1.25/1.125 and are estimates. The top's drops are
+estimates at both grades, because they rest on the lane and SRAM power above. The sum adds the worst drop of
+each level, wherever it lies. At release 1.3 the 1.125 GHz
 grade gave 0.31% (VDD) and 0.33% (VSS) in the lane (lane_r7) and 0.68% and 0.76% in the top (top-route-7,
 estimate). Only static drop at TT was analysed. Dynamic drop, drop at SS and FF, and electromigration limits were
 not checked.
@@ -450,7 +465,10 @@ SDC                 constraints of ``func_hi``, ``func_lo`` and ``shift`` at bot
 Of the arcs of the Liberty views, only the minimum period of each clock pin holds a constraint, the setup
 uncertainty of the 10 GS/s grade, so the views serve the 1.125 GHz grade as well. ``make handoff-timing`` times
 each level on its views at both grades, with the SDC of the grade, and sets the result beside that grade's
-sign-off run. On release 2.0 it gave pending.
+sign-off run. On release 2.0 the lane's views gave 18 passed and 0 failed at each grade, every worst slack equal
+to that of the lane's sign-off run of the grade (``make handoff-timing-lane``). The top's views, timed in the
+release clone after its whole runs (``make handoff-timing-top``), also gave 18 passed and 0 failed at each grade.
+Their worst slacks equal those of tiadc_top and tiadc_top_10g, the converter ports' ``tool:`` rows included.
 
 The converter window of section 3.2 comes from the lane views in ``build/tiadc_lane/abstract``. For lane_r7 the
 hand-off views in ``build/handoff/tiadc_lane`` give the same table to the last digit.
@@ -460,8 +478,23 @@ hand-off views in ``build/handoff/tiadc_lane`` give the same table to the last d
 
 Release 2.0 adds the 10 GS/s grade. The lane and the top are built once more from the sources of release 1.3, with
 the post-trigger count now in the RTL, at the 10 GS/s constraints, and the one layout is judged at both grades by
-``make signoff``. The release run was made on commit pending, recorded in pending. Its verdicts are pending, and
-its figures and open items are in the README and ``signoff/pending``.
+``make signoff``. The release run was made on commit 0e06a1c and is recorded in the run record of release 2.0.
+Its verdicts are given below, and its figures and open items are in the README and ``signoff/pending``.
+
+==============  ============  =================================================================================
+run             verdict       items that did not pass
+==============  ============  =================================================================================
+tiadc_lane      SIGNOFF FAIL  26 passed, failed rtl (the register-by-register comparison with the RTL)
+tiadc_lane_10g  SIGNOFF FAIL  24 passed, failed rtl, power and ir (the workload at 0.8 ns)
+tiadc_top       SIGNOFF FAIL  25 passed, failed levels, open parasitics, slack and electrical (converter ports)
+tiadc_top_10g   SIGNOFF FAIL  23 passed, failed power, ir and levels, open parasitics, slack and electrical
+==============  ============  =================================================================================
+
+The rows of ``signoff/pending`` for the lane's comparison, the levels item and the 10 GS/s power and IR drop were
+written while these runs were going. The command judges a run against the pending list of its start, so these rows
+did not count in the verdicts above. Of the project's own checks, flat timing failed at both grades by 0.1 ps of
+hold in shift at FF (``scan_in[35]`` into lane 3's FIFO chain), and the clock tree check failed at both grades for
+the top's own registers in shift, 572.9 to 624.8 ps at SS against 350 ps. Every other own check passed.
 
 Release 1.3 (tag ``v1.3``) is release 1.2 with the post-trigger count of continuous capture, made as an ECO on
 release 1.2's routed top (specification, section 9.2). The ECO changed only the capture unit and the DSP register

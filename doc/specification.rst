@@ -144,11 +144,15 @@ same bit as ``scan_in``.
 =======================  ================  ========================  ======================  ==================
 chains                   ``scan_in`` bits  clock root                flops, release 1.3      flops, release 2.0
 =======================  ================  ========================  ======================  ==================
-lane i, four chains      4i + 3 to 4i      clock switch of lane i    1,843 to 1,845          pending
-FIFO write side, lane i  32 + i            ``out_clk`` of lane i     1,564                   pending
-DSP west and PCLK        40                DSP switch, then PCLK     1,296 (1,274 in 1.2)    pending
-DSP east                 41                DSP switch                1,124                   pending
+lane i, four chains      4i + 3 to 4i      clock switch of lane i    1,843 to 1,845          1,843 to 1,845
+FIFO write side, lane i  32 + i            ``out_clk`` of lane i     1,564                   1,564
+DSP west and PCLK        40                DSP switch, then PCLK     1,296 (1,274 in 1.2)    1,285
+DSP east                 41                DSP switch                1,124                   1,135
 =======================  ================  ========================  ======================  ==================
+
+The release 2.0 lengths are those of the scan shift simulation in the release run (``make check-scan``), which
+returned every chain's pattern. The top's own chains hold 14,932 flops, as in release 1.3. Stitched by location on
+the new layout, the DSP west chain is 11 flops shorter and the DSP east chain 11 flops longer.
 
 In release 1.3 the ECO placed the count's registers on the DSP west chain, ahead of the capture's done register
 (section 9.2). From release 2.0 they are part of the RTL and are stitched by location with the rest of the DSP
@@ -239,8 +243,10 @@ The testbench runs of the 10 GS/s configurations therefore check the cycle behav
 the grade, at the 1.125 GHz periods. Timing at 1.25 GHz rests on static timing in every mode at SS and FF,
 flat timing across both levels and the clock switch simulation at 1.25 GHz.
 
-The power of the 10 GS/s grade is computed from the activity of pending. A power figure of the 10 GS/s grade is
-marked as an estimate unless that run clocks the high rate at 1.25 GHz (review finding G16).
+The power of the 10 GS/s grade is computed from the activity of the 1.125 GHz grade's workload run
+(``+test=workload`` with the high rate at 0.889 ns), with its dynamic part scaled by 1.25/1.125 and its leakage
+unchanged. Every power figure of the 10 GS/s grade is therefore an estimate, and so is every IR drop computed from
+it (review finding G16).
 
 3 Lane
 ======

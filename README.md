@@ -17,28 +17,46 @@ grade runs them at 1.25 GHz. The function is unchanged, and the same layout,
 built at the 10 GS/s constraints, is signed off at both grades (specification,
 section 2.5).
 
-**The design is not signed off.** At release 1.3 the lane passed its whole
-sign-off run (SIGNOFF PASS). The top was routed to GDS with its lanes merged,
-and its whole sign-off run ended SIGNOFF OPEN: every check passed except at
-the converter ports, where each port meets its lane's pin at the die edge.
-The sign-off command counts the top's port budgets from the top's own
-registers and reads the lanes as macros, so it finds no register behind these
-ports, no buffer at them and no wire on their nets; those items stand in
-`signoff/pending` as limits of the command (rows marked `tool:`), with
-`make check-flat` and `make check-converter-ports` standing in. One of the
-project's own checks also missed, in shift: the top's own registers saw the
-scan clock 565 to 602 ps after its port at SS against a 350 ps limit, above a
-floor of 554 ps that the scan distribution and the lanes' trees set
-(specification, section 8.3). Release 2.0's verdicts at both grades are given
-in the tables below, and each open item and its cause stands in
-`signoff/pending`.
+**The design is not signed off.** On the release 2.0 run no level gave
+SIGNOFF PASS at either grade, for the reasons below. Each open item stands in
+`signoff/pending` with its figure and cause.
+
+- Lane, both grades: the command's register-by-register comparison of the
+  routed lane with the RTL reports 330 of 7,547 estimator registers as
+  different. It is now a limit of the command (a row marked `tool:`), with
+  `make equiv-lane-final` standing in, which proves the routed lane equal to
+  the RTL and fails on a copy with one gate changed.
+- 10 GS/s power and IR drop of both levels: the command runs the workload at
+  the constraints' 0.8 ns, and the locked lane bench does not run clean there,
+  so these two checks give no figure. The 10 GS/s power and IR drop below are
+  estimates.
+- Top, both grades: the levels item fails, because it reads the verdicts of
+  the lane runs, which failed.
+- Top, both grades: at the converter ports the command finds no register
+  behind the ports, no buffer at them and no wire on their nets, because it
+  reads the lanes as macros and each port meets its lane's pin at the die
+  edge. These items are rows marked `tool:`, with `make check-flat` and
+  `make check-converter-ports` standing in.
+- Own check, both grades: in shift the top's own registers see the scan clock
+  572.9 to 624.8 ps after its port at SS against a limit of 350 ps (release
+  1.3: 565.2 to 601.8 ps), above the floor that the scan distribution and the
+  lanes' trees set (specification, section 8.3).
+- Own check, both grades: flat timing misses hold in shift at FF by 0.1 ps at
+  one endpoint, from `scan_in[35]` into `g_align[3].u_fifo.g_entry[5].stored[3]`
+  on lane 3's FIFO chain.
+
+The rows for the lane comparison, the levels item and the 10 GS/s power and IR
+were written while the whole runs were going. The command judges a run
+against the pending list of its start, so these rows did not count in the
+verdicts of the release run, which are FAIL at every level.
 
 ![Routed top: eight lanes on the south edge, the PLL keep-out between lanes 3 and 4, the FIFO band above the lanes, the SRAM row and the output stage at the north edge](doc/pictures/tiadc_top_routed.png)
 
 ## Targets and results
 
 The tables give the specification's targets against the figures of the
-release 2.0 run, `make signoff` on commit pending, recorded in pending. The first
+release 2.0 run, `make signoff` on commit 0e06a1c, recorded in
+`runs/release-2.0.rst`. The first
 table holds the 1.125 GHz grade and every figure of the layout itself, which
 is the same at both grades: cells, area, routing, SLVT share, hold buffers,
 scan, converter ports, mutants and coverage. The second holds the 10 GS/s
@@ -48,61 +66,63 @@ the 1.125 GHz grade are in `runs/release-1.3.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lane sign-off | SIGNOFF PASS in every mode | pending | release 2.0, tiadc_lane |
-| lane setup, SS, routed | no negative slack | pending | tiadc_lane |
-| lane hold, FF, routed | no negative slack | pending | tiadc_lane |
-| lane clock insertion / skew, SS | 350 ps / 80 ps | pending | `make check-clock-tree-final` |
-| lane IR drop | 1.0% (share of 2.5%) | pending | tiadc_lane |
-| lane utilization, aspect | 58%, about 1:2.3 | pending | tiadc_lane |
-| SLVT share | at most 32% of cells, none in flops or clock trees | pending | `make check-vt-final` |
-| lane cells (synthesized) | 52,000 limit (26,000 planned) | pending | release 2.0 |
-| top cells without lanes | 38,000 limit | pending | release 2.0 |
-| top routing | no violation, no overflow | pending | release 2.0 |
-| top hold buffers | an order of magnitude fewer than top-route-4 (25,160); none in shift on the FIFO write-pointer synchronisers (313 at release 1.2) | pending | `make check-hold-buffers` |
-| top sign-off | SIGNOFF PASS in every mode | pending | tiadc_top |
-| flat timing, both levels | no negative slack | pending | `make check-flat` |
-| converter ports | each abuts its lane's buffered pin | pending | `make check-converter-ports` |
-| DSP clock insertion / skew, SS | 350 ps / 80 ps | pending | `make check-clock-tree-final` |
-| lane clocks at the FIFOs, SS | 595 ps / 100 ps | pending | `make check-clock-tree-final` |
-| top's own registers in shift, SS | 350 ps / 80 ps | pending | `make check-clock-tree-final` |
-| top IR drop | 1.5% (share of 2.5%), SRAMs at 3 mW | pending | tiadc_top |
-| block power, TT | recorded | pending | tiadc_lane, tiadc_top |
-| die area goals | lane 9,500 um2, top 156,000 um2 | pending | release 2.0 |
-| scan shift simulation | a pattern through every chain | pending | `make check-scan` |
-| lane samples per cycle | 8 | pending | lane bench `workload` |
-| bus samples per DSP cycle | 64 | pending | top bench `workload` |
-| latency, converter port to lane output | at most 7 cycles, equal across lanes | pending | `checks/latency_report.py` |
-| clock-switch simulation | no pulse under 400 ps, switch within 4 cycles | pending | `make check-switch-final` |
-| mutants caught | 26 of 30, 14 of 20 control | pending | release 2.0 |
-| coverage | 90% lines and branches | pending | release 2.0 |
-| mutant kept as equivalent | proved | pending | `make proofs` |
+| lane sign-off | SIGNOFF PASS in every mode | SIGNOFF FAIL, 26 passed, failed rtl (a `tool:` row now, `make equiv-lane-final` EQUIVALENT) | release 2.0, tiadc_lane |
+| lane setup, SS, routed | no negative slack | +90.5 ps func_hi, +158.8 ps func_lo, +258.1 ps shift | tiadc_lane |
+| lane hold, FF, routed | no negative slack | +9.0 ps (+29.4 ps at SS) | tiadc_lane |
+| lane clock insertion / skew, SS | 350 ps / 80 ps | 321.5 to 327.7 ps / 6.2 ps | `make check-clock-tree-final` |
+| lane IR drop | 1.0% (share of 2.5%) | 0.36% VDD, 0.37% VSS | tiadc_lane |
+| lane utilization, aspect | 58%, about 1:2.3 | 59.4%, 63.72 x 147.69 um (1:2.32) | tiadc_lane |
+| SLVT share | at most 32% of cells, none in flops or clock trees | lane 1.79%, top 10.50%, none in flops or clock trees | `make check-vt-final` |
+| lane cells (synthesized) | 52,000 limit (26,000 planned) | 29,501 (7,509 registers) | release 2.0, tiadc_lane |
+| top cells without lanes | 38,000 limit | 27,514 (14,972 registers) | release 2.0, tiadc_top |
+| top routing | no violation, no overflow | 0 router violations, DRC 0 in 317 windows | release 2.0, tiadc_top |
+| top hold buffers | an order of magnitude fewer than top-route-4 (25,160); none in shift on the FIFO write-pointer synchronisers (313 at release 1.2) | 1,119 (1,438 at release 1.3), none on the write-pointer synchronisers | `make check-hold-buffers`, trace in `runs/grade10-pointers.rst` |
+| top sign-off | SIGNOFF PASS in every mode | SIGNOFF FAIL, 25 passed, failed levels, open parasitics, slack and electrical (converter-port `tool:` rows) | tiadc_top |
+| flat timing, both levels | no negative slack | setup at SS +112.2 ps func_hi, +158.8 ps func_lo, +486.9 ps shift, hold at FF +6.6 ps functional, -0.1 ps in shift (1 endpoint), FAIL | `make check-flat` |
+| converter ports | each abuts its lane's buffered pin | 1,872 of 1,872 abut, no wire, each lane pin on one buffer | `make check-converter-ports` |
+| DSP clock insertion / skew, SS | 350 ps / 80 ps | 303.2 to 335.4 ps / 32.2 ps | `make check-clock-tree-final` |
+| lane clocks at the FIFOs, SS | 595 ps / 100 ps | 320.7 to 345.9 ps / 16.0 ps, in shift 562.5 to 590.2 ps / 16.0 ps | `make check-clock-tree-final` |
+| top's own registers in shift, SS | 350 ps / 80 ps | 572.9 to 624.8 ps / 51.9 ps, FAIL | `make check-clock-tree-final` |
+| top IR drop | 1.5% (share of 2.5%), SRAMs at 3 mW | 1.09% VDD, 0.85% VSS (estimate) | tiadc_top |
+| block power, TT | recorded | lane 25.71 mW, block 303.7 mW (estimate) | tiadc_lane, tiadc_top |
+| die area goals | lane 9,500 um2, top 156,000 um2 | lane 9,410.8 um2, top 155,915 um2 | release 2.0, tiadc_lane, tiadc_top |
+| scan shift simulation | a pattern through every chain | 42 chains, longest 1,845 flops, every pattern returned | `make check-scan` |
+| lane samples per cycle | 8 | 8 | lane bench `workload`, tiadc_lane |
+| bus samples per DSP cycle | 64 | 64 | top bench `workload`, tiadc_top |
+| latency, converter port to lane output | at most 7 cycles, equal across lanes | 6 cycles hi and lo, spread across lanes 28 ps (hi) and 42 ps (lo) | `checks/latency_report.py` |
+| clock-switch simulation | no pulse under 400 ps, switch within 4 cycles | 102 switches, shortest pulse 444 ps, old clock within 3 cycles, new within 4 | `make check-switch-final` |
+| mutants caught | 26 of 30, 14 of 20 control | lane 100% (control 95%), top 100% (control 100%) | release 2.0, tiadc_lane, tiadc_top |
+| coverage | 90% lines and branches | lane 99.68% / 98.53%, top 99.60% / 97.68% | release 2.0, tiadc_lane, tiadc_top |
+| mutant kept as equivalent | proved | EQUIVALENT | `make proofs` |
 
 The 10 GS/s grade is judged on the same layout with its own limits. The
 benches run at the 1.125 GHz periods in these runs too, because they do not
 run clean at 0.8 ns for reasons of their own (specification, section 2.5), so
 the bench rows check the cycle behaviour, and timing at 1.25 GHz rests on
 static timing, flat timing and the switch simulation. The power of this grade
-comes from the activity of pending, and is an estimate unless that run
-clocks the high rate at 1.25 GHz.
+is an estimate. It is the 1.125 GHz grade's figure, from the activity of the
+workload run (`test=workload` with the high rate at 0.889 ns), with its
+dynamic part scaled by 1.25/1.125 and the SRAMs at 3.33 mW, and the IR drop is
+scaled by the same factor.
 
 | target | 10 GS/s grade | measured | run |
 |---|---|---|---|
-| lane sign-off | SIGNOFF PASS in every mode | pending | release 2.0, tiadc_lane_10g |
-| lane setup, SS, routed | no negative slack at 0.8 ns | pending | tiadc_lane_10g |
-| lane hold, FF, routed | no negative slack | pending | tiadc_lane_10g |
-| lane clock insertion / skew, SS | 350 ps / 80 ps | pending | `make check-clock-tree-final` |
-| lane IR drop | 1.0% (share of 2.5%) | pending | tiadc_lane_10g |
-| top sign-off | SIGNOFF PASS in every mode | pending | tiadc_top_10g |
-| converter port budgets, func_hi | data in 320 ps, indices and trim out 360 ps | pending | tiadc_lane_10g, `make check-flat` |
-| DSP bus budget, func_hi | 400 ps | pending | tiadc_top_10g |
-| flat timing, both levels | no negative slack, setup at SS and hold at FF in every mode | pending | `make check-flat` |
-| DSP clock insertion / skew, SS | 350 ps / 80 ps | pending | `make check-clock-tree-final` |
-| lane clocks at the FIFOs, SS | 595 ps / 100 ps | pending | `make check-clock-tree-final` |
-| top's own registers in shift, SS | 350 ps / 80 ps | pending | `make check-clock-tree-final` |
-| top IR drop | 1.5% (share of 2.5%), SRAMs at 3.33 mW | pending | tiadc_top_10g |
-| block power, TT | recorded | pending | tiadc_lane_10g, tiadc_top_10g |
-| latency, converter port to lane output | 6 cycles, equal across lanes | pending | `checks/latency_report.py` |
-| clock-switch simulation at 1.25 GHz and 750 MHz | no pulse under 360 ps, switch within 4 cycles | pending | `make check-switch-final` |
+| lane sign-off | SIGNOFF PASS in every mode | SIGNOFF FAIL, 24 passed, failed rtl, power and ir | release 2.0, tiadc_lane_10g |
+| lane setup, SS, routed | no negative slack at 0.8 ns | +28.0 ps func_hi, +69.9 ps func_lo, +169.2 ps shift (release 1.3's lane at 0.8 ns: -51.3 ps) | tiadc_lane_10g |
+| lane hold, FF, routed | no negative slack | +9.0 ps | tiadc_lane_10g |
+| lane clock insertion / skew, SS | 350 ps / 80 ps | 321.5 to 327.7 ps / 6.2 ps | `make check-clock-tree-final` |
+| lane IR drop | 1.0% (share of 2.5%) | about 0.40% VDD, 0.41% VSS (estimate, no figure from the run) | tiadc_lane, scaled |
+| top sign-off | SIGNOFF PASS in every mode | SIGNOFF FAIL, 23 passed, failed power, ir and levels, open parasitics, slack and electrical (converter-port `tool:` rows) | tiadc_top_10g |
+| converter port budgets, func_hi | data in 320 ps, indices and trim out 360 ps | met in the lane's run and in flat timing, -100.0 ps in the top's `tool:` row, which counts from the port's clock | tiadc_lane_10g, `make check-flat`, tiadc_top_10g |
+| DSP bus budget, func_hi | 400 ps | +123.1 ps at SS (`dsp_data[466]`) | tiadc_top_10g |
+| flat timing, both levels | no negative slack, setup at SS and hold at FF in every mode | setup at SS +25.9 ps func_hi, +69.9 ps func_lo, +398.1 ps shift, hold at FF +6.6 ps functional, -0.1 ps in shift (1 endpoint), FAIL | `make check-flat` |
+| DSP clock insertion / skew, SS | 350 ps / 80 ps | 303.2 to 335.4 ps / 32.2 ps | `make check-clock-tree-final` |
+| lane clocks at the FIFOs, SS | 595 ps / 100 ps | 320.7 to 345.9 ps / 16.0 ps, in shift 562.5 to 590.2 ps / 16.0 ps | `make check-clock-tree-final` |
+| top's own registers in shift, SS | 350 ps / 80 ps | 572.9 to 624.8 ps / 51.9 ps, FAIL | `make check-clock-tree-final` |
+| top IR drop | 1.5% (share of 2.5%), SRAMs at 3.33 mW | about 1.21% VDD, 0.94% VSS (estimate, no figure from the run) | tiadc_top, scaled |
+| block power, TT | recorded | lane about 28.6 mW, block about 337 mW (estimate) | tiadc_lane, tiadc_top, scaled |
+| latency, converter port to lane output | 6 cycles, equal across lanes | 6 cycles hi and lo, spread 28 ps (hi) and 42 ps (lo) at the benches' 0.889 ns | `checks/latency_report.py` |
+| clock-switch simulation at 1.25 GHz and 750 MHz | no pulse under 360 ps, switch within 4 cycles | 102 switches, shortest pulse 400 ps, old clock within 3 cycles, new within 4 | `make check-switch-final` |
 
 The gain loop normalises its magnitude error to full scale, so ten matched
 sub-ADCs under a full-scale tone hold a gain ripple of 0.086% rms instead of
@@ -192,11 +212,25 @@ across lanes, the converter port abutment, the top's hold buffers by interface
 and the proof of the one mutant kept as equivalent. Checks that read only the
 layout run once, and those that depend on the period run at each grade. A
 sampler beside each whole run writes its peak memory and time to
-`build/signoff/measured.csv`. On the release 2.0 run the four runs peaked at
-pending, and the whole target took pending. The top's configurations set
-patience 8, which multiplies every tool's time-out by eight, because the
-top's constraint audit took 98 of the 100 minutes that patience 5 allowed at
-release 1.3.
+`build/signoff/measured.csv`. The figures of the release 2.0 run are given
+below. The two lane runs went side by side beside the top's layout, and the
+two top runs side by side after them.
+
+| run | peak memory | time |
+|---|---|---|
+| tiadc_lane | 10.0 GB | 39.6 min |
+| tiadc_lane_10g | 9.8 GB | 41.8 min |
+| tiadc_top | 20.4 GB | 188.4 min |
+| tiadc_top_10g | 19.8 GB | 186.7 min |
+
+The whole target took 15,398 s (4 h 17 min) in the release clone and ended
+with exit 2, because two own checks failed (flat timing and the clock trees,
+above). Other work ran on the machine beside it, so this is not the time of
+an idle machine. The top's configurations set patience 8, which multiplies
+every tool's time-out by eight, because the top's constraint audit took 98 of
+the 100 minutes that patience 5 allowed at release 1.3. On the release 2.0
+run the audit of func_hi at SS in tiadc_top_10g took 49 minutes against the
+480 that patience 8 allows.
 
 `make handoff` writes each level's hand-off views (GDS, LEF, Liberty and SPEF
 a corner, netlist, SDC a mode, corner and grade) into `build/handoff/`, and
