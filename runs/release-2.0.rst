@@ -36,8 +36,10 @@ beside the top's layout, and the two top runs side by side from 21:50 to
 DEF is 9cc19661. ``make checks`` began at 00:59. The same own checks had been
 started by hand in the clone at 00:50, on the same files (the top runs' last
 check, drc, does not write them), with ``make checks-common`` and ``make
-checks-grade SPEED_GRADE=9`` and ``10``; their results are those given in
-section 5. The hand-off views were written in the clone beside the top runs
+checks-grade SPEED_GRADE=9`` and ``10``. ``make checks`` within the run gave
+the same results: every check passed except ``check-flat-final`` and
+``check-clock-tree-final`` at both grades (section 5). ``make signoff``
+ended after 15,398 s with exit 2, since no level passed. The hand-off views were written in the clone beside the top runs
 (``make handoff``, 2,876 s) and timed after them.
 
 2. Sign-off
@@ -227,4 +229,4 @@ for the block and 28.6 mW for a lane, with the drops scaled alike to about
 - The 10 GS/s power and IR rest on scaling, since the locked lane bench does not run at 0.8 ns.
 - Flat timing misses hold by 0.1 ps in shift at one scan input, and the converter outputs keep only +2.1 ps of hold in shift at FF in sign-off. The proposed 20 ps of extra hold at the SRAM inputs (design review, G13) was not built.
 - The top's own scan clock insertion is later than at release 1.3.
-- ``make checks`` of the run itself went on after this record was written; the own-check figures above come from the same checks started by hand at 00:50 on the same files.
+- The top's static IR drop is 1.09% on VDD against 0.68% at release 1.3 at about the same power; the cause was not traced. The FIFO write sides in shift reach 590.2 ps at SS against 595 ps.
