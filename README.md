@@ -193,9 +193,11 @@ command, synthesis of both levels, the lane's flow through placement with a
 gate on unconstrained endpoints, unmatched constraints, illegal macros and
 unconnected supplies, the equivalence of the placed lane with the RTL, early
 sign-off runs of both levels and the floorplan targets, and ends with one line
-`N passed, M failed`. `.ci/run` installs what it needs and calls it. Its
-sign-off steps use the 1.125 GHz configurations, and synthesis and placement
-run at the build's grade.
+`N passed, M failed`. `.ci/run` installs what it needs and calls it. Lock,
+design and bench run under the configurations of both grades, coverage and
+mutants under the 1.125 GHz ones, and synthesis, placement and the early
+sign-off runs at the build's grade, 10 GS/s. The last dry run of `make ci`
+from an empty clone passed its 13 steps in 1,188 s, beside the release run.
 
 The build exports `SPEED_GRADE=10` unless it is given, so synthesis and layout
 use the 10 GS/s constraints; the constraints read the grade from the
@@ -208,8 +210,9 @@ and ends with `make checks`, the project's own checks on the final layouts at
 both grades: routed lane targets, the netlist clock-switch simulation at each
 grade's high rate, the four-state simulations, the SLVT share, both levels'
 clock trees, the scan shift simulation of every chain, flat timing, latency
-across lanes, the converter port abutment, the top's hold buffers by interface
-and the proof of the one mutant kept as equivalent. Checks that read only the
+across lanes, the converter port abutment, the top's hold buffers by interface,
+the routed lane's equivalence with the RTL (`make equiv-lane-final`) and the
+proof of the one mutant kept as equivalent. Checks that read only the
 layout run once, and those that depend on the period run at each grade. A
 sampler beside each whole run writes its peak memory and time to
 `build/signoff/measured.csv`. The figures of the release 2.0 run are given
@@ -224,13 +227,13 @@ two top runs side by side after them.
 | tiadc_top_10g | 19.8 GB | 186.7 min |
 
 The whole target took 15,398 s (4 h 17 min) in the release clone and ended
-with exit 2, because two own checks failed (flat timing and the clock trees,
-above). Other work ran on the machine beside it, so this is not the time of
+with exit 2, because no level passed and two own checks failed (flat timing
+and the clock trees, above). Other work ran on the machine beside it, so this is not the time of
 an idle machine. The top's configurations set patience 8, which multiplies
 every tool's time-out by eight, because the top's constraint audit took 98 of
 the 100 minutes that patience 5 allowed at release 1.3. On the release 2.0
-run the audit of func_hi at SS in tiadc_top_10g took 49 minutes against the
-480 that patience 8 allows.
+run the longest audit, func_lo at SS in tiadc_top, took 65 minutes against
+the 480 that patience 8 allows.
 
 `make handoff` writes each level's hand-off views (GDS, LEF, Liberty and SPEF
 a corner, netlist, SDC a mode, corner and grade) into `build/handoff/`, and
