@@ -304,7 +304,14 @@ the LFSR holds, and ``adc_index`` is all 15 in these cases:
 
 * while ``rst_n`` is low (asynchronously),
 * while the synchronised ``enable`` is 0,
+* while the lane's synchronised ``rate_lo`` differs from the source that runs its clock,
 * while a rate change is pending, from the cycle in which ``switching`` is seen until the new clock runs.
+
+``rate_lo`` reaches the selector through two flops on the lane clock and ``enable`` through three, so a change of
+``enable`` driven after edge k is seen at edge k+4. A CTRL write that sets the enable and the other rate is
+therefore seen as a pending rate change no later than as an enable, whichever of the two bits the lane clock
+takes first, and the lane sends all 15 until the new clock runs. This holds while the two bits reach the lane
+within one lane cycle of each other, as they do from the one DSP register that holds them.
 
 The start state only marks idle sub-ADCs as busy, so the first real word after a forced period is legal for
 any history. The word loaded at the last edge of the old clock is all 15, so the word held through the stopped
@@ -815,7 +822,7 @@ stale entry.
 Three crossing schemes are used.
 
 * Single control bits (start levels, ``enable``, ``rate_lo``, requests, acknowledges, synchronised resets,
-  status bits) pass through two-flop synchronisers.
+  status bits) pass through two-flop synchronisers. A lane's ``enable`` has one flop more (section 3.2).
 * Handshake payloads and read data (``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``cfg_rdata``, the DSP register
   data and capture read data) are held stable while the request or acknowledge that qualifies them is seen.
 * FIFO pointers cross in Gray code, and the FIFO words are qualified by them.

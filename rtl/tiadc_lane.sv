@@ -38,6 +38,8 @@ module tiadc_lane #(
   logic         switching;
   logic         active_b;
   logic         lane_rst_n;
+  logic         rate_seen;
+  logic         enable_sync;
   logic         enabled;
   logic         force_idle;
   logic         index_valid;
@@ -110,15 +112,39 @@ module tiadc_lane #(
     end
   end
 
+  // The lane's own view of rate_lo, on the lane clock. While it differs from
+  // the source that runs the clock (active_b), a switch is due, and the lane
+  // sends all 15 even if the switch's own synchronisers have not yet taken
+  // the change.
+  sync_2ff u_rate_sync (
+    .clk   (clk),
+    .rst_n (lane_rst_n),
+    .d     (rate_lo),
+    .q     (rate_seen)
+  );
+
+  // enable passes one flop more than rate_lo: a CTRL write that sets both
+  // reaches the rate view no later than the enable, in whichever order the
+  // two synchronisers take the two bits, as long as they arrive within one
+  // lane cycle of each other.
   sync_2ff u_enable_sync (
     .clk   (clk),
     .rst_n (lane_rst_n),
     .d     (enable),
-    .q     (enabled)
+    .q     (enable_sync)
   );
 
-  // switching comes from flops of the running source, so it acts at this edge
-  assign force_idle = !enabled || switching;
+  always_ff @(posedge clk) begin
+    if (!lane_rst_n) begin
+      enabled <= 1'b0;
+    end else begin
+      enabled <= enable_sync;
+    end
+  end
+
+  // switching and active_b come from flops of the running source, so they act
+  // at this edge
+  assign force_idle = !enabled || switching || (rate_seen != active_b);
 
   // ---------------------------------------------------------------------------
   // Selection and data path

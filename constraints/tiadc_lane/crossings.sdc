@@ -22,13 +22,14 @@ set_false_path -hold -from [get_ports rst_n]
 # Configuration from the top
 # ----------------------------------------------------------------------------
 # rate_lo is a quasi-static level from the DSP domain, taken by the clock
-# switch through a two-flop synchroniser on each source.
+# switch through a two-flop synchroniser on each source, and by a third one on
+# the lane clock that holds the selector idle until the switch is done.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports rate_lo]
-# rate_lo: asynchronous level, two-flop synchronisers in the switch
+# rate_lo: asynchronous level, two-flop synchronisers
 set_false_path -hold -from [get_ports rate_lo]
 
 # enable is a quasi-static level from the DSP domain, taken through a two-flop
-# synchroniser on the lane clock.
+# synchroniser on the lane clock and one more flop.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports enable]
 # enable: asynchronous level, two-flop synchroniser
 set_false_path -hold -from [get_ports enable]

@@ -17,8 +17,8 @@ OP_WRITE   = 1
 OP_READ    = 2
 OP_ENABLE  = 3
 
-# enable driven after edge k is seen by the selector at edge k+3
-ENABLE_DELAY = 3
+# enable driven after edge k is seen by the selector at edge k+4 (three flops)
+ENABLE_DELAY = 4
 
 
 @dataclass
