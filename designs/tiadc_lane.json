@@ -61,7 +61,7 @@
       "+test=vectors",
       "+test=rate_lo",
       "+test=switch",
-      "+test=switch_cal",
+      "+test=switch_cal,rate_enable",
       "+test=switch_reset",
       "+test=reset",
       "+test=registers",

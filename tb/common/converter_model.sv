@@ -113,6 +113,19 @@ module converter_model #(
     rate_now = rate;
   endtask
 
+  // A converter that the chip switches before the lane keeps the rate it is
+  // given and ignores the idle-word rule until it is released.
+  bit rate_pinned = 1'b0;
+
+  task automatic pin_rate(input logic rate);
+    rate_now    = rate;
+    rate_pinned = 1'b1;
+  endtask
+
+  task automatic release_rate();
+    rate_pinned = 1'b0;
+  endtask
+
   initial begin
     #0;
     if (rate_lo === 1'b1)
@@ -193,6 +206,9 @@ module converter_model #(
   logic [79:0] trim_before;
   real         index_changed_ns = -1.0;
 
+  // last real word read, for the bench's messages
+  logic [31:0] last_real_word = '1;
+
   always @(adc_index or adc_trim) begin
     real now_ns;
     now_ns = $realtime;
@@ -266,8 +282,10 @@ module converter_model #(
       codes[code] = quantize(offset_lsb[code] + (1.0 + gain_error[code]) * signal_at(sample_ns));
     end
     slot_count += 8;
-    if (any_real)
+    if (any_real) begin
       real_words++;
+      last_real_word = word;
+    end
 
     // results leave two cycles after sampling
     drive_real  = stage_real[1];
@@ -295,7 +313,7 @@ module converter_model #(
     join_none
 
     // rate change on the first idle word read
-    if (rate_lo !== rate_now && rate_lo !== 1'bx && all_idle)
+    if (!rate_pinned && rate_lo !== rate_now && rate_lo !== 1'bx && all_idle)
       rate_now = rate_lo;
   endtask
 

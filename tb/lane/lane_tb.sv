@@ -229,11 +229,18 @@ module lane_tb;
   always @(negedge rst_n)
     armed = 1'b1;
 
+  // A test that must report every case clears raise_errors, so that its
+  // failures are printed and counted and the run goes on to the end.
+  bit raise_errors = 1'b1;
+
   function automatic void fail(input string text);
     if (armed !== 1'b1)
       return;
     errors++;
-    $error("BENCH FAIL %s at %0t: %s", test_name, $realtime, text);
+    if (raise_errors)
+      $error("BENCH FAIL %s at %0t: %s", test_name, $realtime, text);
+    else
+      $display("BENCH FAIL %s at %0t: %s", test_name, $realtime, text);
   endfunction
 
   // asynchronous reset values of the outputs
@@ -576,22 +583,34 @@ module lane_tb;
   // --------------------------------------------------------------------------
   `include "lane_tests.svh"
 
+  // +test may list several tests, separated by commas, run one after another
   initial begin
+    string names [$];
+    int    start;
     #0.1;
     $display("lane_tb: test %s, seed %0d, clk_hi %0.5f ns, clk_lo %0.5f ns", test_name, seed,
              period_hi_ns, period_lo_ns);
-    case (test_name)
-      "workload":     test_workload();
-      "rate_lo":      test_rate_lo();
-      "switch":       test_switch(0);
-      "switch_cal":   test_switch(1);
-      "switch_reset": test_switch_reset();
-      "reset":        test_reset();
-      "registers":    test_registers();
-      "converge":     test_converge();
-      "vectors":      test_vectors();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    foreach (names[n]) begin
+      case (names[n])
+        "workload":     test_workload();
+        "rate_lo":      test_rate_lo();
+        "rate_enable":  test_rate_enable();
+        "switch":       test_switch(0);
+        "switch_cal":   test_switch(1);
+        "switch_reset": test_switch_reset();
+        "reset":        test_reset();
+        "registers":    test_registers();
+        "converge":     test_converge();
+        "vectors":      test_vectors();
+        default:        fail($sformatf("unknown test %s", names[n]));
+      endcase
+    end
     finish_run();
   end
 

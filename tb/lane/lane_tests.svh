@@ -81,7 +81,7 @@
   // One invalid word in place of the last word of a block. The partial block
   // is discarded and no pass may start, which freeze_and_check sees in the
   // STATUS block count. A one-cycle enable pulse driven after edge e forces
-  // W(e+3) to all 15, so the word on out_data after edge e+12 is invalid.
+  // W(e+4) to all 15, so the word on out_data after edge e+13 is invalid.
   task automatic gap_on_block_end();
     int waited;
     waited = 0;
@@ -89,7 +89,7 @@
       @(posedge out_clk);
       #0.05;
       waited++;
-    end while (block_words != 20 && waited < 200);
+    end while (block_words != 19 && waited < 200);
     enable = 1'b0;
     @(posedge out_clk);
     #0.05;
@@ -133,6 +133,168 @@
       enable = 1'b1;
       wait_edges(500 + $urandom_range(200));
     end
+    freeze_and_check(offsets, gains, trims);
+    wait_edges(60);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // rate_enable: one CTRL write sets the other rate and enables the lane
+  // --------------------------------------------------------------------------
+  // The lane is disabled and its converter already runs at the new rate. The
+  // two bits of the write reach the lane a few ps either side of one lane
+  // edge k, in both orders. Every word loaded on the old clock from edge k on
+  // must be all 15, and the converter must read no real word before the
+  // lane's first edge on the new clock.
+  int rate_enable_early_ps [5] = '{2, 5, 15, 30, 24};
+  int rate_enable_late_ps  [5] = '{2, 25, 10, 30, 4};
+
+  task automatic rate_enable_case(input bit enable_first, input int early_ps, input int late_ps);
+    bit          new_rate;
+    string       first_bit;
+    string       second_bit;
+    string       name;
+    real         first_ns;
+    real         edge_ns;
+    real         now_ns;
+    real         write_ns;
+    real         rise_ns;
+    real         threshold_ns;
+    int          old_edges;
+    int          new_edges;
+    int          real_before;
+    logic [31:0] word;
+    logic [31:0] status;
+
+    new_rate   = !rate_lo;
+    first_bit  = enable_first ? "enable" : "rate_lo";
+    second_bit = enable_first ? "rate_lo" : "enable";
+    name = $sformatf("%s, %s %0d ps before lane edge k, %s %0d ps after", new_rate ? "high to low" : "low to high",
+                     first_bit, early_ps, second_bit, late_ps);
+
+    // disabled lane, converter at the new rate
+    enable = 1'b0;
+    wait_edges(24);
+    if (adc_index !== ALL_IDLE)
+      fail($sformatf("%s: adc_index %h with the lane disabled", name, adc_index));
+    u_converter.pin_rate(new_rate);
+    wait_edges(8 + $urandom_range(8));
+
+    // next edge of the running source
+    @(posedge out_clk);
+    first_ns = $realtime;
+    @(posedge out_clk);
+    now_ns  = $realtime;
+    edge_ns = 2.0 * now_ns - first_ns;
+
+    // the write, around edge k
+    #(edge_ns - now_ns - real'(early_ps) / 1000.0);
+    real_before = converter_real_words;
+    if (enable_first)
+      enable = 1'b1;
+    else
+      rate_lo = new_rate;
+    write_ns = $realtime;
+    rise_ns  = -1.0;
+    fork
+      begin
+        @(posedge out_clk);
+        rise_ns = $realtime;
+      end
+    join_none
+    #(real'(early_ps + late_ps) / 1000.0);
+    if (enable_first)
+      rate_lo = new_rate;
+    else
+      enable = 1'b1;
+    now_ns = $realtime;
+    if (rise_ns < 0.0 || rise_ns - write_ns < 0.0015 || now_ns - rise_ns < 0.0015) begin
+      fail($sformatf("%s: no lane edge between the two changes at %0.3f ns", name, write_ns));
+      return;
+    end
+
+    // old clock: edge k and every edge up to the stop. The source of an edge
+    // is told by its high phase, which is a whole phase of that source.
+    threshold_ns = (period_hi_ns + period_lo_ns) / 4.0;
+    old_edges    = 0;
+    edge_ns      = rise_ns;
+    word         = adc_index;
+    forever begin
+      @(negedge out_clk);
+      now_ns = $realtime;
+      if ((now_ns - edge_ns > threshold_ns) == new_rate)
+        break;
+      if (word !== ALL_IDLE)
+        fail($sformatf("%s: adc_index %h loaded at edge k+%0d on the old clock", name, word, old_edges));
+      old_edges++;
+      if (old_edges > 8) begin
+        fail($sformatf("%s: the old clock still runs %0d edges after the write", name, old_edges));
+        return;
+      end
+      @(posedge out_clk);
+      edge_ns = $realtime;
+      #0.02;
+      word = adc_index;
+    end
+    // the converter's read at the first new edge still takes the last old word
+    if (converter_real_words != real_before)
+      fail($sformatf("%s: the converter read %0d real word(s) at the new rate before the new clock ran, last %h",
+                     name, converter_real_words - real_before, u_converter.last_real_word));
+
+    // new clock: real words again, out_valid nine edges after the first
+    new_edges = 1;
+    while (word === ALL_IDLE && new_edges < 8) begin
+      @(posedge out_clk);
+      #0.02;
+      word = adc_index;
+      new_edges++;
+    end
+    if (word === ALL_IDLE) begin
+      fail($sformatf("%s: adc_index still all 15 at edge %0d of the new clock", name, new_edges));
+      return;
+    end
+    for (int n = 1; n <= 72; n++) begin
+      @(posedge out_clk);
+      #0.03;
+      if (adc_index === ALL_IDLE)
+        fail($sformatf("%s: adc_index all 15 at edge %0d after the first real word", name, n));
+      if (out_valid !== (n >= 9))
+        fail($sformatf("%s: out_valid %b at edge %0d after the first real word", name, out_valid, n));
+    end
+    u_cfg.read_register(STATUS, status);
+    if (status[2:0] !== {1'b1, new_rate, 1'b1})
+      fail($sformatf("%s: STATUS %h after the write", name, status));
+    $display("NOTE rate_enable %s: %0d old-clock edges from edge k, first real word at edge %0d of the new clock",
+             name, old_edges, new_edges);
+  endtask
+
+  task automatic test_rate_enable();
+    longint offsets [SUB_ADCS];
+    longint gains   [SUB_ADCS];
+    int     trims   [SUB_ADCS];
+    int     cases;
+    int     switches;
+    watchdog_ns              = 30000.0;
+    raise_errors             = 1'b0;
+    u_converter.raise_errors = 1'b0;
+    converter_errors(20.0, 0.02, 2.0);
+    u_converter.set_signal(1800.0, 1.4142, 0.0, 1.0);
+    bring_up(1'b0, 1'b1);
+    wait_edges(200);
+
+    // each order goes high to low, then back
+    cases    = 0;
+    switches = clock_switches;
+    foreach (rate_enable_early_ps[p])
+      for (int order = 0; order < 2; order++)
+        repeat (2) begin
+          rate_enable_case(order == 0, rate_enable_early_ps[p], rate_enable_late_ps[p]);
+          cases++;
+          wait_edges(60 + $urandom_range(60));
+        end
+    if (clock_switches - switches != cases)
+      fail($sformatf("%0d switches completed in %0d cases", clock_switches - switches, cases));
+
+    u_converter.release_rate();
     freeze_and_check(offsets, gains, trims);
     wait_edges(60);
   endtask
