@@ -36,8 +36,8 @@ FLAT_LANE_SDC      ?= checks/flat_lanes.sdc
 FLAT_CLOCKS        ?= propagated
 FLAT_DIR           ?= $(CHECK_GRADE_DIR)/flat
 
-# Setup at the slow corner, hold at the fast one
-FLAT_RUNS ?= SS:setup FF:hold
+# Setup at the slow corner, hold at the slow and the fast one
+FLAT_RUNS ?= SS:setup SS:hold FF:hold
 
 flat_platform = $(FLOW_HOME)/platforms/asap7
 flat_lefs     = $(flat_platform)/lef/asap7_tech_1x_201209.lef \
