@@ -37,14 +37,16 @@ port                SDC clock       period (ns)  period (ns)  source and conditi
 ==================  ==============  ===========  ===========  ======================================================
 
 A clock switch passes whole source pulses, so the high-rate sources set the shortest pulse of the switched clocks.
-At the 1.125 GHz grade the specification allows no pulse under 400 ps, so the high-rate clocks must have a duty
-cycle between 45% and 55% (400 ps is 45% of 0.889 ns). At the 10 GS/s grade the floor is 360 ps, which is 45% of
-0.8 ns. Timed at 800 ps, release 1.3's routed lane shortened a 400 ps phase to 389.4 ps at its output registers
-(review finding G14), so at that grade each phase of the high-rate sources must be at least 371 ps, a duty cycle
-between 46.4% and 53.6%. The switch simulation of the release 2.0 lane at 1.25 GHz (``make check-switch-final`` in
-the release run) saw no phase shorter than 400 ps, the source's own half period, because it simulates the netlist
-without cell delays. The duty cycle above therefore still rests on release 1.3's static timing. The high-rate sources must
-run during and after every reset, because each clock switch starts from its high-rate side. A source that is
+The specification allows no pulse under 400 ps at the 1.125 GHz grade and under 360 ps at the 10 GS/s grade.
+Timed at 800 ps, release 1.3's routed lane shortened a 400 ps phase to 389.4 ps at its output registers (review
+finding G14), so a phase loses 10.6 ps between the source and the lane's output registers. The layout and the
+clock path are the same at both grades, so the same loss applies to both. At the 1.125 GHz grade each phase of
+the high-rate sources must therefore be at least 411 ps, a duty cycle between 46.2% and 53.8%. At the 10 GS/s
+grade each phase must be at least 371 ps, a duty cycle between 46.4% and 53.6%. The switch simulation of the
+release 2.0 lane at 1.25 GHz (``make check-switch-final`` in the release run) saw no phase shorter than 400 ps,
+the source's own half period, because it simulates the netlist without cell delays. Both duty cycles therefore
+rest on release 1.3's static timing until the phase is measured on the release layout. The high-rate sources
+must run during and after every reset, because each clock switch starts from its high-rate side. A source that is
 selected, or to which a switch is made, must keep running while it is in use. A lane or DSP clock that stops while
 its domain is out of reset leaves an APB transfer to that domain waiting with ``pready`` low.
 
@@ -259,6 +261,12 @@ waits for a second all-15 word has no margin on a switch from the low to the hig
 because two low periods equal three high periods. At the 10 GS/s grade it is late, because two low periods
 (2.67 ns) are longer than three high periods (2.4 ns).
 
+With the lanes enabled, ``rate_lo`` may change only once every enabled lane sends real words after its reset, that
+is, once an access to that lane has completed without error since the reset. Until then a lane can still be
+sending the all-15 words of its reset, and a converter that follows the rule then changes its rate at once. The
+lane can see its enable before it sees the change of ``rate_lo`` and send one real word on the old clock, which
+the converter reads at the new rate.
+
 5.2 Timing
 ----------
 
@@ -273,9 +281,9 @@ interval                                               bound                    
 change of ``rate_lo`` to the last old edge of a lane   at most 3 T_old, plus the resolution   specification 2.3
                                                        time of the first synchroniser flop
 last old falling edge to the first new edge            at most 4 T_new                       specification 2.3
-lane clock low between the two                         at least 3 T_new - T_old / 2, which   specification 2.3
-                                                       is 2.0 ns (1.7 ns) to high and
-                                                       3.6 ns (3.6 ns) to low
+lane clock low between the two                         at least 3 T_new minus the old        specification 2.3
+                                                       source's high phase, worked out
+                                                       below
 change of ``rate_lo`` to the first new edge            at most 3.5 T_old + 4 T_new, about    the two bounds
                                                        8.4 ns (8.1 ns) to low and 8.2 ns     above
                                                        (7.9 ns) to high
@@ -284,6 +292,22 @@ lane accesses that end with PSLVERR                    from the CTRL write until
                                                        source, then 2 to 3 PCLK cycles
 ``dsp_valid[i]`` low after the switch                  at least 19 DSP cycles                interface 6
 =====================================================  ====================================  ==================
+
+The low time is shortest when the old source's high phase is longest. It is worked out below at a 50% duty cycle
+and at the upper limit of the high-rate sources' duty cycle (section 2.1). No duty cycle is set for the low-rate
+sources, so a switch to the high rate is given at 50%, and a longer high phase of the low-rate source shortens
+the low time by as much.
+
+==================  ===========  ============  ============================  =============
+switch              grade        3 T_new (ps)  old source's high phase (ps)  low time (ps)
+==================  ===========  ============  ============================  =============
+to the low rate     1.125 GHz    4,000         444 (50%)                     3,556
+to the low rate     1.125 GHz    4,000         478 (53.8%)                   3,522
+to the low rate     10 GS/s      4,000         400 (50%)                     3,600
+to the low rate     10 GS/s      4,000         429 (53.6%)                   3,571
+to the high rate    1.125 GHz    2,667         667 (50%)                     2,000
+to the high rate    10 GS/s      2,400         667 (50%)                     1,733
+==================  ===========  ============  ============================  =============
 
 At the 1.125 GHz grade, the netlist simulation of the routed lane of lane_r7 (``make check-switch-final`` in the
 release 1.2 run) made 52 switches to the low rate and 50 to the high rate at random phase, with 12 resets and 12
@@ -323,12 +347,13 @@ high rate of the 1.125 GHz grade, 0.82 us at 1.25 GHz and 1.37 us at the low rat
 8 PCLK cycles (the handshake itself ends about 6 PCLK cycles after the request rises), so reading the whole buffer
 takes roughly 0.5 ms at 100 MHz. That figure is estimated from the handshake, not measured.
 
-Note the following cases. A CAP_DATA read while the capture runs ends with PSLVERR and leaves CAP_ADDR as it
-was. A realignment of a chosen lane skips cycles, so the words are not contiguous in time across it, and a
-chosen lane that is disabled stops the capture from advancing, also during the post-trigger count. A second
-trigger during the count stops the capture at once and keeps its words, which is the way out when a chosen lane
-no longer delivers words. ``dsp_rst_n`` stops a capture and clears done but keeps the SRAM contents. The SRAMs'
-timing and power views are typical only, so every capture figure that rests on them is an estimate.
+Note the following cases. A CAP_DATA read while CAP_STATUS[0] reads 1 ends with PSLVERR and leaves CAP_ADDR as
+it was (the last word is written at the edge at which it falls). A realignment of a chosen lane skips cycles, so
+the words are not contiguous in time across it, and a chosen lane that is disabled stops the capture from
+advancing, also during the post-trigger count. A second trigger during the count stops the capture at once and
+keeps its words, which is the way out when a chosen lane no longer delivers words. ``dsp_rst_n`` stops a capture
+and clears done but keeps the SRAM contents. The SRAMs' timing and power views are typical only, so every
+capture figure that rests on them is an estimate.
 
 7 Tie-offs and static inputs
 ============================

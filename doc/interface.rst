@@ -70,8 +70,9 @@ port                    dir   width  clock           description
 ``scan_clk``            in    1      source          scan clock
 ``test_mode``           in    1      static          1 selects ``scan_clk`` at every clock root
 ``scan_en``             in    1      SCAN_CLK        shift enable
-``scan_in``             in    36     SCAN_CLK        lane i on ``[4i+3:4i]``, top chains on ``[35:32]``
-``scan_out``            out   36     SCAN_CLK        as ``scan_in``, 0 until the chains are stitched
+``scan_in``             in    42     SCAN_CLK        lane i on ``[4i+3:4i]``, FIFO write side of lane i on
+                                                     ``[32+i]``, DSP chains on ``[41:40]``
+``scan_out``            out   42     SCAN_CLK        as ``scan_in``, 0 until the chains are stitched
 ======================  ====  =====  ==============  ==================================================
 
 Inside the top, lane i is instance ``u_lane<i>`` with ``lane_id`` tied to i. ``rate_lo`` and ``enable`` of every
@@ -200,7 +201,8 @@ address                  name          access      domain  reset       fields
 Field rules are as follows.
 
 * Bits not listed read 0 and ignore writes. A write to ID, IRQ_STATUS or CAP_DATA, and a read of ALIGN,
-  completes without error and has no effect (ALIGN reads 0). Every address not in the table is unmapped.
+  completes without error and has no effect (ALIGN reads 0), also while the DSP domain is in reset, because the
+  APB side answers them without a handshake. Every address not in the table is unmapped.
 * CTRL: bit i enables lane i. A 0 makes lane i send all-15 words and drop out of alignment. A change of bit 8
   switches every lane clock and the DSP clock. Bits 7:0 and bit 8 are held by an asynchronous reset and return
   to 0 as soon as ``dsp_rst_n`` falls.
@@ -216,10 +218,12 @@ Field rules are as follows.
   while the capture is not running, so a trigger never changes it, also one performed after the capture has
   stopped. The arm that starts a capture sets N from its own bits. [16] reads as running, [17] reads 0, and
   [29:20] reads the N held.
-* CAP_STATUS: [1] is cleared by a write of 1 or by an arm. [12:2] counts the words written since the arm and
-  stops at 1024. [13] is 1 while the post-trigger count runs, and stays 0 with N = 0. [25:16] is the address of
-  the next word to be written, which after a continuous capture that has wrapped is the oldest word. When a
-  capture with N > 0 ends by its count, the trigger word is at address (next write address - 1 - N) mod 1024.
+* CAP_STATUS: [1] (done) is set at every stop other than an arm or ``dsp_rst_n``: word 1023 in one-shot mode, a
+  trigger with N = 0, the end of the count, and a second trigger. It is cleared by a write of 1 or by an arm.
+  [12:2] counts the words written since the arm and stops at 1024. [13] is 1 while the post-trigger count runs,
+  and stays 0 with N = 0. [25:16] is the address of the next word to be written, which after a continuous
+  capture that has wrapped is the oldest word. When a capture with N > 0 ends by its count, the trigger word is
+  at address (next write address - 1 - N) mod 1024.
 * CAP_ADDR: part p (0 to 5) of word w holds bits ``32p+31:32p`` of the 192-bit word. Parts 6 and 7 read 0, and
   a read of either advances to part 0 of the next word.
 * CAP_DATA: a read returns the part that CAP_ADDR points to, and then advances CAP_ADDR by one part, from part
@@ -245,7 +249,7 @@ case marked "order free" has two legal outcomes, and a testbench must accept eit
      - The write is ignored and completes without error. To load a state, write CTRL.cal_enable to 0 first.
    * - CTRL.cal_enable is written to 0 while an engine pass runs
      - With the block's last word on ``out_data`` after edge t, the pass is dropped if the write is performed at
-       lane edge t+27 or earlier, and commits at t+30 otherwise. States hold.
+       lane edge t+27 or earlier, and commits otherwise. States hold.
    * - STEP, SKEW_BLOCKS, SKEW_DB or a loop bit is written while the calibration runs
      - The engine takes the new value at the next block that completes. A pass in flight keeps the old value.
    * - A register is read right after a write to it, or right after a write that clears the source of an
@@ -255,9 +259,12 @@ case marked "order free" has two legal outcomes, and a testbench must accept eit
        that clears CAP_STATUS[1], or the last set bit of STATUS[7:0], completes, IRQ_STATUS[1] or [0] already
        reads 0 and ``irq`` has followed it, unless the source has set a bit again.
    * - OFFSET_j, GAIN_j or TRIM_j is read while the calibration runs
-     - The value committed before the lane edge of the access is returned. Reads of different states may come
-       from different passes. Write CTRL.cal_enable to 0 first to read one set.
-   * - CAP_DATA is read while the capture is running or its last word is being written
+     - The value held before the lane edge of the access is returned. With the block's last word on ``out_data``
+       after edge t, a pass shows in OFFSET_j, GAIN_j and STATUS[15:8] from edge t+28 and in TRIM_j from t+29,
+       before the data path uses it at t+30. A read performed at edge t+29 therefore returns the new offset and
+       gain states. Reads of different states may come from different passes. Write CTRL.cal_enable to 0 first
+       to read one set.
+   * - CAP_DATA is read while CAP_STATUS[0] reads 1 (the last word is written at the edge at which it falls)
      - PSLVERR, read data 0, CAP_ADDR unchanged. The capture is not disturbed.
    * - CAP_CTRL is written with arm while the capture is running
      - The capture restarts at word 0 with the new lanes and mode. Done and the count are cleared.
@@ -315,9 +322,10 @@ case marked "order free" has two legal outcomes, and a testbench must accept eit
        during an alignment restarts it.
    * - CTRL changes rate_lo while lane accesses follow
      - From the DSP edge of the CTRL write until the DSP clock has run 16 cycles on its new source, and for the
-       2 to 3 PCLK cycles of the synchroniser after that, every lane access ends with PSLVERR at once.
-       DSP-register accesses complete normally, delayed by the DSP switch.
-       All lanes are then realigned together.
+       2 to 3 PCLK cycles of the synchroniser after that, every lane access ends with PSLVERR at once. A
+       ``dsp_rst_n`` in this window keeps it open until the DSP clock runs again after the release, and for the
+       2 to 3 PCLK cycles of the synchroniser after that. DSP-register accesses complete normally, delayed by
+       the DSP switch. All lanes are then realigned together.
    * - CTRL changes rate_lo and lane enables in one write
      - Each lane sees the two bits through separate synchronisers, so the order is free. It sends all-15 words
        until both the switch and its enable are done.

@@ -107,9 +107,10 @@ sources.
   synchroniser edges and one to clear ``own_x``), plus the resolution time of the first synchroniser flop.
 * The new source has its first rising edge at the output at most 4 ``T_new`` after the last falling edge of the
   old source (two synchroniser edges for the token, one to set ``own_x``, one for the ICG latch).
-* The output stays low for at least 3 ``T_new`` minus half of ``T_old`` between the two. A switch to the low
-  source takes 3.6 ns at both grades, and a switch to the high source 2.0 ns at 1.125 GHz and 1.7 ns at
-  1.25 GHz.
+* The output stays low between the two for at least 3 ``T_new`` minus the old source's high phase (half of
+  ``T_old`` at a 50% duty cycle). At a 50% duty cycle a switch to the low source takes 3.6 ns at both grades,
+  and a switch to the high source 2.0 ns at 1.125 GHz and 1.7 ns at 1.25 GHz. The integration notes, section
+  5.2, give the figures at the limits of the high-rate sources' duty cycle.
 * Every high pulse is a whole source pulse, so no pulse is shorter than the source's own high phase. With a
   50% duty cycle that is 444 ps at 1.125 GHz, 400 ps at 1.25 GHz and 667 ps at 750 MHz.
 
@@ -362,19 +363,19 @@ specification's step of 2^-16).
 
 The states and applied coefficients of sub-ADC j are as follows.
 
-==========  ==========  ==============================  ===========  =============================================
+==========  ==========  ==============================  ===========  =====================================================
 quantity    width       LSB                             reset        applied value
-==========  ==========  ==============================  ===========  =============================================
-``O_j``     28 signed   2^-19 LSB of data               0            ``o_j = sat_10((O_j + 2^18) >>> 19)``
+==========  ==========  ==============================  ===========  =====================================================
+``O_j``     28 signed   2^-19 LSB of data               0            ``o_j = (O_j + 2^18) >>> 19``, saturated to [-256, 255]
 ``G_j``     28 signed   2^-30 of gain                   0            ``t_j = G_j >>> 20`` (8 bits signed)
 ``D_j``     26 signed   1 LSB of data                   0            none
 ``trim_j``  8 unsigned  one trim code                   128          ``adc_trim[8j+7:8j]``
-==========  ==========  ==============================  ===========  =============================================
+==========  ==========  ==============================  ===========  =====================================================
 
-The offset state spans [-256, 256) LSB, and ``o_j`` is rounded half up and saturated to [-256, 255]. The gain is
-``1 + G_j * 2^-30``, within [-1/8, 1/8) of unity, and the applied gain is ``1 + t_j/1024`` with ``t_j`` in
-[-128, 127] (floor). Offset is subtracted and gain multiplies, so ``d`` stays within [-2303, 2304] and ``p``
-within 19 bits of magnitude, and neither overflows.
+The offset state spans [-256, 256) LSB, and ``o_j`` is rounded half up. The gain is ``1 + G_j * 2^-30``, within
+[-1/8, 1/8) of unity, and the applied gain is ``1 + t_j/1024`` with ``t_j`` in [-128, 127] (floor). Offset is
+subtracted and gain multiplies, so ``d`` stays within [-2303, 2304] and ``p`` within 19 bits of magnitude, and
+neither overflows.
 
 Estimators. For every valid output word k, with corrected samples ``y_s`` (from ``out_data``) and sub-ADCs
 ``j_s`` (the word's index of slot s), the lane forms
@@ -421,8 +422,9 @@ Engine. The engine (``lane_engine``) updates one sub-ADC per cycle from the snap
 The gain state moves against the magnitude error, because a sub-ADC with too much gain has a positive ``A`` and
 must have its gain lowered. The offset state moves with the sample error, because the offset is subtracted.
 
-Skew decision. After SKEW_BLOCKS committed passes with the skew loop on, every ``D_j`` is compared with the
-dead band SKEW_DB, and then cleared:
+Skew decision. A committed pass with the skew loop on decides when the count of such passes since the last
+decision, itself included, is at least SKEW_BLOCKS, so lowering SKEW_BLOCKS below the count decides at the next
+such pass. At a decision every ``D_j`` is compared with the dead band SKEW_DB, and then cleared:
 
 * ``D_j > SKEW_DB`` gives ``trim_j = max(trim_j - 1, 0)``,
 * ``D_j < -SKEW_DB`` gives ``trim_j = min(trim_j + 1, 255)``,
@@ -442,18 +444,19 @@ in use.
 3.5 Coefficient timing
 ----------------------
 
-Let the 32nd word of a block be on ``out_data`` after edge t. The new set of ``O``, ``G``, the applied
-``o_j`` and ``t_j``, and the new ``adc_trim`` are committed together at edge t + D_COMMIT, with D_COMMIT = 30
-lane cycles. The engine counts cycles, not words.
+Let the 32nd word of a block be on ``out_data`` after edge t. A pass that is not dropped writes ``O_j``,
+``G_j`` and the pass count (STATUS[15:8]) at edge t+28 and the trims at t+29. The data path and ``adc_trim``
+take the new set at edge t+30, which is t + D_COMMIT with D_COMMIT = 30 lane cycles. The engine counts cycles,
+not words.
 
 The pass commits only if each of the 24 words on ``out_data`` after edges t+1 to t+24 counts (section 3.4).
 A gap among them drops the pass at the gap's accumulation edge. The states, the trims, the ``D_j`` sums, the
 skew interval count and the STATUS block count then keep their values, and the block's snapshot is lost. A gap
-on a later word does not stop the commit at t+30. The window is defined at the ports by ``out_valid`` and by the
-edge of the CTRL write, so a testbench can check it cycle by cycle. For a CTRL write of cal_enable = 0
-performed at edge a, the pass is dropped when a is at most t+27 and commits when a is t+28 or later. A word uses the set committed before the edge at which it
-enters the offset stage (edge n+6 for W(n)), and its gain trim travels with it, so no word mixes two sets.
-Such a word is on ``out_data`` 3 edges after that edge.
+on a later word does not stop the pass. The window is defined at the ports by ``out_valid`` and by the edge of
+the CTRL write, so a testbench can check it cycle by cycle. For a CTRL write of cal_enable = 0 performed at edge
+a, the pass is dropped when a is at most t+27 and commits when a is t+28 or later. A word uses the set that the
+data path holds before the edge at which it enters the offset stage (edge n+6 for W(n)), and its gain trim
+travels with it, so no word mixes two sets. Such a word is on ``out_data`` 3 edges after that edge.
 
 D_COMMIT is less than 32, the shortest block, so a block never ends before the commit of the previous one.
 With continuous traffic the first word of the next block still uses the set before last and its other 31 words
@@ -690,8 +693,9 @@ the trigger word, and the capture stops with done set once N more words are writ
 next write address (the oldest word, once the buffer has wrapped) and the count, which saturates at 1024. The
 trigger word then lies N + 1 words before the next write address. A trigger while not running or in one-shot
 mode is ignored, a second trigger during the count stops the capture at once, and an arm while running
-restarts from word 0. The capture reads the stream one cycle before the output register, so it sees the same
-words as the bus.
+restarts from word 0. Done is set at every stop other than an arm or ``dsp_rst_n``: word 1023 in one-shot mode,
+a trigger with N = 0, the end of the count, and a second trigger. The capture reads the stream one cycle before
+the output register, so it sees the same words as the bus.
 
 The post-trigger count holds N, the remaining count (10 bits), a flag for the count running and a flag for the
 trigger word still to come, 22 registers in all. The count is loaded one DSP edge after the trigger write,
@@ -770,7 +774,9 @@ handshake. A request and an acknowledge are levels whose reset value is the idle
 * The requester loads the payload (write flag, register address, write data) into flops without reset,
   raises the request, and holds the payload until the acknowledge has been seen low again.
 * The responder synchronises the request. Once armed, it performs the access once on a high request, loads its
-  read data into a held register and raises the acknowledge. It lowers the acknowledge when it sees the request
+  read data into a held register and raises the acknowledge. A lane does all three at the lane edge at which it
+  raises the acknowledge, which is edge a of the access timings. A read returns the values before that edge, so
+  lane STATUS[2] is ``out_valid`` before edge a. The responder lowers the acknowledge when it sees the request
   low, and is then armed again.
 * The requester takes the read data when it sees the acknowledge high, lowers the request, and ends the APB
   access when it sees the acknowledge low.
@@ -830,7 +836,10 @@ Three crossing schemes are used.
 Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``. The bound is
 one period of the fastest clock, 0.889 ns at the 1.125 GHz grade and 0.8 ns at the 10 GS/s grade, so that at
 most one Gray pointer bit is in transition at a capture edge and a payload has settled before the synchronised
-request or acknowledge that qualifies it is seen.
+request or acknowledge that qualifies it is seen, except for the resets, the synchroniser stages of the APB side
+and the DSP and lane responses into PCLK, which are bounded by the PCLK period (10 ns) at both grades. The delay
+of a reset only moves the cycle in which its domain leaves reset, and the APB side takes read data two PCLK
+edges after it can first see the acknowledge, so one PCLK period leaves margin on both.
 
 6 Floorplan
 ===========
