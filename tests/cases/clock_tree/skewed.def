@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# skewed.def  Two flops, one behind a buffer chain
+# skewed.def  Clock switch output, one flop behind a buffer chain
 # ----------------------------------------------------------------------------
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
@@ -7,30 +7,42 @@ BUSBITCHARS "[]" ;
 DESIGN small_tree ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 60000 60000 ) ;
-COMPONENTS 14 ;
+COMPONENTS 16 ;
+- u_clock_switch.u_test_mux.u_mode_inv INVx2_ASAP7_75t_L + PLACED ( 16000 10800 ) N ;
+- u_clock_switch.u_test_mux.u_mux AO22x2_ASAP7_75t_L + PLACED ( 20000 10800 ) N ;
 - u_flop_a DFFHQNx1_ASAP7_75t_L + PLACED ( 20000 21600 ) N ;
 - u_flop_b DFFHQNx1_ASAP7_75t_L + PLACED ( 22000 21600 ) N ;
-- u_delay_0 BUFx2_ASAP7_75t_L + PLACED ( 2000 10800 ) N ;
-- u_delay_1 BUFx2_ASAP7_75t_L + PLACED ( 6000 10800 ) N ;
-- u_delay_2 BUFx2_ASAP7_75t_L + PLACED ( 10000 10800 ) N ;
-- u_delay_3 BUFx2_ASAP7_75t_L + PLACED ( 14000 10800 ) N ;
-- u_delay_4 BUFx2_ASAP7_75t_L + PLACED ( 18000 10800 ) N ;
-- u_delay_5 BUFx2_ASAP7_75t_L + PLACED ( 22000 10800 ) N ;
-- u_delay_6 BUFx2_ASAP7_75t_L + PLACED ( 26000 10800 ) N ;
-- u_delay_7 BUFx2_ASAP7_75t_L + PLACED ( 30000 10800 ) N ;
-- u_delay_8 BUFx2_ASAP7_75t_L + PLACED ( 34000 10800 ) N ;
-- u_delay_9 BUFx2_ASAP7_75t_L + PLACED ( 38000 10800 ) N ;
-- u_delay_10 BUFx2_ASAP7_75t_L + PLACED ( 42000 10800 ) N ;
-- u_delay_11 BUFx2_ASAP7_75t_L + PLACED ( 46000 10800 ) N ;
+- u_delay_0 BUFx2_ASAP7_75t_L + PLACED ( 2000 32400 ) N ;
+- u_delay_1 BUFx2_ASAP7_75t_L + PLACED ( 6000 32400 ) N ;
+- u_delay_2 BUFx2_ASAP7_75t_L + PLACED ( 10000 32400 ) N ;
+- u_delay_3 BUFx2_ASAP7_75t_L + PLACED ( 14000 32400 ) N ;
+- u_delay_4 BUFx2_ASAP7_75t_L + PLACED ( 18000 32400 ) N ;
+- u_delay_5 BUFx2_ASAP7_75t_L + PLACED ( 22000 32400 ) N ;
+- u_delay_6 BUFx2_ASAP7_75t_L + PLACED ( 26000 32400 ) N ;
+- u_delay_7 BUFx2_ASAP7_75t_L + PLACED ( 30000 32400 ) N ;
+- u_delay_8 BUFx2_ASAP7_75t_L + PLACED ( 34000 32400 ) N ;
+- u_delay_9 BUFx2_ASAP7_75t_L + PLACED ( 38000 32400 ) N ;
+- u_delay_10 BUFx2_ASAP7_75t_L + PLACED ( 42000 32400 ) N ;
+- u_delay_11 BUFx2_ASAP7_75t_L + PLACED ( 46000 32400 ) N ;
 END COMPONENTS
-PINS 4 ;
+PINS 7 ;
 - clk_hi + NET clk_hi + DIRECTION INPUT + USE SIGNAL + PLACED ( 20000 0 ) N ;
+- scan_clk + NET scan_clk + DIRECTION INPUT + USE SIGNAL + PLACED ( 0 10000 ) N ;
+- test_mode + NET test_mode + DIRECTION INPUT + USE SIGNAL + PLACED ( 0 12000 ) N ;
 - d + NET d + DIRECTION INPUT + USE SIGNAL + PLACED ( 0 20000 ) N ;
 - q_a + NET q_a + DIRECTION OUTPUT + USE SIGNAL + PLACED ( 60000 20000 ) N ;
 - q_b + NET q_b + DIRECTION OUTPUT + USE SIGNAL + PLACED ( 60000 30000 ) N ;
+- out_clk + NET clk + DIRECTION OUTPUT + USE SIGNAL + PLACED ( 21000 60000 ) N ;
 END PINS
-NETS 16 ;
-- clk_hi ( PIN clk_hi ) ( u_flop_a CLK ) ( u_delay_0 A ) + USE CLOCK ;
+NETS 20 ;
+- clk_hi ( PIN clk_hi ) ( u_clock_switch.u_test_mux.u_mux A1 ) + USE CLOCK ;
+- scan_clk ( PIN scan_clk ) ( u_clock_switch.u_test_mux.u_mux B1 ) + USE CLOCK ;
+- test_mode ( PIN test_mode ) ( u_clock_switch.u_test_mux.u_mode_inv A ) ( u_clock_switch.u_test_mux.u_mux B2 ) ;
+- functional ( u_clock_switch.u_test_mux.u_mode_inv Y ) ( u_clock_switch.u_test_mux.u_mux A2 ) ;
+- clk ( u_clock_switch.u_test_mux.u_mux Y ) ( u_flop_a CLK ) ( u_delay_0 A ) ( PIN out_clk ) + USE CLOCK ;
+- d ( PIN d ) ( u_flop_a D ) ( u_flop_b D ) ;
+- q_a ( u_flop_a QN ) ( PIN q_a ) ;
+- q_b ( u_flop_b QN ) ( PIN q_b ) ;
 - delay_0 ( u_delay_0 Y ) ( u_delay_1 A ) + USE CLOCK ;
 - delay_1 ( u_delay_1 Y ) ( u_delay_2 A ) + USE CLOCK ;
 - delay_2 ( u_delay_2 Y ) ( u_delay_3 A ) + USE CLOCK ;
@@ -43,8 +55,5 @@ NETS 16 ;
 - delay_9 ( u_delay_9 Y ) ( u_delay_10 A ) + USE CLOCK ;
 - delay_10 ( u_delay_10 Y ) ( u_delay_11 A ) + USE CLOCK ;
 - delay_11 ( u_delay_11 Y ) ( u_flop_b CLK ) + USE CLOCK ;
-- d ( PIN d ) ( u_flop_a D ) ( u_flop_b D ) ;
-- q_a ( u_flop_a QN ) ( PIN q_a ) ;
-- q_b ( u_flop_b QN ) ( PIN q_b ) ;
 END NETS
 END DESIGN
