@@ -107,13 +107,14 @@ check-vt:
 	@python3 checks/vt_share.py $(VT_DESIGN)
 
 # ----------------------------------------------------------------------------
-# Clock insertion and skew on a layout with its tree
+# Clock insertion, skew and phase on a layout with its tree
 # ----------------------------------------------------------------------------
 # The latest database of the level is taken unless CLOCK_TREE_DB names one.
 # The layout tool reads its own .odb, and a DEF with the kit's LEFs.
 # CLOCK_TREE_LIBS may hold the word CORNER, which is replaced by each corner
-# in turn (for the lane's timing views at the top). The limits are the same at
-# both grades; the constraints are read at SPEED_GRADE.
+# in turn (for the lane's timing views at the top). The insertion and skew
+# limits are the same at both grades. The constraints and the phase floor
+# follow SPEED_GRADE.
 CLOCK_TREE_LEVEL   ?= tiadc_lane
 CLOCK_TREE_RESULTS ?= $(BUILD)/$(CLOCK_TREE_LEVEL)/flow/results/asap7/$(CLOCK_TREE_LEVEL)/base
 CLOCK_TREE_DB      ?= $(firstword $(wildcard $(addprefix $(CLOCK_TREE_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb)))
