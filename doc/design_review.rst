@@ -676,8 +676,9 @@ used. The findings are listed below with the check, run or testbench run (``+tes
 The grade was then built and judged in the release 2.0 run. The lane was laid out at 800 ps from release 1.3's
 RTL with no unit restructured, so the RTL fixes proposed in G2, G4, G5 and G6 were not needed and were not built.
 The outcome of each finding on the release layout is given below, with the run or check that gave each figure.
+The phase report of G14 was built in release 2.1, and its row gives the figures of that release's layout.
 
-.. list-table:: Outcome in release 2.0
+.. list-table:: Outcome in release 2.0 (G14 in release 2.1)
    :header-rows: 1
    :widths: 5 65 30
 
@@ -744,10 +745,14 @@ The outcome of each finding on the release layout is given below, with the run o
        at FF flat timing misses by 0.1 ps from ``scan_in[35]`` into lane 3's FIFO chain.
      - tiadc_top, tiadc_top_10g, ``make check-flat`` (both grades)
    * - G14
-     - The switch simulation at 1.25 GHz saw no pulse under 400 ps, the source's half period, since it has no
-       cell delays. The phase report proposed for the clock tree check was not built, so the shortest phase at
-       the lane's output registers was not measured on the release layout. Sign-off's pulse-width checks passed.
-     - ``make check-switch-final`` (10 GS/s), tiadc_lane_10g, tiadc_top_10g
+     - The clock tree check reports the phases from static timing. With a 50% source at 1.25 GHz the shortest
+       phase at SS is 388.2 ps at the lane's switch output, 384.3 ps at its ``out_clk``, 388.8 ps at the DSP
+       switch output and 380.0 ps at the lanes' ``out_clk`` pins at the top, all over the 360 ps floor, and
+       44.4 ps longer at 1.125 GHz. Behind the trees the lane's registers see 373.5 ps, the DSP registers
+       373.7 ps and the FIFO write registers 355.9 to 360.2 ps, which sign-off's pulse-width checks hold to
+       the flops' own limits. The switch simulation, without cell delays, saw no pulse under 400 ps.
+     - ``make check-clock-tree-final`` (both grades), ``make check-switch-final`` (10 GS/s), tiadc_lane_10g,
+       tiadc_top_10g
    * - G15
      - At 1.125 GHz the drop is 0.36% (VDD) and 0.37% (VSS) in the lane and 1.09% and 0.85% in the top, where
        release 1.3's top gave 0.68% and 0.76% at the same power. Scaled to 10 GS/s the top's VDD drop is about

@@ -37,18 +37,23 @@ port                SDC clock       period (ns)  period (ns)  source and conditi
 ==================  ==============  ===========  ===========  ======================================================
 
 A clock switch passes whole source pulses, so the high-rate sources set the shortest pulse of the switched clocks.
-The specification allows no pulse under 400 ps at the 1.125 GHz grade and under 360 ps at the 10 GS/s grade.
-Timed at 800 ps, release 1.3's routed lane shortened a 400 ps phase to 389.4 ps at its output registers (review
-finding G14), so a phase loses 10.6 ps between the source and the lane's output registers. The layout and the
-clock path are the same at both grades, so the same loss applies to both. At the 1.125 GHz grade each phase of
-the high-rate sources must therefore be at least 411 ps, a duty cycle between 46.2% and 53.8%. At the 10 GS/s
-grade each phase must be at least 371 ps, a duty cycle between 46.4% and 53.6%. The switch simulation of the
-release 2.0 lane at 1.25 GHz (``make check-switch-final`` in the release run) saw no phase shorter than 400 ps,
-the source's own half period, because it simulates the netlist without cell delays. Both duty cycles therefore
-rest on release 1.3's static timing until the phase is measured on the release layout. The high-rate sources
-must run during and after every reset, because each clock switch starts from its high-rate side. A source that is
-selected, or to which a switch is made, must keep running while it is in use. A lane or DSP clock that stops while
-its domain is out of reset leaves an APB transfer to that domain waiting with ``pready`` low.
+The specification allows no pulse under 400 ps at the 1.125 GHz grade and under 360 ps at the 10 GS/s grade at
+the clock switches' outputs and at each lane's ``out_clk``. Static timing of the release layout (``make
+check-clock-tree-final``) shortens a source phase by up to 11.8 ps at a switch output and by up to 20.0 ps at the
+lanes' ``out_clk`` pins, at SS. The layout and the clock path are the same at both grades, so the same loss
+applies to both. At the 1.125 GHz grade each phase of the high-rate sources must therefore be at least 420 ps, a
+duty cycle between 47.3% and 52.7%. At the 10 GS/s grade each phase must be at least 380 ps, a duty cycle between
+47.5% and 52.5%.
+
+Behind the trees the registers see shorter phases, which sign-off holds to the flops' own minimum pulse widths.
+With a 50% source at SS the shortest phase is 373.5 ps at the lane's registers and 373.7 ps at the DSP registers
+at 1.25 GHz, and 355.9 ps at the FIFO write registers of lane 3, where the top's tree delays the falling edge
+more than the rising one (a loss of 44.1 ps). At 1.125 GHz these phases are 44.4 ps longer.
+
+The high-rate sources must run during and after every reset, because each clock switch starts from its high-rate
+side. A source that is selected, or to which a switch is made, must keep running while it is in use. A lane or DSP
+clock that stops while its domain is out of reset leaves an APB transfer to that domain waiting with ``pready``
+low.
 
 2.2 Frequency lock
 ------------------
@@ -302,9 +307,9 @@ the low time by as much.
 switch              grade        3 T_new (ps)  old source's high phase (ps)  low time (ps)
 ==================  ===========  ============  ============================  =============
 to the low rate     1.125 GHz    4,000         444 (50%)                     3,556
-to the low rate     1.125 GHz    4,000         478 (53.8%)                   3,522
+to the low rate     1.125 GHz    4,000         469 (52.7%)                   3,531
 to the low rate     10 GS/s      4,000         400 (50%)                     3,600
-to the low rate     10 GS/s      4,000         429 (53.6%)                   3,571
+to the low rate     10 GS/s      4,000         420 (52.5%)                   3,580
 to the high rate    1.125 GHz    2,667         667 (50%)                     2,000
 to the high rate    10 GS/s      2,400         667 (50%)                     1,733
 ==================  ===========  ============  ============================  =============
