@@ -40,6 +40,6 @@ def test_bad_design_fails(name, reason):
 
 
 def test_clock_tree_is_traced():
-    status, output = run(ROOT / "tests/cases/clock_tree/skewed.def")
+    status, output = run(CASES / "buffer_chain.def")
     assert status == 0, output
     assert "clock trees  12 cells" in output
