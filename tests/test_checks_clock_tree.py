@@ -11,10 +11,12 @@ ROOT = Path(__file__).resolve().parents[1]
 CASES = "tests/cases/clock_tree"
 
 
+# The grade is 9 unless a test names it, whatever the caller's environment holds.
 def check(tmp_path, *settings, sdc="small.sdc"):
+    grade = [] if any(setting.startswith("SPEED_GRADE=") for setting in settings) else ["SPEED_GRADE=9"]
     result = subprocess.run(["make", "--no-print-directory", "-f", "tools/checks.mk", "check-clock-tree",
                              f"CLOCK_TREE_SDC={CASES}/{sdc}", "CLOCK_TREE_MODES=func_hi",
-                             f"CLOCK_TREE_DIR={tmp_path}", *settings],
+                             f"CLOCK_TREE_DIR={tmp_path}", *grade, *settings],
                             cwd=ROOT, capture_output=True, text=True, timeout=600)
     return result.returncode, result.stdout
 
