@@ -164,7 +164,7 @@ command fails, and leaves its table as it was, when a view, pin, arc or table is
    python3 checks/converter_window.py --run RUN --limits signoff/tiadc_lane_10g.limits.toml \
      build/tiadc_lane/abstract doc/generated/converter_window_10g.rst
 
-The tables below come from the views of the release 2.0 lane, written in the release run. The first pair holds
+The tables below come from the views of the release 2.1 lane, written in the release run. The first pair holds
 the 1.125 GHz grade.
 
 .. include:: generated/converter_window.rst
@@ -318,7 +318,7 @@ At the 1.125 GHz grade, the netlist simulation of the routed lane of lane_r7 (``
 release 1.2 run) made 52 switches to the low rate and 50 to the high rate at random phase, with 12 resets and 12
 reversals of the select during a switch. Its shortest pulse was 444 ps, and the old clock stopped within 3 of its
 cycles and the new one ran within 4. After a reversal or a reset release the selected source ran alone again
-within 7.95 ns. The same simulation of the release 2.0 lane in the release run made 52 switches to the low rate
+within 7.95 ns. The same simulation of the release 2.1 lane in the release run made 52 switches to the low rate
 and 50 to the high rate at each grade, with 12 resets and 12 reversals. At the 1.125 GHz grade its shortest pulse
 was 444 ps against a floor of 400 ps, and at the 10 GS/s grade, with the high source at 1.25 GHz, 400 ps against
 a floor of 360 ps. At both grades the old clock stopped within 3 of its cycles and the new one ran within 4.
@@ -380,14 +380,14 @@ longest lane chain.
 
 ==============  ==================  ========  ==================  ==================  =================================
 chains          ``scan_in``,        count     flops a chain,      flops a chain,      clock root in shift
-                ``scan_out`` bits             release 1.3         release 2.0
+                ``scan_out`` bits             release 1.3         release 2.1
 ==============  ==================  ========  ==================  ==================  =================================
-lane i          ``[4i+3:4i]``       4 a lane  1,843 to 1,845      1,843 to 1,845      lane i's clock switch
+lane i          ``[4i+3:4i]``       4 a lane  1,843 to 1,845      1,844 to 1,846      lane i's clock switch
 FIFO i          ``[32+i]``          1 a lane  1,564               1,564               lane i's ``out_clk``
-DSP west, PCLK  ``[40]``            1         1,296               1,285               DSP clock switch, then PCLK
+DSP west, PCLK  ``[40]``            1         1,296               1,287               DSP clock switch, then PCLK
                                                                                       multiplexer
-DSP east        ``[41]``            1         1,124               1,135               DSP clock switch
-block           ``[41:0]``          42        longest 1,845       longest 1,845       one load of 1,845 flops takes
+DSP east        ``[41]``            1         1,124               1,133               DSP clock switch
+block           ``[41:0]``          42        longest 1,845       longest 1,846       one load of 1,846 flops takes
                                                                                       18.5 us at 100 MHz
 ==============  ==================  ========  ==================  ==================  =================================
 
@@ -421,27 +421,26 @@ parasitics at TT (0.7 V). The 1.125 GHz grade takes the activity of the testbenc
 rate, which is simulated without cell delays, so glitch power is left out. The 10 GS/s grade's runs could not
 measure power, because the locked lane bench does not run at 0.8 ns (specification, section 2.5). Its figures are
 therefore estimates, the 1.125 GHz figures with their dynamic part scaled by 1.25/1.125, their leakage unchanged
-and the SRAMs at 3.33 mW. The figures of release 2.0 are given below, from tiadc_lane and tiadc_top.
+and the SRAMs at 3.33 mW. The figures of release 2.1 are given below, from tiadc_lane and tiadc_top.
 
 =============================  ==========  ==========  ======================================================
 item                           1.125 GHz   10 GS/s     content
                                (mW)        (mW)
 =============================  ==========  ==========  ======================================================
-lane, each                     25.71       28.57       internal, switching and leakage, clock network among
+lane, each                     25.76       28.62       internal, switching and leakage, clock network among
                                                        them
-top's own cells                24.24       26.92       clock network, sequential and combinational
+top's own cells                24.93       27.52       clock network, sequential and combinational
 12 capture SRAMs (estimate)    73.79       81.78       the SRAM's typical-only view (37.79 mW at 1.125 GHz),
                                                        and 3 mW a macro at 1.125 GHz or 3.33 mW at 10 GS/s
                                                        added by the limits
-8 lanes in the top (estimate)  205.70      228.54      8 times the lane's figure
-block (estimate)               303.74      337.24      top's own cells, SRAMs and 8 lanes
+8 lanes in the top (estimate)  206.10      228.96      8 times the lane's figure
+block (estimate)               304.82      338.26      top's own cells, SRAMs and 8 lanes
 =============================  ==========  ==========  ======================================================
 
 The top's run reads each lane as a block at the power of the lane's own workload, not at the activity of the
 top's workload, and counts each SRAM at its Liberty power plus the macro power of the limits file. Both rest on
 abstract or typical-only views, so the top's figures are estimates. Every figure of the 10 GS/s column is an
-estimate. At release 1.3 the 1.125 GHz grade gave 25.75 mW a lane (lane_r7) and 303.82 mW for the block
-(top-route-7, estimate).
+estimate. At release 2.0 the 1.125 GHz grade gave 25.71 mW a lane and 303.74 mW for the block (estimate).
 
 9.2 IR drop
 -----------
@@ -450,23 +449,22 @@ The drops of the two levels add, so the specification's static limit of 2.5% per
 the lane and 1.5% for the top at both grades, in the limits files of the two levels. The top's analysis feeds its
 grid at its M7 supply pins and counts each lane and SRAM at its power above, and the lane's analysis feeds the
 lane's grid at its M6 pins. The drop of the chip's own grid up to the top's pins is not part of either. The
-shares and the measured static drops of release 2.0, at the power above with ideal supplies, are given below.
+shares and the measured static drops of release 2.1, at the power above with ideal supplies, are given below.
 
 =========  ===============  ===========  ===========  ===========  ===========
 level      share of 2.5%    VDD,         VSS,         VDD,         VSS,
                             1.125 GHz    1.125 GHz    10 GS/s      10 GS/s
 =========  ===============  ===========  ===========  ===========  ===========
-lane       1.0% (7.0 mV)    0.36%        0.37%        0.40%        0.41%
-top        1.5% (10.5 mV)   1.09%        0.85%        1.21%        0.94%
-sum        2.5% (17.5 mV)   1.45%        1.22%        1.61%        1.35%
+lane       1.0% (7.0 mV)    0.36%        0.33%        0.40%        0.37%
+top        1.5% (10.5 mV)   1.21%        0.68%        1.34%        0.76%
+sum        2.5% (17.5 mV)   1.57%        1.01%        1.74%        1.13%
 =========  ===============  ===========  ===========  ===========  ===========
 
 The 1.125 GHz drops are those of tiadc_lane and tiadc_top. The 10 GS/s runs gave no drop, because their power was
 not known, so the 10 GS/s drops are the 1.125 GHz drops scaled by 1.25/1.125 and are estimates. The top's drops are
 estimates at both grades, because they rest on the lane and SRAM power above. The sum adds the worst drop of
-each level, wherever it lies. At release 1.3 the 1.125 GHz
-grade gave 0.31% (VDD) and 0.33% (VSS) in the lane (lane_r7) and 0.68% and 0.76% in the top (top-route-7,
-estimate). Only static drop at TT was analysed. Dynamic drop, drop at SS and FF, and electromigration limits were
+each level, wherever it lies. At release 2.0 the 1.125 GHz grade gave 0.36% (VDD) and 0.37% (VSS) in the lane and
+1.09% and 0.85% in the top (estimate), and at release 1.3 0.68% and 0.76% in the top. Only static drop at TT was analysed. Dynamic drop, drop at SS and FF, and electromigration limits were
 not checked.
 
 10 Hand-off views
@@ -495,10 +493,9 @@ SDC                 constraints of ``func_hi``, ``func_lo`` and ``shift`` at bot
 Of the arcs of the Liberty views, only the minimum period of each clock pin holds a constraint, the setup
 uncertainty of the 10 GS/s grade, so the views serve the 1.125 GHz grade as well. ``make handoff-timing`` times
 each level on its views at both grades, with the SDC of the grade, and sets the result beside that grade's
-sign-off run. On release 2.0 the lane's views gave 18 passed and 0 failed at each grade, every worst slack equal
-to that of the lane's sign-off run of the grade (``make handoff-timing-lane``). The top's views, timed in the
-release clone after its whole runs (``make handoff-timing-top``), also gave 18 passed and 0 failed at each grade.
-Their worst slacks equal those of tiadc_top and tiadc_top_10g, the converter ports' ``tool:`` rows included.
+sign-off run. On release 2.1 the views, written in the release clone by ``make handoff`` and timed there after the
+whole runs, gave 18 passed and 0 failed at each grade for the lane (``make handoff-timing-lane``) and for the top
+(``make handoff-timing-top``), every input compared being sign-off's own.
 
 The converter window of section 3.2 comes from the lane views in ``build/tiadc_lane/abstract``. For lane_r7 the
 hand-off views in ``build/handoff/tiadc_lane`` give the same table to the last digit.
@@ -506,25 +503,29 @@ hand-off views in ``build/handoff/tiadc_lane`` give the same table to the last d
 11 Status
 =========
 
-Release 2.0 adds the 10 GS/s grade. The lane and the top are built once more from the sources of release 1.3, with
-the post-trigger count now in the RTL, at the 10 GS/s constraints, and the one layout is judged at both grades by
-``make signoff``. The release run was made on commit 0e06a1c and is recorded in the run record of release 2.0.
-Its verdicts are given below, and its figures and open items are in the README and ``signoff/pending``.
+Release 2.1 changes the lane so that a CTRL write that enables a lane and changes the rate sends no real word on
+the old clock (specification, section 3.2). Both levels were laid out again at the 10 GS/s constraints, and the
+one layout was judged at both grades by ``make signoff`` on commit 17d0efe, recorded in the run record of release
+2.1. Its verdicts are given below, and its figures and open items are in the README and ``signoff/pending``.
 
 ==============  ============  =================================================================================
 run             verdict       items that did not pass
 ==============  ============  =================================================================================
-tiadc_lane      SIGNOFF FAIL  26 passed, failed rtl (the register-by-register comparison with the RTL)
-tiadc_lane_10g  SIGNOFF FAIL  24 passed, failed rtl, power and ir (the workload at 0.8 ns)
-tiadc_top       SIGNOFF FAIL  25 passed, failed levels, open parasitics, slack and electrical (converter ports)
-tiadc_top_10g   SIGNOFF FAIL  23 passed, failed power, ir and levels, open parasitics, slack and electrical
+tiadc_lane      SIGNOFF PASS  none, 27 passed
+tiadc_lane_10g  SIGNOFF OPEN  25 passed, open power and ir (the workload at 0.8 ns)
+tiadc_top       SIGNOFF FAIL  25 passed, failed electrical (slew at 37 scan-enable pins) and levels (a stale
+                              pending row), open parasitics and slack (converter ports)
+tiadc_top_10g   SIGNOFF FAIL  23 passed, failed electrical, open power, ir, levels, parasitics and slack
 ==============  ============  =================================================================================
 
-The rows of ``signoff/pending`` for the lane's comparison, the levels item and the 10 GS/s power and IR drop were
-written while these runs were going. The command judges a run against the pending list of its start, so these rows
-did not count in the verdicts above. Of the project's own checks, flat timing failed at both grades by 0.1 ps of
-hold in shift at FF (``scan_in[35]`` into lane 3's FIFO chain), and the clock tree check failed at both grades for
-the top's own registers in shift, 572.9 to 624.8 ps at SS against 350 ps. Every other own check passed.
+Of the project's own checks, the clock tree check failed at both grades for the top's own registers in shift
+(565.5 to 591.0 ps at SS against 350 ps, and two flops at 450.1 ps, so 140.9 ps of skew against 80 ps), and flat
+timing failed at the 10 GS/s grade by 50.7 ps on lane 0's enable crossing. Every other own check passed, flat
+hold at SS and FF among them.
+
+Release 2.0 added the 10 GS/s grade, built from the sources of release 1.3 with the post-trigger count in the
+RTL, on commit 0e06a1c. It ended SIGNOFF FAIL at every level (the lane on its register comparison with the RTL,
+the tops on levels, and the 10 GS/s runs on power and IR).
 
 Release 1.3 (tag ``v1.3``) is release 1.2 with the post-trigger count of continuous capture, made as an ECO on
 release 1.2's routed top (specification, section 9.2). The ECO changed only the capture unit and the DSP register
@@ -538,6 +539,5 @@ behind these ports. Flat timing across both levels, which counts from the lanes'
 every other setup and hold check in all three modes. In shift at SS the top's own registers saw the scan clock 565
 to 602 ps after the port, against a limit of 350 ps, and every FIFO write side met its 595 ps.
 
-For these notes the converter window generator was run on the lane views of lane_r7, the lane of releases 1.2 and
-1.3. Every other figure is read from the reports and logs of the run named beside it, and no timing, power, IR or
-simulation run was made for these notes. The figures of release 2.0 come from its release run.
+For these notes the converter window generator was run on the lane views of the release 2.1 run. Every other figure is read from the reports and logs of the run named beside it, and no timing, power, IR or
+simulation run was made for these notes. The figures of release 2.1 come from its release run.

@@ -143,17 +143,17 @@ the faults of the capture control. The chains of the placed layouts are listed b
 same bit as ``scan_in``.
 
 =======================  ================  ========================  ======================  ==================
-chains                   ``scan_in`` bits  clock root                flops, release 1.3      flops, release 2.0
+chains                   ``scan_in`` bits  clock root                flops, release 1.3      flops, release 2.1
 =======================  ================  ========================  ======================  ==================
-lane i, four chains      4i + 3 to 4i      clock switch of lane i    1,843 to 1,845          1,843 to 1,845
+lane i, four chains      4i + 3 to 4i      clock switch of lane i    1,843 to 1,845          1,844 to 1,846
 FIFO write side, lane i  32 + i            ``out_clk`` of lane i     1,564                   1,564
-DSP west and PCLK        40                DSP switch, then PCLK     1,296 (1,274 in 1.2)    1,285
-DSP east                 41                DSP switch                1,124                   1,135
+DSP west and PCLK        40                DSP switch, then PCLK     1,296 (1,274 in 1.2)    1,287
+DSP east                 41                DSP switch                1,124                   1,133
 =======================  ================  ========================  ======================  ==================
 
-The release 2.0 lengths are those of the scan shift simulation in the release run (``make check-scan``), which
-returned every chain's pattern. The top's own chains hold 14,932 flops, as in release 1.3. Stitched by location on
-the new layout, the DSP west chain is 11 flops shorter and the DSP east chain 11 flops longer.
+The release 2.1 lengths are those of the scan shift simulation in the release run (``make check-scan``), which
+returned every chain's pattern. The top's own chains hold 14,932 flops, as in release 1.3, split between the two
+DSP chains by location. Each lane holds three flops more than in release 1.3 (section 3.2).
 
 In release 1.3 the ECO placed the count's registers on the DSP west chain, ahead of the capture's done register
 (section 9.2). From release 2.0 they are part of the RTL and are stitched by location with the rest of the DSP

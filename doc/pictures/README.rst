@@ -14,5 +14,5 @@ down for the repository with ImageMagick::
     convert build/layout/pictures/tiadc_lane_routed.png -resize x700 doc/pictures/tiadc_lane_routed.png
 
 ``tiadc_top_routed.png`` shows the routed top and ``tiadc_lane_routed.png``
-the routed lane of release 2.0, built at the 10 GS/s grade (``make signoff``,
-runs/release-2.0.rst).
+the routed lane of release 2.1, built at the 10 GS/s grade (``make signoff``,
+runs/release-2.1.rst).
