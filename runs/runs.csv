@@ -35,3 +35,5 @@ g10-1,tiadc_top,5_1_grt,8.5,0.0,10.0,0,,,first top layout at 800 ps; u_dsp_regs.
 g10-1,tiadc_top,6_final,-100.0,,-221.8,0,0,,sign-off timing at 800 ps: own paths +38.1 ps; misses only at the converter ports (tool rows); 1485 hold buffers, 178 on FIFO pointer synchronisers; runs/grade10-first.rst
 release-2.0,tiadc_lane,6_final,28.0,0.0,9.0,0,0,5498,release run at both grades; SIGNOFF FAIL on rtl (tool row) and at 10 GS/s power and ir (locked bench at 0.8 ns); 1.125 GHz setup +90.5 ps; runs/release-2.0.rst
 release-2.0,tiadc_top,6_final,-100.0,,-221.8,0,0,8095,release run at both grades; own paths +47.6 ps (10 GS/s) +136.5 ps (1.125 GHz); misses at the converter ports (tool rows) and levels; hold buffers 1119 (none on FIFO pointer synchronisers); runs/release-2.0.rst
+release-2.1,tiadc_lane,6_final,26.1,0.0,8.3,0,0,5521,release run at both grades; rate/enable mend; SIGNOFF PASS at 1.125 GHz (setup +67.9 ps); OPEN at 10 GS/s on power and ir; runs/release-2.1.rst
+release-2.1,tiadc_top,6_final,-139.3,,-242.9,0,0,8186,release run at both grades; own paths +46.6 ps (10 GS/s) +132.8 ps (1.125 GHz); FAIL on slew at 37 scan-enable pins and a stale levels row; converter-port tool rows; hold buffers 964; runs/release-2.1.rst
