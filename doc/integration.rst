@@ -211,8 +211,8 @@ document, section 3.1.
      - IRQ_EN and CAP_ADDR return to reset values, and an access in flight is abandoned (a write already
        performed stays done).
      - the whole data path, with its rate and enables
-     - Lane and DSP accesses whose access phase starts within four PCLK edges end with PSLVERR, and later ones
-       complete normally.
+     - Lane and DSP accesses, other than ALIGN reads and CAP_DATA writes, whose access phase starts within
+       four PCLK edges end with PSLVERR, and later ones complete normally.
 
 4.2 Order at power-up
 ---------------------

@@ -342,10 +342,11 @@ case marked "order free" has two legal outcomes, and a testbench must accept eit
      - The transfer is abandoned. A write that the responder had already performed stays done, and a write it
        had not seen is lost. Nothing is repeated.
    * - An access in the first cycles after ``presetn`` ends
-     - An access to a lane or DSP register whose access phase starts within four PCLK edges after ``presetn``
-       rises ends with PSLVERR, because the APB side has not yet seen those domains up. A later access waits
-       until the responder's acknowledge has been seen low and then completes normally. PCLK registers answer
-       normally once the APB side is out of reset.
+     - An access to a lane or DSP register, other than a read of ALIGN or a write of CAP_DATA, whose access
+       phase starts within four PCLK edges after ``presetn`` rises ends with PSLVERR, because the APB side has
+       not yet seen those domains up. A later access waits until the responder's acknowledge has been seen low
+       and then completes normally. PCLK registers, ALIGN reads and CAP_DATA writes answer normally once the
+       APB side is out of reset.
    * - ``adc_rst_n[i]`` or ``dsp_rst_n`` during an access to that domain
      - Order free. A transfer that ends with PSLVERR has no effect that survives. A transfer that ends without
        error was performed, and if the reset came after it, keeps only what the reset does not clear. The
