@@ -172,12 +172,67 @@ foreach side [list $west $east] {
 # 35 ps (SS) earlier, but then before the lanes' registers, and the
 # converter inputs' shift budgets, counted from the top's registers, missed
 # hold by up to 12 ps at FF on a trial layout. The whole detour is kept.
+#
+# The tree builder may copy a root's test multiplexer to share out its loads:
+# the copy has the root's inputs, scan_clk apart, and drives part of the
+# root's registers. Each copy gets the branch of its root, delay
+# string included: a copy of the PCLK multiplexer without it drives its
+# registers some 130 ps at SS before the other PCLK registers in shift.
+proc scan_root_of { iterm roots } {
+  set inst [$iterm getInst]
+  foreach root $roots {
+    if { [$inst getName] == [$root getName] } {
+      return [$root getName]
+    }
+  }
+  set scan_pin [[$iterm getMTerm] getName]
+  foreach root $roots {
+    if { [$root findITerm $scan_pin] == "NULL" } {
+      continue
+    }
+    set same 1
+    set inputs 0
+    foreach pin [$inst getITerms] {
+      set pin_name [[$pin getMTerm] getName]
+      if { ![$pin isInputSignal] || $pin_name eq $scan_pin } {
+        continue
+      }
+      set root_pin [$root findITerm $pin_name]
+      if { $root_pin == "NULL" || [$pin getNet] == "NULL" || [$root_pin getNet] != [$pin getNet] } {
+        set same 0
+        break
+      }
+      incr inputs
+    }
+    if { $same && $inputs > 0 } {
+      return [$root getName]
+    }
+  }
+  return ""
+}
+
+set scan_roots {}
+foreach { name kind } $::env(SCAN_ROOTS) {
+  set root [$block findInst $name]
+  if { $root == "NULL" } {
+    utl::error FLW 997 "Scan clock: clock root $name not found."
+  }
+  lappend scan_roots $root
+}
+
 set detour_x [expr { $root_x + $::env(SCAN_CLOCK_CORE_DETOUR) * ([mean_x $west] - $root_x) }]
 set core_net [scan_buffer SCAN_CLOCK_BRANCH_BUFFER $detour_x $band_y $root_net]
 foreach entry $core {
   lassign $entry x y iterm
   set net $core_net
-  if { [[$iterm getInst] getName] == $::env(SCAN_PCLK_ROOT) } {
+  set root_name [scan_root_of $iterm $scan_roots]
+  if { $root_name eq "" } {
+    utl::error FLW 998 "Scan clock: [[$iterm getInst] getName] is neither a clock root nor a copy of one."
+  }
+  if { $root_name ne [[$iterm getInst] getName] } {
+    utl::info FLW 999 "Scan clock: [[$iterm getInst] getName] is a copy of $root_name and gets its branch."
+  }
+  if { $root_name == $::env(SCAN_PCLK_ROOT) } {
     for { set stage 0 } { $stage < $::env(SCAN_CLOCK_PCLK_DELAY_STAGES) } { incr stage } {
       set net [scan_buffer SCAN_CLOCK_DELAY_BUFFER $x $y $net]
     }
