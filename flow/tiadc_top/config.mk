@@ -182,6 +182,12 @@ export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/repair_settings.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_grt.tcl
 export PORT_BUFFER           = BUFx4_ASAP7_75t_R
+# The last repair of the global routes mends the slew of the scan_en tree and
+# the test_mode nets, which every mode holds constant (test_nets.tcl), with 5%
+# of the limit in hand: on release 2.1's layout no slew over 150 ps grew by
+# more than 1.6% from the global routes' estimate to sign-off's extraction.
+export TEST_NETS_SLEW_LIMIT  = 320
+export TEST_NETS_SLEW_MARGIN = 5
 export CONVERTER_PORTS       = ^adc[0-7]_(data|index|trim|clk_hi|clk_lo)\[?
 export POST_DETAIL_ROUTE_TCL = $(COMMON_FLOW_DIR)/save_route.tcl
 export SKIP_REPORT_METRICS   = 1

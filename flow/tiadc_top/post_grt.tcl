@@ -14,6 +14,7 @@ source $::env(TOP_FLOW_DIR)/port_buffers.tcl
 repair_timing_helper -setup
 repair_timing_helper -hold
 source $::env(TOP_FLOW_DIR)/clock_lvt.tcl
+source $::env(TOP_FLOW_DIR)/test_nets.tcl
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_modes.rpt
