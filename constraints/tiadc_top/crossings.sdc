@@ -12,6 +12,21 @@ set crossing_bound $hi_period
 # Read data and acknowledges into PCLK: one PCLK period (see Handshakes)
 set response_bound 10000.0
 
+# A lane's timing view holds the lane's clock tree inside its setup arcs: the
+# arc at an input pin is the lane's path from the pin to its register and the
+# register's setup, less the insertion of the lane's clock at that register.
+# A bound measured without clock latency that ends at the pin therefore
+# leaves the lane's insertion to the top's path. The crossings into the
+# lanes' synchronisers, which sit behind the lanes' trees, are bounded at the
+# pins by the crossing bound less lane_sync_insertion, so that the whole path
+# from the top's register to the lane's synchroniser keeps to the crossing
+# bound. Flat timing of the top with its lanes at SS (release 2.1's layout)
+# found the view's arcs 229 to 272 ps short of the lanes' own paths and setup
+# at these pins (rate_lo, enable and the request level); at FF the lane's
+# tree is faster, and the bound only tighter than needed.
+set lane_sync_insertion 300.0
+set lane_crossing_bound [expr {$crossing_bound - $lane_sync_insertion}]
+
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
@@ -91,14 +106,22 @@ if {$sdc_mode ne "shift"} {
 }
 
 # The same fields, and each lane's request level, enter the lanes, which
-# synchronise the request.
+# synchronise the request. The level is bounded at the lane pins to leave
+# the lane's insertion to its synchroniser (lane_sync_insertion); the fields
+# are read only after the synchronised request.
 # In shift both ends run on scan_clk and these are plain paths of its period.
-set lane_requests [get_pins {u_lane*/cfg_req u_lane*/cfg_write u_lane*/cfg_addr* u_lane*/cfg_wdata*}]
+set lane_request_level  [get_pins u_lane*/cfg_req]
+set lane_request_fields [get_pins {u_lane*/cfg_write u_lane*/cfg_addr* u_lane*/cfg_wdata*}]
 if {$sdc_mode ne "shift"} {
-  # request level and fields: bounded to the lane pins
-  set_max_delay -ignore_clock_latency $crossing_bound -to $lane_requests
-  # request level and fields to the lanes: synchronised and qualified there
-  set_false_path -hold -to $lane_requests
+  # request level: bounded to the lane pins, less the lane's insertion
+  set_max_delay -ignore_clock_latency $lane_crossing_bound -to $lane_request_level
+  # request level to the lanes: synchronised there
+  set_false_path -hold -to $lane_request_level
+
+  # request fields: bounded to the lane pins
+  set_max_delay -ignore_clock_latency $crossing_bound -to $lane_request_fields
+  # request fields to the lanes: qualified there by the synchronised request
+  set_false_path -hold -to $lane_request_fields
 }
 
 # A responder loads its read data and error before it raises the acknowledge,
@@ -136,12 +159,15 @@ if {$sdc_mode ne "shift"} {
 # Lane control from the DSP domain
 # ----------------------------------------------------------------------------
 # rate_lo and the lane enables are quasi-static levels, which each lane takes
-# through its own synchronisers.
+# through its own synchronisers. Both take the same bound at the lane pins,
+# less the lane's insertion to its synchronisers (lane_sync_insertion), so
+# that each reaches its lane within one lane cycle of the other
+# (specification, 3.2).
 # In shift both ends run on scan_clk and these are plain paths of its period.
 set lane_levels [get_pins {u_lane*/rate_lo u_lane*/enable}]
 if {$sdc_mode ne "shift"} {
-  # rate_lo, enable: quasi-static levels to the lanes
-  set_max_delay -ignore_clock_latency $crossing_bound -to $lane_levels
+  # rate_lo, enable: quasi-static levels to the lanes, less the lane's insertion
+  set_max_delay -ignore_clock_latency $lane_crossing_bound -to $lane_levels
   # rate_lo, enable: synchronised in the lanes
   set_false_path -hold -to $lane_levels
 }
