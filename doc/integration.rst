@@ -421,7 +421,7 @@ parasitics at TT (0.7 V). The 1.125 GHz grade takes the activity of the testbenc
 rate, which is simulated without cell delays, so glitch power is left out. The 10 GS/s grade's runs could not
 measure power, because the locked lane bench does not run at 0.8 ns (specification, section 2.5). Its figures are
 therefore estimates, the 1.125 GHz figures with their dynamic part scaled by 1.25/1.125, their leakage unchanged
-and the SRAMs at 3.33 mW. The figures of release 2.1 are given below, from tiadc_lane and tiadc_top.
+and the SRAMs at 3.33 mW. The figures of release 2.2 are given below, from tiadc_lane and tiadc_top.
 
 =============================  ==========  ==========  ======================================================
 item                           1.125 GHz   10 GS/s     content
@@ -429,18 +429,19 @@ item                           1.125 GHz   10 GS/s     content
 =============================  ==========  ==========  ======================================================
 lane, each                     25.76       28.62       internal, switching and leakage, clock network among
                                                        them
-top's own cells                24.93       27.52       clock network, sequential and combinational
+top's own cells                24.41       26.94       clock network, sequential and combinational
 12 capture SRAMs (estimate)    73.79       81.78       the SRAM's typical-only view (37.79 mW at 1.125 GHz),
                                                        and 3 mW a macro at 1.125 GHz or 3.33 mW at 10 GS/s
                                                        added by the limits
 8 lanes in the top (estimate)  206.10      228.96      8 times the lane's figure
-block (estimate)               304.82      338.26      top's own cells, SRAMs and 8 lanes
+block (estimate)               304.30      337.68      top's own cells, SRAMs and 8 lanes
 =============================  ==========  ==========  ======================================================
 
 The top's run reads each lane as a block at the power of the lane's own workload, not at the activity of the
 top's workload, and counts each SRAM at its Liberty power plus the macro power of the limits file. Both rest on
 abstract or typical-only views, so the top's figures are estimates. Every figure of the 10 GS/s column is an
-estimate. At release 2.0 the 1.125 GHz grade gave 25.71 mW a lane and 303.74 mW for the block (estimate).
+estimate. At release 2.0 the 1.125 GHz grade gave 25.71 mW a lane and 303.74 mW for the block (estimate), at release 2.1
+25.76 mW and 304.82 mW.
 
 9.2 IR drop
 -----------
@@ -449,22 +450,22 @@ The drops of the two levels add, so the specification's static limit of 2.5% per
 the lane and 1.5% for the top at both grades, in the limits files of the two levels. The top's analysis feeds its
 grid at its M7 supply pins and counts each lane and SRAM at its power above, and the lane's analysis feeds the
 lane's grid at its M6 pins. The drop of the chip's own grid up to the top's pins is not part of either. The
-shares and the measured static drops of release 2.1, at the power above with ideal supplies, are given below.
+shares and the measured static drops of release 2.2, at the power above with ideal supplies, are given below.
 
 =========  ===============  ===========  ===========  ===========  ===========
 level      share of 2.5%    VDD,         VSS,         VDD,         VSS,
                             1.125 GHz    1.125 GHz    10 GS/s      10 GS/s
 =========  ===============  ===========  ===========  ===========  ===========
 lane       1.0% (7.0 mV)    0.36%        0.33%        0.40%        0.37%
-top        1.5% (10.5 mV)   1.21%        0.68%        1.34%        0.76%
-sum        2.5% (17.5 mV)   1.57%        1.01%        1.74%        1.13%
+top        1.5% (10.5 mV)   1.33%        1.06%        1.47%        1.18%
+sum        2.5% (17.5 mV)   1.69%        1.39%        1.87%        1.55%
 =========  ===============  ===========  ===========  ===========  ===========
 
 The 1.125 GHz drops are those of tiadc_lane and tiadc_top. The 10 GS/s runs gave no drop, because their power was
 not known, so the 10 GS/s drops are the 1.125 GHz drops scaled by 1.25/1.125 and are estimates. The top's drops are
 estimates at both grades, because they rest on the lane and SRAM power above. The sum adds the worst drop of
 each level, wherever it lies. At release 2.0 the 1.125 GHz grade gave 0.36% (VDD) and 0.37% (VSS) in the lane and
-1.09% and 0.85% in the top (estimate), and at release 1.3 0.68% and 0.76% in the top. Only static drop at TT was analysed. Dynamic drop, drop at SS and FF, and electromigration limits were
+1.09% and 0.85% in the top (estimate), at release 2.1 1.21% and 0.68%, and at release 1.3 0.68% and 0.76% in the top. Only static drop at TT was analysed. Dynamic drop, drop at SS and FF, and electromigration limits were
 not checked.
 
 10 Hand-off views

@@ -143,7 +143,7 @@ the faults of the capture control. The chains of the placed layouts are listed b
 same bit as ``scan_in``.
 
 =======================  ================  ========================  ======================  ==================
-chains                   ``scan_in`` bits  clock root                flops, release 1.3      flops, release 2.1
+chains                   ``scan_in`` bits  clock root                flops, release 1.3      release 2.1, 2.2
 =======================  ================  ========================  ======================  ==================
 lane i, four chains      4i + 3 to 4i      clock switch of lane i    1,843 to 1,845          1,844 to 1,846
 FIFO write side, lane i  32 + i            ``out_clk`` of lane i     1,564                   1,564
@@ -151,8 +151,8 @@ DSP west and PCLK        40                DSP switch, then PCLK     1,296 (1,27
 DSP east                 41                DSP switch                1,124                   1,133
 =======================  ================  ========================  ======================  ==================
 
-The release 2.1 lengths are those of the scan shift simulation in the release run (``make check-scan``), which
-returned every chain's pattern. The top's own chains hold 14,932 flops, as in release 1.3, split between the two
+The release 2.1 and 2.2 lengths are those of the scan shift simulation in each release run (``make check-scan``),
+which returned every chain's pattern. The top's own chains hold 14,932 flops, as in release 1.3, split between the two
 DSP chains by location. Each lane holds three flops more than in release 1.3 (section 3.2).
 
 In release 1.3 the ECO placed the count's registers on the DSP west chain, ahead of the capture's done register
