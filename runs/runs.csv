@@ -37,3 +37,5 @@ release-2.0,tiadc_lane,6_final,28.0,0.0,9.0,0,0,5498,release run at both grades;
 release-2.0,tiadc_top,6_final,-100.0,,-221.8,0,0,8095,release run at both grades; own paths +47.6 ps (10 GS/s) +136.5 ps (1.125 GHz); misses at the converter ports (tool rows) and levels; hold buffers 1119 (none on FIFO pointer synchronisers); runs/release-2.0.rst
 release-2.1,tiadc_lane,6_final,26.1,0.0,8.3,0,0,5521,release run at both grades; rate/enable mend; SIGNOFF PASS at 1.125 GHz (setup +67.9 ps); OPEN at 10 GS/s on power and ir; runs/release-2.1.rst
 release-2.1,tiadc_top,6_final,-139.3,,-242.9,0,0,8186,release run at both grades; own paths +46.6 ps (10 GS/s) +132.8 ps (1.125 GHz); FAIL on slew at 37 scan-enable pins and a stale levels row; converter-port tool rows; hold buffers 964; runs/release-2.1.rst
+release-2.2,tiadc_lane,6_final,26.1,0.0,8.3,0,0,5521,release run at both grades; lane as release 2.1 (same DEF); SIGNOFF PASS at 1.125 GHz; OPEN at 10 GS/s on power and ir; runs/release-2.2.rst
+release-2.2,tiadc_top,6_final,-139.3,,-242.9,0,0,8127,release run at both grades; scan_en/test_mode slew repair, lane crossings bounded less the lane insertion, copied test multiplexers on their root's scan branch; SIGNOFF OPEN at both grades (converter-port tool rows; power/ir/levels at 10 GS/s); own setup +16.6 ps (10 GS/s) +102.8 ps (1.125 GHz); hold buffers 872; runs/release-2.2.rst

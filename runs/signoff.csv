@@ -55,19 +55,19 @@ tiadc_top,bench_steady_end_ns,1218
 tiadc_top,bench_steady_start_ns,309
 tiadc_top,bench_trigger_delay_cycles,30
 tiadc_top,bench_write_distance_cycles,121
-tiadc_top,cell_area_um2,8185.97
+tiadc_top,cell_area_um2,8126.82
 tiadc_top,core_area_um2,125618
 tiadc_top,die_area_um2,155915
 tiadc_top,excepted_endpoints,7720
-tiadc_top,exceptions,46
+tiadc_top,exceptions,48
 tiadc_top,hold_slack_ns,-0.242873
-tiadc_top,max_delays_ns,10.8889
+tiadc_top,max_delays_ns,11.4778
 tiadc_top,period_ns,0.88889
-tiadc_top,power_mw,304.819
+tiadc_top,power_mw,304.305
 tiadc_top,setup_slack_ns,-0.093108
 tiadc_top,synth_cells,27514
 tiadc_top,timed_endpoints,102060
-tiadc_top,wire_length_um,705986
+tiadc_top,wire_length_um,705420
 tiadc_top_10g,bench_cycles,12804
 tiadc_top_10g,bench_latency_ps,17712
 tiadc_top_10g,bench_latency_ps_lane0_hi,17712
@@ -91,18 +91,18 @@ tiadc_top_10g,bench_steady_end_ns,1218
 tiadc_top_10g,bench_steady_start_ns,309
 tiadc_top_10g,bench_trigger_delay_cycles,30
 tiadc_top_10g,bench_write_distance_cycles,121
-tiadc_top_10g,cell_area_um2,8185.97
+tiadc_top_10g,cell_area_um2,8126.82
 tiadc_top_10g,core_area_um2,125618
 tiadc_top_10g,die_area_um2,155915
 tiadc_top_10g,excepted_endpoints,7720
-tiadc_top_10g,exceptions,46
+tiadc_top_10g,exceptions,48
 tiadc_top_10g,hold_slack_ns,-0.242873
-tiadc_top_10g,max_delays_ns,10.8
+tiadc_top_10g,max_delays_ns,11.3
 tiadc_top_10g,period_ns,0.8
 tiadc_top_10g,setup_slack_ns,-0.139328
 tiadc_top_10g,synth_cells,27514
 tiadc_top_10g,timed_endpoints,102060
-tiadc_top_10g,wire_length_um,705986
+tiadc_top_10g,wire_length_um,705420
 tiadc_top_eco,bench_cycles,12804
 tiadc_top_eco,bench_latency_ps,17712
 tiadc_top_eco,bench_latency_ps_lane0_hi,17712
