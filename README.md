@@ -204,7 +204,7 @@ sign-off runs of both levels and the floorplan targets, and ends with one line
 design and bench run under the configurations of both grades, coverage and
 mutants under the 1.125 GHz ones, and synthesis, placement and the early
 sign-off runs at the build's grade, 10 GS/s. The last dry run of `make ci`
-from an empty clone passed its 13 steps in 1,340 s.
+from an empty clone passed its 13 steps in 1,248 s.
 
 The build exports `SPEED_GRADE=10` unless it is given, so synthesis and layout
 use the 10 GS/s constraints; the constraints read the grade from the
